@@ -1,5 +1,5 @@
 module rld_channel #(
-  parameter int COMBINE_ENTRIES = 32
+  parameter int COMBINE_ENTRIES = 16
 ) (
   input  logic        ev_clk,
   input  logic        ev_rst_n,

@@ -21,8 +21,11 @@ unit                         content
 ``u_ring_node``              ``rld_ring_node``, the partition's ring node
 ============================ ============================================================
 
-``COMBINE_ENTRIES`` sets the number of combining entries. It is 32 in the
-design and may be set from 16 to 64, which an assertion checks. ``scan_out``
+``COMBINE_ENTRIES`` sets the number of combining entries. It may be set from
+16 to 64, which an assertion checks, and it sets the partition's size but
+not its throughput. The design uses 16, the value that brings the first
+synthesis nearest the planned 23,000 cells (26,471 cells at 16, 29,340 at
+24 and 33,426 at 32, run ``synth-entries`` in runs/). ``scan_out``
 is tied to 0 in the RTL because the chains are stitched after placement.
 
 Pipeline
@@ -50,7 +53,7 @@ cycle stage        work
 ===== ============ ==========================================================================
 
 The sum of the moment, 26 bits, is the longest add and sits alone in the
-update stage. The 32-way tag compare sits alone in the lookup stage.
+update stage. The tag compare over every entry sits alone in the lookup stage.
 
 Classification
 ^^^^^^^^^^^^^^
