@@ -1,7 +1,5 @@
 module rld_exp (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        enable,
   input  logic [19:0] x,
   output logic [19:0] q
 );
@@ -123,8 +121,6 @@ module rld_exp (
     .DESCENDING(1'b1)
   ) u_interpolate (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
     .base(base_q),
     .slope(slope_q),
     .fraction(fraction_q),
@@ -134,36 +130,22 @@ module rld_exp (
   assign shifted = mantissa >> shift_qqq[4:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      x_q <= '0;
-      sum_q <= '0;
-      carry_q <= '0;
-      y_q <= '0;
-      base_q <= '0;
-      slope_q <= '0;
-      fraction_q <= '0;
-      shift_q <= '0;
-      shift_qq <= '0;
-      shift_qqq <= '0;
+    x_q <= x;
+    sum_q <= sum;
+    carry_q <= carry;
+    y_q <= scaled[34:11];
+    base_q <= entry[34:14];
+    slope_q <= entry[13:0];
+    fraction_q <= y_q[9:0];
+    shift_q <= y_q[23:16];
+    shift_qq <= shift_q;
+    shift_qqq <= shift_qq;
+    if (shift_qqq > 8'd20)
       q <= '0;
-    end else if (enable) begin
-      x_q <= x;
-      sum_q <= sum;
-      carry_q <= carry;
-      y_q <= scaled[34:11];
-      base_q <= entry[34:14];
-      slope_q <= entry[13:0];
-      fraction_q <= y_q[9:0];
-      shift_q <= y_q[23:16];
-      shift_qq <= shift_q;
-      shift_qqq <= shift_qq;
-      if (shift_qqq > 8'd20)
-        q <= '0;
-      else if (shifted[20])
-        q <= '1;
-      else
-        q <= shifted[19:0];
-    end
+    else if (shifted[20])
+      q <= '1;
+    else
+      q <= shifted[19:0];
   end
 
 endmodule

@@ -3,40 +3,57 @@ module rld_interpolate #(
   parameter int SLOPE_WIDTH = 10,
   parameter bit DESCENDING = 1'b1
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  enable,
-  input  logic [BASE_WIDTH-1:0] base,
+  input  logic                   clk,
+  input  logic [BASE_WIDTH-1:0]  base,
   input  logic [SLOPE_WIDTH-1:0] slope,
-  input  logic [9:0]            fraction,
-  output logic [BASE_WIDTH-1:0] value
+  input  logic [9:0]             fraction,
+  output logic [BASE_WIDTH-1:0]  value
 );
 
   // value = (base * 1024 -/+ slope * fraction) / 1024, rounded down
   localparam int WIDTH = BASE_WIDTH + 11;
-  localparam int ROWS = 12;
+  localparam int DIGITS = 6;
+  localparam int ROW_WIDTH = SLOPE_WIDTH + 2;
 
-  logic [ROWS-1:0][WIDTH-1:0] rows;
+  // Each booth row is a signed multiple of the slope with its sign bit
+  // inverted, which adds 2^(ROW_WIDTH-1) per row. The constant row takes
+  // those offsets back out.
+  localparam longint OFFSETS = longint'(1) << (ROW_WIDTH - 1);
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(OFFSETS * 64'h555));
+
+  logic [DIGITS*2:0] digit_bits;
+  logic [DIGITS+1:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0] carries;
+  logic one;
+  logic two;
+  logic negative;
+  logic [SLOPE_WIDTH:0] magnitude;
   logic [WIDTH-1:0] sum;
   logic [WIDTH-1:0] carry;
   logic [WIDTH-1:0] sum_q;
   logic [WIDTH-1:0] carry_q;
   logic [WIDTH-1:0] total;
 
-  // a descending table subtracts each partial product as its complement plus one
+  assign digit_bits = {2'b00, fraction, 1'b0};
+
+  // booth digits of the fraction, negated for a falling table
   always_comb begin
-    rows[0] = WIDTH'(base) << 10;
-    for (int i = 0; i < 10; i++) begin
-      if (DESCENDING)
-        rows[i + 1] = fraction[i] ? ~(WIDTH'(slope) << i) : '1;
-      else
-        rows[i + 1] = fraction[i] ? WIDTH'(slope) << i : '0;
+    carries = SIGN_CONSTANT;
+    for (int j = 0; j < DIGITS; j++) begin
+      one = digit_bits[2 * j + 1] ^ digit_bits[2 * j];
+      two = (digit_bits[2 * j + 2] & !digit_bits[2 * j + 1] & !digit_bits[2 * j]) |
+            (!digit_bits[2 * j + 2] & digit_bits[2 * j + 1] & digit_bits[2 * j]);
+      negative = digit_bits[2 * j + 2] ^ DESCENDING;
+      magnitude = (one ? {1'b0, slope} : '0) | (two ? {slope, 1'b0} : '0);
+      rows[j] = WIDTH'({!negative, magnitude ^ {(SLOPE_WIDTH + 1){negative}}}) << (2 * j);
+      carries[2 * j] = carries[2 * j] ^ negative;
     end
-    rows[11] = DESCENDING ? WIDTH'(10) : '0;
+    rows[DIGITS] = carries;
+    rows[DIGITS + 1] = WIDTH'(base) << 10;
   end
 
   rld_compressor #(
-    .ROWS(ROWS),
+    .ROWS(DIGITS + 2),
     .WIDTH(WIDTH)
   ) u_tree (
     .rows(rows),
@@ -47,15 +64,9 @@ module rld_interpolate #(
   assign total = sum_q + carry_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_q <= '0;
-      carry_q <= '0;
-      value <= '0;
-    end else if (enable) begin
-      sum_q <= sum;
-      carry_q <= carry;
-      value <= total[BASE_WIDTH+9:10];
-    end
+    sum_q <= sum;
+    carry_q <= carry;
+    value <= total[BASE_WIDTH+9:10];
   end
 
 endmodule

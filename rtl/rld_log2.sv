@@ -1,7 +1,5 @@
 module rld_log2 (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        enable,
   input  logic [25:0] value,
   output logic [20:0] result
 );
@@ -21,8 +19,6 @@ module rld_log2 (
 
   rld_normalize u_normalize (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
     .value({value_q, 6'b0}),
     .index(index),
     .fraction(fraction),
@@ -100,23 +96,13 @@ module rld_log2 (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      value_q <= '0;
-      base_q <= '0;
-      slope_q <= '0;
-      fraction_q <= '0;
-      exponent_q <= '0;
-      exponent_qq <= '0;
-      exponent <= '0;
-    end else if (enable) begin
-      value_q <= value;
-      base_q <= entry[26:11];
-      slope_q <= entry[10:0];
-      fraction_q <= fraction;
-      exponent_q <= 5'd25 - normal_zeros;
-      exponent_qq <= exponent_q;
-      exponent <= exponent_qq;
-    end
+    value_q <= value;
+    base_q <= entry[26:11];
+    slope_q <= entry[10:0];
+    fraction_q <= fraction;
+    exponent_q <= 5'd25 - normal_zeros;
+    exponent_qq <= exponent_q;
+    exponent <= exponent_qq;
   end
 
   rld_interpolate #(
@@ -125,8 +111,6 @@ module rld_log2 (
     .DESCENDING(1'b0)
   ) u_interpolate (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
     .base(base_q),
     .slope(slope_q),
     .fraction(fraction_q),

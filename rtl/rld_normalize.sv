@@ -1,7 +1,5 @@
 module rld_normalize (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        enable,
   input  logic [31:0] value,
   output logic [5:0]  index,
   output logic [9:0]  fraction,
@@ -34,13 +32,8 @@ module rld_normalize (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      coarse_q <= '0;
-      coarse_zeros_q <= '0;
-    end else if (enable) begin
-      coarse_q <= coarse[31:12];
-      coarse_zeros_q <= coarse_zeros;
-    end
+    coarse_q <= coarse[31:12];
+    coarse_zeros_q <= coarse_zeros;
   end
 
   always_comb begin

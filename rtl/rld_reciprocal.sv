@@ -1,7 +1,5 @@
 module rld_reciprocal (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        enable,
   input  logic [31:0] value,
   output logic [15:0] mantissa,
   output logic [4:0]  zeros
@@ -20,8 +18,6 @@ module rld_reciprocal (
 
   rld_normalize u_normalize (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
     .value(value_q),
     .index(index),
     .fraction(fraction),
@@ -99,23 +95,13 @@ module rld_reciprocal (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      value_q <= '0;
-      base_q <= '0;
-      slope_q <= '0;
-      fraction_q <= '0;
-      zeros_q <= '0;
-      zeros_qq <= '0;
-      zeros <= '0;
-    end else if (enable) begin
-      value_q <= value;
-      base_q <= entry[25:10];
-      slope_q <= entry[9:0];
-      fraction_q <= fraction;
-      zeros_q <= normal_zeros;
-      zeros_qq <= zeros_q;
-      zeros <= zeros_qq;
-    end
+    value_q <= value;
+    base_q <= entry[25:10];
+    slope_q <= entry[9:0];
+    fraction_q <= fraction;
+    zeros_q <= normal_zeros;
+    zeros_qq <= zeros_q;
+    zeros <= zeros_qq;
   end
 
   rld_interpolate #(
@@ -124,8 +110,6 @@ module rld_reciprocal (
     .DESCENDING(1'b1)
   ) u_interpolate (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(enable),
     .base(base_q),
     .slope(slope_q),
     .fraction(fraction_q),

@@ -14,48 +14,24 @@ module rld_result (
   output logic        busy
 );
 
-  localparam int DEPTH = 2;
-
-  logic [DEPTH-1:0][49:0] entries;
-  logic write_pointer;
-  logic read_pointer;
-  logic [1:0] fill;
-  logic push;
-  logic pop;
-  logic [1:0] fill_next;
-
-  assign push = in_valid && in_ready;
+  logic load;
 
   // the output register loads only while empty, so res_ready reaches nothing but res_valid
-  assign pop = !res_valid && fill != '0;
-  assign fill_next = fill + 2'(push) - 2'(pop);
+  assign in_ready = !res_valid;
+  assign load = in_valid && !res_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entries <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      fill <= '0;
-      in_ready <= 1'b0;
-    end else begin
-      if (push) begin
-        entries[write_pointer] <= {in_first, in_line_end, in_data};
-        write_pointer <= !write_pointer;
-      end
-      if (pop)
-        read_pointer <= !read_pointer;
-      fill <= fill_next;
-      in_ready <= fill_next < 2'(DEPTH);
-    end
+    if (load)
+      res_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_data <= '0;
       res_frame <= 1'b0;
       res_line <= 1'b0;
-    end else if (pop) begin
-      {res_frame, res_line, res_data} <= entries[read_pointer];
+    end else if (load) begin
+      res_frame <= in_first;
+      res_line <= in_line_end;
     end
   end
 
@@ -63,9 +39,9 @@ module rld_result (
     if (!rst_n)
       res_valid <= 1'b0;
     else
-      res_valid <= pop || (res_valid && !res_ready);
+      res_valid <= load || (res_valid && !res_ready);
   end
 
-  assign busy = fill != '0 || res_valid;
+  assign busy = res_valid;
 
 endmodule

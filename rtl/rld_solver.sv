@@ -19,9 +19,11 @@ module rld_solver (
   output logic        busy
 );
 
-  // a pixel leaves the input register at slot 0 and its result is loaded
-  // 119 cycles later, at slot 7 of its fifteenth period
+  // a pixel leaves the input register at slot 0 and its com lifetime is
+  // written 119 cycles later, so fifteen pixels can be in flight while the
+  // oldest result still waits for the stream
   localparam int STAGES = 15;
+  localparam int DEPTH = 16;
 
   localparam logic [7:0] ADDR_RLD_SCALE = 8'h10;
   localparam logic [7:0] ADDR_BG_GATE_SCALE = 8'h11;
@@ -76,48 +78,42 @@ module rld_solver (
     end
   end
 
-  // slot counter and stall
+  // slot counter
   logic [2:0] slot;
-  logic advance;
-  logic result_due;
   logic [STAGES-1:0] pixel_valid;
 
-  // the whole pipeline holds while a finished result waits on a full output register
-  assign advance = !(out_valid && !out_ready && result_due);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       slot <= '0;
-      result_due <= 1'b0;
-    end else if (advance) begin
+    else
       slot <= slot + 3'd1;
-      result_due <= slot == 3'd6 && pixel_valid[STAGES-1];
-    end
   end
 
-  // input register
+  // input register, released only with room in the result queue
   logic input_full;
   logic [63:0] input_record;
   logic input_first;
   logic input_line_end;
+  logic [4:0] pending;
   logic start;
 
   assign in_ready = !input_full;
-  assign start = advance && slot == 3'd0;
+  assign start = slot == 3'd0 && input_full && pending != 5'(DEPTH);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       input_full <= 1'b0;
-      input_record <= '0;
-      input_first <= 1'b0;
-      input_line_end <= 1'b0;
-    end else if (in_valid && !input_full) begin
+    else if (in_valid && !input_full)
       input_full <= 1'b1;
+    else if (start)
+      input_full <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && !input_full) begin
       input_record <= in_record;
       input_first <= in_first;
       input_line_end <= in_line_end;
-    end else if (start) begin
-      input_full <= 1'b0;
     end
   end
 
@@ -136,8 +132,6 @@ module rld_solver (
   for (genvar unit = 0; unit < 4; unit++) begin : g_multiplier
     rld_multiplier u_multiplier (
       .clk(clk),
-      .rst_n(rst_n),
-      .enable(advance),
       .a(mul_a[unit]),
       .b(mul_b[unit]),
       .product(mul_product[unit])
@@ -146,8 +140,6 @@ module rld_solver (
 
   rld_reciprocal u_reciprocal (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(advance),
     .value(rcp_value),
     .mantissa(rcp_mantissa),
     .zeros(rcp_zeros)
@@ -155,16 +147,12 @@ module rld_solver (
 
   rld_log2 u_log2 (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(advance),
     .value(log_value),
     .result(log_result)
   );
 
   rld_exp u_exp (
     .clk(clk),
-    .rst_n(rst_n),
-    .enable(advance),
     .x(exp_x),
     .q(exp_q)
   );
@@ -174,12 +162,8 @@ module rld_solver (
   logic [13:0] gate_b;
   logic [9:0] background_count;
   logic [25:0] moment;
-  logic [STAGES-1:0] pixel_first;
-  logic [STAGES-1:0] pixel_line_end;
-  logic [STAGES-1:0][15:0] count;
   logic [2:0] rld_bad;
   logic [STAGES-1:0] com_bad;
-  logic [STAGES-1:3][15:0] rld_value;
 
   // setup values
   logic [19:0] photons;
@@ -221,12 +205,7 @@ module rld_solver (
                         16'(input_record[13:0]) + 16'(input_record[27:14]) + 16'(input_record[37:28]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_a <= '0;
-      gate_b <= '0;
-      background_count <= '0;
-      moment <= '0;
-    end else if (start) begin
+    if (slot == 3'd0) begin
       gate_a <= input_record[13:0];
       gate_b <= input_record[27:14];
       background_count <= input_record[37:28];
@@ -244,17 +223,11 @@ module rld_solver (
   assign b_corrected_next = {1'b0, gate_b, 12'h000} - 27'(mul_product[2][25:0]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      photons <= '0;
-      a_corrected <= '0;
-      b_corrected <= '0;
-    end else if (advance) begin
-      if (slot == 3'd4)
-        photons <= photons_next;
-      if (slot == 3'd5) begin
-        a_corrected <= a_corrected_next[25:0];
-        b_corrected <= b_corrected_next[25:0];
-      end
+    if (slot == 3'd4)
+      photons <= photons_next;
+    if (slot == 3'd5) begin
+      a_corrected <= a_corrected_next[25:0];
+      b_corrected <= b_corrected_next[25:0];
     end
   end
 
@@ -270,23 +243,15 @@ module rld_solver (
   assign numerator_shifted = numerator[31:0] << rcp_zeros;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      background_moment <= '0;
-      numerator <= '0;
-      denominator <= '0;
-      numerator_top <= '0;
-      denominator_reciprocal <= '0;
-    end else if (advance) begin
-      if (slot == 3'd7)
-        background_moment <= mul_product[1][29:0];
-      if (slot == 3'd0) begin
-        numerator <= numerator_next;
-        denominator <= mul_product[3][30:0];
-      end
-      if (slot == 3'd5) begin
-        numerator_top <= numerator_shifted[31:12];
-        denominator_reciprocal <= rcp_mantissa;
-      end
+    if (slot == 3'd7)
+      background_moment <= mul_product[1][29:0];
+    if (slot == 3'd0) begin
+      numerator <= numerator_next;
+      denominator <= mul_product[3][30:0];
+    end
+    if (slot == 3'd5) begin
+      numerator_top <= numerator_shifted[31:12];
+      denominator_reciprocal <= rcp_mantissa;
     end
   end
 
@@ -296,15 +261,10 @@ module rld_solver (
   assign log_difference_next = log_a - log_result;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      log_a <= '0;
-      log_difference <= '0;
-    end else if (advance) begin
-      if (slot == 3'd3)
-        log_a <= log_result;
-      if (slot == 3'd4)
-        log_difference <= log_difference_next;
-    end
+    if (slot == 3'd3)
+      log_a <= log_result;
+    if (slot == 3'd4)
+      log_difference <= log_difference_next;
   end
 
   // t = 17: ratio r, kept until the last step
@@ -313,9 +273,7 @@ module rld_solver (
   assign ratio_next = (mul_product[1][35] != 1'b0) ? 20'hFFFFF : mul_product[1][34:15];
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      ratio <= '0;
-    else if (advance && slot == 3'd1)
+    if (slot == 3'd1)
       ratio <= {ratio[8:0], ratio_next};
   end
 
@@ -331,18 +289,12 @@ module rld_solver (
   assign rld_result = rld_bad[2] ? 16'hFFFF : rld_rounded;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rld_zeros <= '0;
-      correction <= '0;
-      rld_half <= '0;
-    end else if (advance) begin
-      if (slot == 3'd4)
-        rld_zeros <= rcp_zeros;
-      if (slot == 3'd5)
-        correction <= mul_product[3][34:21];
-      if (slot == 3'd7)
-        rld_half <= rld_half_next;
-    end
+    if (slot == 3'd4)
+      rld_zeros <= rcp_zeros;
+    if (slot == 3'd5)
+      correction <= mul_product[3][34:21];
+    if (slot == 3'd7)
+      rld_half <= rld_half_next;
   end
 
   // t = 23: start value x0 = 1/r - 8 r^2
@@ -430,85 +382,66 @@ module rld_solver (
 
   // slope, t and step live one cycle, so their registers load every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slope <= '0;
-      t16 <= '0;
-      step <= '0;
-    end else if (advance) begin
-      slope <= slope_next[19:0];
-      t16 <= sum_t[19:4];
-      step <= (step_scaled[39:20] != '0) ? 21'h100000 : {1'b0, step_scaled[19:0]};
-    end
+    slope <= slope_next[19:0];
+    t16 <= sum_t[19:4];
+    step <= (step_scaled[39:20] != '0) ? 21'h100000 : {1'b0, step_scaled[19:0]};
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      x_complement <= '0;
-      q <= '0;
-      k_magnitude <= '0;
-      k_positive <= '0;
-      k_zeros <= '0;
-    end else if (advance) begin
-      case (slot)
-        3'd4: x_complement[1] <= mul_product[2][35:16];
-        3'd1: x_complement[2] <= mul_product[2][35:16];
-        3'd6: x_complement[3] <= mul_product[2][35:16];
-        3'd3: x_complement[4] <= mul_product[2][35:16];
-        default: ;
-      endcase
-      case (slot)
-        3'd0: q[1] <= exp_q;
-        3'd5: q[2] <= exp_q;
-        3'd2: q[3] <= exp_q;
-        3'd7: q[4] <= exp_q;
-        default: ;
-      endcase
-      case (slot)
-        3'd7: begin
-          k_magnitude[1] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
-          k_positive[1] <= !k_next[20];
-        end
-        3'd4: begin
-          k_magnitude[2] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
-          k_positive[2] <= !k_next[20];
-        end
-        3'd1: begin
-          k_magnitude[3] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
-          k_positive[3] <= !k_next[20];
-        end
-        3'd6: begin
-          k_magnitude[4] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
-          k_positive[4] <= !k_next[20];
-        end
-        default: ;
-      endcase
-      case (slot)
-        3'd1: k_zeros[1] <= rcp_zeros;
-        3'd6: k_zeros[2] <= rcp_zeros;
-        3'd3: k_zeros[3] <= rcp_zeros;
-        3'd0: k_zeros[4] <= rcp_zeros;
-        default: ;
-      endcase
-    end
+    case (slot)
+      3'd4: x_complement[1] <= mul_product[2][35:16];
+      3'd1: x_complement[2] <= mul_product[2][35:16];
+      3'd6: x_complement[3] <= mul_product[2][35:16];
+      3'd3: x_complement[4] <= mul_product[2][35:16];
+      default: ;
+    endcase
+    case (slot)
+      3'd0: q[1] <= exp_q;
+      3'd5: q[2] <= exp_q;
+      3'd2: q[3] <= exp_q;
+      3'd7: q[4] <= exp_q;
+      default: ;
+    endcase
+    case (slot)
+      3'd7: begin
+        k_magnitude[1] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
+        k_positive[1] <= !k_next[20];
+      end
+      3'd4: begin
+        k_magnitude[2] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
+        k_positive[2] <= !k_next[20];
+      end
+      3'd1: begin
+        k_magnitude[3] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
+        k_positive[3] <= !k_next[20];
+      end
+      3'd6: begin
+        k_magnitude[4] <= k_next[20] ? 20'(-k_next) : k_next[19:0];
+        k_positive[4] <= !k_next[20];
+      end
+      default: ;
+    endcase
+    case (slot)
+      3'd1: k_zeros[1] <= rcp_zeros;
+      3'd6: k_zeros[2] <= rcp_zeros;
+      3'd3: k_zeros[3] <= rcp_zeros;
+      3'd0: k_zeros[4] <= rcp_zeros;
+      default: ;
+    endcase
   end
 
   // x chains: x0 from the start value, x1 to x3 kept for the next step, x4 for the result
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      x_chain <= '0;
-      x_final <= '0;
-    end else if (advance) begin
-      case (slot)
-        3'd7: begin
-          x_chain[0] <= {x_chain[0][1:0], start_next};
-          x_chain[3] <= {x_chain[3][1:0], x_next[19:0]};
-        end
-        3'd5: x_chain[1] <= {x_chain[1][1:0], x_next[19:0]};
-        3'd2: x_chain[2] <= {x_chain[2][1:0], x_next[19:0]};
-        3'd4: x_final <= x_next[19:0];
-        default: ;
-      endcase
-    end
+    case (slot)
+      3'd7: begin
+        x_chain[0] <= {x_chain[0][1:0], start_next};
+        x_chain[3] <= {x_chain[3][1:0], x_next[19:0]};
+      end
+      3'd5: x_chain[1] <= {x_chain[1][1:0], x_next[19:0]};
+      3'd2: x_chain[2] <= {x_chain[2][1:0], x_next[19:0]};
+      3'd4: x_final <= x_next[19:0];
+      default: ;
+    endcase
   end
 
   // t = 114 to 119: com rounding
@@ -523,18 +456,12 @@ module rld_solver (
   assign com_result = com_bad[STAGES-1] ? 16'hFFFF : com_rounded;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tau_mantissa <= '0;
-      tau_zeros <= '0;
-      tau_half <= '0;
-    end else if (advance) begin
-      if (slot == 3'd2) begin
-        tau_mantissa <= rcp_mantissa;
-        tau_zeros <= rcp_zeros;
-      end
-      if (slot == 3'd6)
-        tau_half <= tau_half_next;
+    if (slot == 3'd2) begin
+      tau_mantissa <= rcp_mantissa;
+      tau_zeros <= rcp_zeros;
     end
+    if (slot == 3'd6)
+      tau_half <= tau_half_next;
   end
 
   // pixel chain, one stage per period
@@ -549,51 +476,43 @@ module rld_solver (
   assign slope_bad = slope_next[20] || slope_next == '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pixel_valid <= '0;
-      pixel_first <= '0;
-      pixel_line_end <= '0;
-      count <= '0;
-      rld_bad <= '0;
-      com_bad <= '0;
-      rld_value <= '0;
-    end else if (advance) begin
-      if (slot == 3'd0) begin
-        pixel_valid <= {pixel_valid[STAGES-2:0], input_full};
-        pixel_first <= {pixel_first[STAGES-2:0], input_first};
-        pixel_line_end <= {pixel_line_end[STAGES-2:0], input_line_end};
-        count <= {count[STAGES-2:0], record_count};
-        rld_bad <= {rld_bad[1:0], 1'b0};
-        com_bad <= {com_bad[STAGES-2:0], saturated};
-        rld_value <= {rld_value[STAGES-2:3], rld_result};
-        com_bad[7] <= com_bad[6] || slope_bad;
-      end
-      case (slot)
-        3'd1: begin
-          com_bad[1] <= com_bad[1] || moment_bad;
-          com_bad[2] <= com_bad[2] || ratio_next == '0;
-        end
-        3'd2: begin
-          com_bad[12] <= com_bad[12] || slope_bad;
-          com_bad[8] <= com_bad[8] || x_bad;
-        end
-        3'd3: com_bad[4] <= com_bad[4] || slope_bad;
-        3'd4: begin
-          com_bad[0] <= com_bad[0] || photons_bad;
-          com_bad[13] <= com_bad[13] || x_bad;
-        end
-        3'd5: begin
-          rld_bad[0] <= rld_bad[0] || rld_gate_bad;
-          com_bad[9] <= com_bad[9] || slope_bad;
-          com_bad[5] <= com_bad[5] || x_bad;
-        end
-        3'd7: begin
-          com_bad[2] <= com_bad[2] || start_bad;
-          com_bad[10] <= com_bad[10] || x_bad;
-        end
-        default: ;
-      endcase
+    else if (slot == 3'd0)
+      pixel_valid <= {pixel_valid[STAGES-2:0], start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == 3'd0) begin
+      rld_bad <= {rld_bad[1:0], 1'b0};
+      com_bad <= {com_bad[STAGES-2:0], saturated};
+      com_bad[7] <= com_bad[6] || slope_bad;
     end
+    case (slot)
+      3'd1: begin
+        com_bad[1] <= com_bad[1] || moment_bad;
+        com_bad[2] <= com_bad[2] || ratio_next == '0;
+      end
+      3'd2: begin
+        com_bad[12] <= com_bad[12] || slope_bad;
+        com_bad[8] <= com_bad[8] || x_bad;
+      end
+      3'd3: com_bad[4] <= com_bad[4] || slope_bad;
+      3'd4: begin
+        com_bad[0] <= com_bad[0] || photons_bad;
+        com_bad[13] <= com_bad[13] || x_bad;
+      end
+      3'd5: begin
+        rld_bad[0] <= rld_bad[0] || rld_gate_bad;
+        com_bad[9] <= com_bad[9] || slope_bad;
+        com_bad[5] <= com_bad[5] || x_bad;
+      end
+      3'd7: begin
+        com_bad[2] <= com_bad[2] || start_bad;
+        com_bad[10] <= com_bad[10] || x_bad;
+      end
+      default: ;
+    endcase
   end
 
   // operand selection by slot
@@ -695,23 +614,66 @@ module rld_solver (
     endcase
   end
 
-  // result register
+  // result queue: count and marks at the start, lifetimes as they finish
+  logic [DEPTH-1:0] queue_first;
+  logic [DEPTH-1:0] queue_line_end;
+  logic [DEPTH-1:0][15:0] queue_count;
+  logic [DEPTH-1:0][15:0] queue_rld;
+  logic [DEPTH-1:0][15:0] queue_com;
+  logic [3:0] start_pointer;
+  logic [3:0] rld_pointer;
+  logic [3:0] com_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] finished;
+  logic rld_write;
+  logic com_write;
+  logic pop;
+
+  assign rld_write = slot == 3'd0 && pixel_valid[2];
+  assign com_write = slot == 3'd7 && pixel_valid[STAGES-1];
+  assign pop = out_valid && out_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
-      out_first <= 1'b0;
-      out_line_end <= 1'b0;
-    end else if (advance && result_due) begin
-      out_valid <= 1'b1;
-      out_data <= {count[STAGES-1], com_result, rld_value[STAGES-1]};
-      out_first <= pixel_first[STAGES-1];
-      out_line_end <= pixel_line_end[STAGES-1];
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (start && start_pointer == 4'(i)) begin
+        queue_first[i] <= input_first;
+        queue_line_end[i] <= input_line_end;
+        queue_count[i] <= record_count;
+      end
+      if (rld_write && rld_pointer == 4'(i))
+        queue_rld[i] <= rld_result;
+      if (com_write && com_pointer == 4'(i))
+        queue_com[i] <= com_result;
     end
   end
 
-  assign busy = input_full || (|pixel_valid) || out_valid || reg_valid || reg_pending;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pointer <= '0;
+      rld_pointer <= '0;
+      com_pointer <= '0;
+      read_pointer <= '0;
+      pending <= '0;
+      finished <= '0;
+    end else begin
+      if (start)
+        start_pointer <= start_pointer + 4'd1;
+      if (rld_write)
+        rld_pointer <= rld_pointer + 4'd1;
+      if (com_write)
+        com_pointer <= com_pointer + 4'd1;
+      if (pop)
+        read_pointer <= read_pointer + 4'd1;
+      pending <= pending + 5'(start) - 5'(pop);
+      finished <= finished + 5'(com_write) - 5'(pop);
+    end
+  end
+
+  assign out_valid = finished != '0;
+  assign out_data = {queue_count[read_pointer], queue_com[read_pointer], queue_rld[read_pointer]};
+  assign out_first = queue_first[read_pointer];
+  assign out_line_end = queue_line_end[read_pointer];
+
+  assign busy = input_full || pending != '0 || reg_valid || reg_pending;
 
 endmodule

@@ -18,15 +18,16 @@ schedule below finds its unit free.
 =================== ====================================================
 unit                content
 =================== ====================================================
-``g_multiplier[i]`` ``rld_multiplier``, 20 x 16 bits unsigned, three
-                    cycles (operands, carry-save rows, product)
+``g_multiplier[i]`` ``rld_multiplier``, 20 x 16 bits unsigned, radix-4
+                    Booth, three cycles (operands, carry-save rows,
+                    product)
 ``u_reciprocal``    ``rld_reciprocal``, 32-bit input, five cycles
 ``u_log2``          ``rld_log2``, 26-bit input, five cycles
 ``u_exp``           ``rld_exp``, e^-x for x in Q7.13, seven cycles
 =================== ====================================================
 
 ``rld_normalize`` (leading-zero shift), ``rld_interpolate`` (table line
-with a carry-save product) and ``rld_compressor`` (carry-save tree) are the
+with a radix-4 Booth product of slope and fraction) and ``rld_compressor`` (carry-save tree) are the
 sub-units of these four.
 
 Ports
@@ -252,32 +253,46 @@ RCP(d), x t                   reciprocal,  s + 11                  s + 16, s + 1
 \|k\| x R                     multiplier 3 s + 16                  s + 19
 RCP(x4)                       reciprocal   109                     114
 T x R                         multiplier 1 115                     118
-result register               --           119                     120
+com lifetime into the queue   --           119                     120
 ============================= ============ ======================= =============
 
 The reciprocal unit is busy in all eight slots, multipliers 0 and 1 in all
 eight, multiplier 2 in seven and multiplier 3 in six. Values that live
 longer than eight cycles are held in short shift chains that move at their
-own write slot (x, r21), and the count, flags and RLD result travel with the
-pixel in a fifteen-stage chain that moves at slot 0.
+own write slot (x, r21), and the reserved flags travel with the pixel in a
+fifteen-stage chain that moves at slot 0.
 
 Flow control
 ^^^^^^^^^^^^
 
+The pipeline never stalls. The slot counter, every unit and every pipeline
+register advance in every cycle, and a value that must live longer than a
+cycle is loaded in its own slot. Only the valid bits, the slot counter, the
+queue pointers and counters, the configuration registers and ``reg_rdata``
+are reset. Every other register is qualified by a valid bit.
+
+Results wait in a result queue of 16 entries inside the solver. An entry is
+taken when a pixel leaves the input register, and the count with the
+``first`` and ``line_end`` marks is written at once. The RLD lifetime is
+written at t = 24 and the CoM lifetime at t = 119, always in input order. A
+pixel leaves the input register only at slot 0 and only while fewer than 16
+entries are taken, so every result in flight has its entry and nothing is
+lost when the result stream holds. Fifteen pixels are in flight at the full
+rate, so the sixteenth entry keeps the input moving while the oldest result
+waits.
+
 ``in_ready`` is high while the input register is empty. The register takes
-a record whenever it is empty and releases it at slot 0, so a record offered
-in any cycle of a period starts in the next period and the sequencer can
-keep the solver full. A period without a record sends an empty stage down
-the pipeline.
+a record whenever it is empty, so a record offered in any cycle of a period
+starts in the next period and the sequencer can keep the solver full. A
+period without a record sends an empty stage down the pipeline.
 
-The result register loads in slot 7 of the pixel's fifteenth period and
-holds until ``out_ready``. When a result is due while the register still
-holds the previous one, every register of the pipeline, the units and the
-slot counter hold for that cycle, so nothing is lost or reordered.
+``out_valid`` is high while the oldest entry holds both lifetimes, and
+``out_data``, ``out_first`` and ``out_line_end`` show that entry. The entry
+is freed in a cycle with ``out_valid`` and ``out_ready`` high.
 
-``busy`` is high while the input register, any pipeline stage or the result
-register holds a pixel, and in the cycle of a register access and the cycle
-after it, so that ``reg_rdata`` returns to 0 before the gate closes.
+``busy`` is high while the input register holds a record or any queue entry
+is taken, and in the cycle of a register access and the cycle after it, so
+that ``reg_rdata`` returns to 0 before the gate closes.
 
 Accuracy
 ^^^^^^^^
