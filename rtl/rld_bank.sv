@@ -27,11 +27,8 @@ module rld_bank (
     return first * (2 * SLOTS - first - 1) / 2 + second - first - 1;
   endfunction
 
-  logic [MACROS-1:0][SLOTS-1:0] issue_select;
-  logic [SLOTS-1:0]             issue_any;
-  logic [MACROS-1:0][SLOTS-1:0] fetch_slot;
-  logic [SLOTS-1:0]             slot_release;
-  logic [MACROS-1:0]            fetch_record;
+  logic [SLOTS-1:0] issue_select;
+  logic [SLOTS-1:0] fetch_slot;
 
   // entry register
   logic        entry_valid;
@@ -48,16 +45,16 @@ module rld_bank (
   assign entry_allocate = entry_valid & !entry_token & !(&slot_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       entry_valid <= 1'b0;
-      entry_address <= '0;
-      entry_record <= '0;
-    end else begin
+    else
       entry_valid <= evict_valid | (entry_valid & !entry_allocate & !entry_take_token);
-      if (evict_valid) begin
-        entry_address <= evict_addr;
-        entry_record <= evict_data;
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_valid) begin
+      entry_address <= evict_addr;
+      entry_record <= evict_data;
     end
   end
 
@@ -70,25 +67,22 @@ module rld_bank (
   assign slot_first_free = slot_free & (~slot_free + SLOTS'(1));
   assign slot_allocate = slot_first_free & {SLOTS{entry_allocate}};
 
-  // slot storage
+  // slot state
   logic [SLOTS-1:0]       slot_issued;
   logic [SLOTS-1:0][9:0]  slot_address;
   logic [SLOTS-1:0][63:0] slot_record;
-
-  assign issue_any = issue_select[0] | issue_select[1];
-  assign slot_release = fetch_slot[0] | fetch_slot[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_issued <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~slot_release) | slot_allocate;
-      slot_issued <= (slot_issued & ~slot_release) | issue_any;
+      slot_valid <= (slot_valid & ~fetch_slot) | slot_allocate;
+      slot_issued <= (slot_issued & ~fetch_slot) | issue_select;
     end
   end
 
-  // the slots are a small memory without reset, read only under a valid bit
+  // slot storage without reset, read only under a valid bit
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     always_ff @(posedge clk) begin
       if (slot_allocate[i]) begin
@@ -112,15 +106,15 @@ module rld_bank (
   end
 
   // slot age, set while the lower slot of the pair is older
+  // an age bit is written whenever either slot of its pair is allocated, so it
+  // is defined whenever both slots are valid and needs no reset
   logic [PAIRS-1:0]            slot_order;
   logic [SLOTS-1:0][SLOTS-1:0] slot_before;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_order_row
     for (genvar j = i + 1; j < SLOTS; j++) begin : g_order_column
       always_ff @(posedge clk) begin
-        if (!rst_n)
-          slot_order[pair_index(i, j)] <= 1'b0;
-        else if (slot_allocate[j])
+        if (slot_allocate[j])
           slot_order[pair_index(i, j)] <= 1'b1;
         else if (slot_allocate[i])
           slot_order[pair_index(i, j)] <= 1'b0;
@@ -139,61 +133,78 @@ module rld_bank (
   logic [MACROS-1:0] issue_clear;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       request_pending <= 1'b0;
-      request_address <= '0;
-      request_tag <= '0;
-    end else begin
+    else
       request_pending <= clear_valid | (request_pending & !(|issue_clear));
-      if (clear_valid) begin
-        request_address <= clear_addr;
-        request_tag <= clear_tag;
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_valid) begin
+      request_address <= clear_addr;
+      request_tag <= clear_tag;
     end
   end
 
-  // issue per macro, clear request first
-  logic [MACROS-1:0][SLOTS-1:0] slot_eligible;
-  logic [MACROS-1:0][SLOTS-1:0] slot_oldest;
-  logic [MACROS-1:0]            port_free;
-  logic [MACROS-1:0]            request_here;
-  logic [MACROS-1:0]            issue_record;
-  logic [MACROS-1:0]            issue_valid;
-  logic [MACROS-1:0][8:0]       oldest_address;
-  logic [MACROS-1:0][8:0]       issue_address;
-  logic [MACROS-1:0][63:0]      fetch_delta;
+  // issue, the clear request first on its macro and at most one record a
+  // cycle, the oldest waiting record whose macro port is free
+  logic [MACROS-1:0]      port_free;
+  logic [MACROS-1:0]      request_here;
+  logic [MACROS-1:0]      record_free;
+  logic [SLOTS-1:0]       slot_ready;
+  logic [SLOTS-1:0]       slot_oldest;
+  logic                   oldest_macro;
+  logic [8:0]             oldest_address;
+  logic [MACROS-1:0]      issue_record;
+  logic [MACROS-1:0]      issue_valid;
+  logic [MACROS-1:0][8:0] issue_address;
 
-  for (genvar m = 0; m < MACROS; m++) begin : g_issue
-    assign slot_eligible[m] = slot_valid & ~slot_issued & (m == 1 ? address_bits[9] : ~address_bits[9]);
-
-    for (genvar i = 0; i < SLOTS; i++) begin : g_oldest
-      assign slot_oldest[m][i] = slot_eligible[m][i] & !(|(slot_eligible[m] & slot_before[i]));
-    end
-
-    for (genvar k = 0; k < 9; k++) begin : g_address
-      assign oldest_address[m][k] = |(address_bits[k] & slot_oldest[m]);
-    end
-
+  for (genvar m = 0; m < MACROS; m++) begin : g_port
     assign request_here[m] = request_pending & (request_address[9] == 1'(m));
     assign issue_clear[m] = request_here[m] & port_free[m];
-    assign issue_record[m] = !request_here[m] & port_free[m] & (|slot_eligible[m]);
+    assign record_free[m] = port_free[m] & !request_here[m];
+  end
+
+  assign slot_ready = slot_valid & ~slot_issued & ((address_bits[9] & {SLOTS{record_free[1]}}) | (~address_bits[9] & {SLOTS{record_free[0]}}));
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_oldest
+    assign slot_oldest[i] = slot_ready[i] & !(|(slot_ready & slot_before[i]));
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : g_address
+    assign oldest_address[k] = |(address_bits[k] & slot_oldest);
+  end
+
+  assign oldest_macro = |(address_bits[9] & slot_oldest);
+  assign issue_select = slot_oldest;
+  assign issue_record[0] = (|slot_ready) & !oldest_macro;
+  assign issue_record[1] = (|slot_ready) & oldest_macro;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_issue
     assign issue_valid[m] = issue_clear[m] | issue_record[m];
-    assign issue_select[m] = slot_oldest[m] & {SLOTS{issue_record[m]}};
-    assign issue_address[m] = request_here[m] ? request_address[8:0] : oldest_address[m];
+    assign issue_address[m] = request_here[m] ? request_address[8:0] : oldest_address;
+  end
 
-    // fetch stage slot and delta
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        fetch_slot[m] <= '0;
-      else
-        fetch_slot[m] <= issue_select[m];
-    end
+  // slot of the record in the fetch and update stages
+  // the slot is released at the end of the fetch stage but read again in the
+  // update stage, which is safe because a freed slot is written at the end of
+  // the following cycle at the earliest
+  logic [SLOTS-1:0] update_slot;
+  logic [63:0]      update_delta;
 
-    for (genvar k = 0; k < 64; k++) begin : g_delta
-      assign fetch_delta[m][k] = |(record_bits[k] & fetch_slot[m]);
-    end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_slot <= '0;
+    else
+      fetch_slot <= issue_select;
+  end
 
-    assign fetch_record[m] = |fetch_slot[m];
+  always_ff @(posedge clk) begin
+    update_slot <= fetch_slot;
+  end
+
+  for (genvar k = 0; k < 64; k++) begin : g_delta
+    assign update_delta[k] = |(record_bits[k] & update_slot);
   end
 
   // macro pipelines
@@ -216,7 +227,7 @@ module rld_bank (
     .issue_word(issue_address[0][8:1]),
     .issue_half(issue_address[0][0]),
     .issue_tag(request_tag),
-    .fetch_delta(fetch_delta[0]),
+    .update_delta(update_delta),
     .port_free(port_free[0]),
     .return_valid(pipeline_return[0]),
     .return_record(pipeline_record[0]),
@@ -238,7 +249,7 @@ module rld_bank (
     .issue_word(issue_address[1][8:1]),
     .issue_half(issue_address[1][0]),
     .issue_tag(request_tag),
-    .fetch_delta(fetch_delta[1]),
+    .update_delta(update_delta),
     .port_free(port_free[1]),
     .return_valid(pipeline_return[1]),
     .return_record(pipeline_record[1]),
@@ -284,9 +295,9 @@ module rld_bank (
       token_pending <= entry_take_token | (token_pending & (|token_ahead));
       token_applied <= token_pending & !(|token_ahead);
       if (entry_take_token)
-        token_ahead <= slot_valid & ~slot_issued & ~issue_any;
+        token_ahead <= slot_valid & ~slot_issued & ~issue_select;
       else
-        token_ahead <= token_ahead & ~issue_any;
+        token_ahead <= token_ahead & ~issue_select;
     end
   end
 
@@ -295,7 +306,7 @@ module rld_bank (
   logic [3:0] credit_total;
   logic       credit_send;
 
-  assign credit_total = credit_owed + {3'd0, fetch_record[0]} + {3'd0, fetch_record[1]} + {3'd0, entry_take_token};
+  assign credit_total = credit_owed + {3'd0, |fetch_slot} + {3'd0, entry_take_token};
   assign credit_send = init_done & (credit_total != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -311,11 +322,11 @@ module rld_bank (
   end
 
   // returns to the sequencer
-  // at most one clear is in flight, so the two update stages are merged and
-  // the outputs stay at zero between returns
+  // at most one clear is in flight and each pipeline drives zero outside its
+  // return, so the two are ORed
   assign read_valid = |pipeline_return;
-  assign read_record = (pipeline_record[0] & {64{pipeline_return[0]}}) | (pipeline_record[1] & {64{pipeline_return[1]}});
-  assign read_tag = (pipeline_tag[0] & {3{pipeline_return[0]}}) | (pipeline_tag[1] & {3{pipeline_return[1]}});
+  assign read_record = pipeline_record[0] | pipeline_record[1];
+  assign read_tag = pipeline_tag[0] | pipeline_tag[1];
 
   // busy, from the previous cycle
   // the output pulses are kept in busy so that no gate timing can freeze one

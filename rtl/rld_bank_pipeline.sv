@@ -6,7 +6,7 @@ module rld_bank_pipeline (
   input  logic [7:0]   issue_word,
   input  logic         issue_half,
   input  logic [2:0]   issue_tag,
-  input  logic [63:0]  fetch_delta,
+  input  logic [63:0]  update_delta,
   output logic         port_free,
   output logic         return_valid,
   output logic [63:0]  return_record,
@@ -36,58 +36,28 @@ module rld_bank_pipeline (
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_clear <= 1'b0;
-      fetch_word <= '0;
-      fetch_half <= 1'b0;
-      fetch_tag <= '0;
     end else begin
       fetch_valid <= issue_valid;
       fetch_clear <= issue_clear;
-      fetch_word <= issue_word;
-      fetch_half <= issue_half;
-      fetch_tag <= issue_tag;
     end
   end
 
-  // update stage registers
-  logic        update_valid;
-  logic        update_clear;
-  logic        update_return;
-  logic [7:0]  update_word;
-  logic        update_half;
-  logic [2:0]  update_tag;
-  logic [63:0] update_old;
-  logic [63:0] update_other;
-  logic [63:0] update_delta;
-  logic [63:0] update_new;
+  always_ff @(posedge clk) begin
+    fetch_word <= issue_word;
+    fetch_half <= issue_half;
+    fetch_tag <= issue_tag;
+  end
 
-  // forwarding from the update stage
-  // a read issued one cycle behind an update to the same word misses that
-  // write, so its old record and other half come from the update stage
-  logic        same_word;
-  logic        take_memory;
-  logic        take_new;
-  logic        take_other;
-  logic [63:0] memory_old;
-  logic [63:0] memory_other;
-  logic [63:0] old_next;
-  logic [63:0] other_next;
+  // update stage control
+  logic       update_valid;
+  logic       update_clear;
+  logic [7:0] update_word;
+  logic       update_half;
+  logic [2:0] update_tag;
+  logic       init_last;
 
-  assign same_word = fetch_valid & update_valid & (fetch_word == update_word);
-  assign take_memory = fetch_valid & !same_word;
-  assign take_new = same_word & (fetch_half == update_half);
-  assign take_other = same_word & (fetch_half != update_half);
-
-  assign memory_old = fetch_half ? sram_read_data[127:64] : sram_read_data[63:0];
-  assign memory_other = fetch_half ? sram_read_data[63:0] : sram_read_data[127:64];
-
-  assign old_next = ({64{take_memory}} & memory_old) | ({64{take_new}} & update_new) | ({64{take_other}} & update_other);
-  assign other_next = ({64{take_memory}} & memory_other) | ({64{take_new}} & update_other) | ({64{take_other}} & update_new);
-
-  // memory clear after reset
-  // the clear runs through the update stage as 256 writes of a cleared record
-  // with a zero other half, counting words in update_word
-  logic init_last;
-
+  // the memory clear runs through the update stage as 256 writes of a zero
+  // word, counting words in update_word
   assign init_last = update_valid & (update_word == 8'hFF);
 
   always_ff @(posedge clk) begin
@@ -95,45 +65,55 @@ module rld_bank_pipeline (
       init_done <= 1'b0;
       update_valid <= 1'b0;
       update_clear <= 1'b0;
-      update_return <= 1'b0;
+      return_valid <= 1'b0;
       update_word <= '0;
     end else if (!init_done) begin
       init_done <= init_last;
       update_valid <= !init_last;
       update_clear <= 1'b1;
-      update_return <= 1'b0;
+      return_valid <= 1'b0;
       update_word <= update_word + {7'd0, update_valid};
     end else begin
       update_valid <= fetch_valid;
       update_clear <= fetch_clear;
-      update_return <= fetch_valid & fetch_clear;
+      return_valid <= fetch_valid & fetch_clear;
       update_word <= fetch_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_half <= 1'b0;
-      update_tag <= '0;
-      update_old <= '0;
-      update_other <= '0;
-      update_delta <= '0;
-    end else begin
-      update_half <= fetch_half;
-      update_tag <= fetch_tag;
-      update_old <= old_next;
-      update_other <= other_next;
-      update_delta <= fetch_delta;
-    end
+    update_half <= fetch_half;
+    update_tag <= fetch_tag;
+  end
+
+  // fetched word with forwarding
+  // a read issued one cycle behind an update of the same word misses that
+  // write, so the word is taken from the update stage instead; with no fetch
+  // the word is zero, which is also the data of the memory clear
+  logic         same_word;
+  logic         take_memory;
+  logic         take_update;
+  logic [127:0] update_data;
+
+  assign same_word = update_valid & (fetch_word == update_word);
+  assign take_memory = fetch_valid & !same_word;
+  assign take_update = fetch_valid & same_word;
+
+  always_ff @(posedge clk) begin
+    update_data <= ({128{take_memory}} & sram_read_data) | ({128{take_update}} & sram_write_data);
   end
 
   // field adders with whole-record saturation
+  logic [63:0]                       update_old;
   logic [rld_pkg::GATE_A_BITS:0]     gate_a_sum;
   logic [rld_pkg::GATE_B_BITS:0]     gate_b_sum;
   logic [rld_pkg::BACKGROUND_BITS:0] background_sum;
   logic [rld_pkg::MOMENT_BITS:0]     moment_sum;
   logic                              overflow;
   logic [63:0]                       sum_record;
+  logic [63:0]                       update_new;
+
+  assign update_old = update_half ? update_data[127:64] : update_data[63:0];
 
   assign gate_a_sum = {1'b0, update_old[GATE_A_MSB:rld_pkg::GATE_A_LSB]} + {1'b0, update_delta[GATE_A_MSB:rld_pkg::GATE_A_LSB]};
   assign gate_b_sum = {1'b0, update_old[GATE_B_MSB:rld_pkg::GATE_B_LSB]} + {1'b0, update_delta[GATE_B_MSB:rld_pkg::GATE_B_LSB]};
@@ -149,13 +129,12 @@ module rld_bank_pipeline (
   assign sram_enable = update_valid | issue_valid;
   assign sram_write = update_valid;
   assign sram_address = update_valid ? update_word : issue_word;
-  assign sram_write_data = update_half ? {update_new, update_other} : {update_other, update_new};
+  assign sram_write_data = update_half ? {update_new, update_data[63:0]} : {update_data[127:64], update_new};
 
   assign port_free = init_done & !update_valid;
 
-  assign return_valid = update_return;
-  assign return_record = update_old;
-  assign return_tag = update_tag;
+  assign return_record = update_old & {64{return_valid}};
+  assign return_tag = update_tag & {3{return_valid}};
   assign busy = fetch_valid | update_valid | !init_done;
 
 endmodule

@@ -36,7 +36,8 @@ module rld_sequencer (
   localparam logic [1:0] STATE_SWEEP = 2'd2;
   localparam logic [1:0] STATE_FINISH = 2'd3;
 
-  localparam int TAGS = 8;
+  // with requests eight cycles apart and returns within 16 cycles, at most
+  localparam int ENTRIES = 8;
   localparam logic [2:0] ISSUE_GAP = 3'd7;
 
   // inputs from the banks and partitions
@@ -45,6 +46,7 @@ module rld_sequencer (
   logic [7:0]  init_done_q;
   logic        return_valid;
   logic [2:0]  return_tag;
+  logic [2:0]  return_entry;
   logic [63:0] return_record;
   logic [63:0] merged_record;
   logic [2:0]  merged_tag;
@@ -67,16 +69,17 @@ module rld_sequencer (
       token_applied_q <= '0;
       init_done_q <= '0;
       return_valid <= 1'b0;
-      return_tag <= '0;
-      return_record <= '0;
     end else begin
       flushed_q <= flushed;
       token_applied_q <= token_applied;
       init_done_q <= bank_init_done;
       return_valid <= |read_valid;
-      return_tag <= merged_tag;
-      return_record <= merged_record;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag <= merged_tag;
+    return_record <= merged_record;
   end
 
   // frame-end command
@@ -151,9 +154,10 @@ module rld_sequencer (
   logic        issue_done;
   logic [2:0]  issue_gap;
   logic        issue_now;
-  logic [TAGS-1:0] slot_pending;
-  logic [TAGS-1:0] slot_full;
-  logic [TAGS-1:0] slot_issue;
+  logic [2:0]  issue_entry;
+  logic [ENTRIES-1:0] entry_pending;
+  logic [ENTRIES-1:0] entry_full;
+  logic [ENTRIES-1:0] entry_issue;
   logic [6:0]  issue_column;
   logic [5:0]  issue_line;
   logic [10:0] issue_quadrant_pixel;
@@ -166,8 +170,9 @@ module rld_sequencer (
   assign issue_quadrant_pixel = {issue_line[4:0], issue_column[5:0]};
   assign issue_bank = {issue_line[5], issue_column[6], rld_pkg::pixel_bank(issue_quadrant_pixel)};
 
-  assign issue_now = (state == STATE_SWEEP) & !issue_done & (issue_gap == 3'd0) & !slot_pending[issue_pixel[2:0]] & !slot_full[issue_pixel[2:0]];
-  assign slot_issue = {{(TAGS-1){1'b0}}, issue_now} << issue_pixel[2:0];
+  assign issue_entry = issue_pixel[2:0];
+  assign issue_now = (state == STATE_SWEEP) & !issue_done & (issue_gap == 3'd0) & !entry_pending[issue_entry] & !entry_full[issue_entry];
+  assign entry_issue = {{(ENTRIES-1){1'b0}}, issue_now} << issue_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,57 +193,58 @@ module rld_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       clear_valid <= '0;
-      clear_addr <= '0;
-      clear_tag <= '0;
-    end else begin
+    else
       clear_valid <= {7'd0, issue_now} << issue_bank;
-      if (issue_now) begin
-        clear_addr <= rld_pkg::record_address(issue_quadrant_pixel);
-        clear_tag <= issue_pixel[2:0];
-      end
-    end
   end
 
-  // reorder buffer, one slot per tag
-  logic [TAGS-1:0][63:0] slot_record;
-  logic [TAGS-1:0]       slot_return;
-  logic [TAGS-1:0]       slot_unload;
-  logic [12:0]           output_pixel;
-  logic                  output_load;
-  logic                  pixel_last;
+  always_ff @(posedge clk) begin
+    clear_addr <= rld_pkg::record_address(issue_quadrant_pixel);
+    clear_tag <= issue_pixel[2:0];
+  end
 
-  assign slot_return = {{(TAGS-1){1'b0}}, return_valid} << return_tag;
+  // reorder buffer, entry selected by the low tag bits
+  logic [ENTRIES-1:0][63:0] entry_record;
+  logic [ENTRIES-1:0]       entry_return;
+
+  assign return_entry = return_tag;
+  logic [ENTRIES-1:0]       entry_unload;
+  logic [12:0]              output_pixel;
+  logic [2:0]               output_entry;
+  logic                     output_load;
+  logic                     pixel_last;
+
+  assign entry_return = {{(ENTRIES-1){1'b0}}, return_valid} << return_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_pending <= '0;
-      slot_full <= '0;
+      entry_pending <= '0;
+      entry_full <= '0;
     end else begin
-      slot_pending <= (slot_pending | slot_issue) & ~slot_return;
-      slot_full <= (slot_full | slot_return) & ~slot_unload;
+      entry_pending <= (entry_pending | entry_issue) & ~entry_return;
+      entry_full <= (entry_full | entry_return) & ~entry_unload;
     end
   end
 
-  // small memory without reset, read only while full
-  for (genvar t = 0; t < TAGS; t++) begin : g_slot
+  // entry data without reset, read only while full
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (slot_return[t])
-        slot_record[t] <= return_record;
+      if (entry_return[e])
+        entry_record[e] <= return_record;
     end
   end
 
   // hand-off to the solver
-  assign output_load = slot_full[output_pixel[2:0]] & (!pixel_valid | pixel_ready);
-  assign slot_unload = {{(TAGS-1){1'b0}}, output_load} << output_pixel[2:0];
+  assign output_entry = output_pixel[2:0];
+  assign output_load = entry_full[output_entry] & (!pixel_valid | pixel_ready);
+  assign entry_unload = {{(ENTRIES-1){1'b0}}, output_load} << output_entry;
   assign last_handoff = pixel_valid & pixel_ready & pixel_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_pixel <= '0;
       pixel_valid <= 1'b0;
-      pixel_record <= '0;
       pixel_first <= 1'b0;
       pixel_line_end <= 1'b0;
       pixel_last <= 1'b0;
@@ -247,13 +253,17 @@ module rld_sequencer (
     end else if (output_load) begin
       output_pixel <= output_pixel + 13'd1;
       pixel_valid <= 1'b1;
-      pixel_record <= slot_record[output_pixel[2:0]];
       pixel_first <= output_pixel == 13'd0;
       pixel_line_end <= &output_pixel[6:0];
       pixel_last <= &output_pixel;
     end else if (pixel_ready) begin
       pixel_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load)
+      pixel_record <= entry_record[output_entry];
   end
 
   // registers
@@ -297,7 +307,7 @@ module rld_sequencer (
   always @(posedge clk) begin
     if (rst_n) begin
       assert ((read_valid & (read_valid - 8'd1)) == 8'd0);
-      assert (!return_valid || slot_pending[return_tag]);
+      assert (!return_valid || entry_pending[return_entry]);
     end
   end
 

@@ -43,8 +43,9 @@ port                dir   width  meaning
 =================== ===== ====== ===========================================================
 
 ``read_valid``, ``read_record`` and ``read_tag`` come from the update stage
-registers of the two pipelines through one AND-OR level. At most one
-read-and-clear is in flight in a bank, so the two never return together.
+registers of the two pipelines through the half-word select, an AND with the
+return bit and an OR of the two pipelines. At most one read-and-clear is in
+flight in a bank, so the two never return together.
 
 Input buffer
 ^^^^^^^^^^^^
@@ -56,17 +57,21 @@ arrives. When every slot is taken the entry register holds its record, and
 because the partition has then spent all eight credits no other record can
 arrive behind it.
 
-Each macro issues the oldest waiting record for that macro. Age is kept as one
-bit for each pair of slots, written when a slot is allocated, so records for
-one macro keep their order while records for the other macro may pass them.
-A slot stays allocated through the fetch stage, where its 64-bit record is
-copied into the pipeline, and its credit is returned at the end of that stage.
-Credits freed in one cycle (up to three, two slots and a token) are counted
-and sent as one pulse per cycle.
+The bank issues at most one record per cycle, the oldest waiting record whose
+macro port is free and has no read-and-clear request waiting for it. Age is
+kept as one bit for each pair of slots, written when a slot is allocated, so
+records for one macro keep their order while records for the other macro may
+pass them. A slot is released at the end of the fetch stage and its credit is
+returned in the next cycle. Its record is read once more in the update stage,
+through a registered one-hot select shared by both pipelines. This is safe
+because a released slot is written at the end of the following cycle at the
+earliest. Credits freed in one cycle (up to two, a slot and a token) are
+counted and sent as one pulse per cycle.
 
-The slots are a small memory. Their address and record flops have no reset
-and are read only through the one-hot select of a valid slot. The valid,
-issued and age bits are reset.
+The entry register and the slots are a small memory. Their address and record
+flops have neither reset nor any use outside a valid entry, and neither have
+the age bits, because every age bit of two valid slots was written when the
+younger one was allocated. The valid and issued bits are reset.
 
 Counted from the cycle in which ``evict_valid`` is high, a record is in the
 entry register in cycle 1, in a slot in cycle 2, issued in cycle 2 at the
@@ -80,25 +85,32 @@ Each macro has its own pipeline of three stages, counted from the issue.
 ===== ======== ============================================================================
 cycle stage    work
 ===== ======== ============================================================================
-0     issue    oldest waiting record of the macro selected, or the read-and-clear request
-               for this macro ahead of it; read of its word on the macro port
-1     fetch    word out of the macro; forwarding selects the record half (old record) and
-               the other half; the record's delta copied from its slot, slot released;
-               all three registered
-2     update   four field adds with saturation, or a zero record for a read-and-clear;
-               half-word merge with the other half; word written on the macro port
+0     issue    the read-and-clear request for this macro, or the oldest waiting record
+               whose macro port is free; read of its word on the macro port
+1     fetch    word out of the macro, or the word being written by the update stage
+               (forwarding), registered whole; slot released
+2     update   record half selected from the word; record read from its slot; four
+               field adds with saturation, or a zero record for a read-and-clear;
+               the new record merged into the word, which is written on the macro port
 ===== ======== ============================================================================
 
-The write of the update stage takes the macro port. A record may therefore
-issue in cycle t only when no record issued in cycle t-2, and one macro
-sustains one update every two cycles (two issues in a row, then two writes).
-The two macros work in parallel, so a bank can take one record per cycle when
-the records alternate between macros in pairs.
+The fetch and update stages keep the word, the half, the tag and the fetch
+stage's word address in flops without reset, qualified by the valid and clear
+bits of their stage, which are reset. The update stage's word address is
+reset because it counts the memory clear. The word register takes a new value
+every cycle and needs no enable.
 
-The timing-critical loop is the update stage. It starts at the registered old
-record, passes the field adders, the saturation and clear select and the
-half-word merge, and ends at the macro's write-data pins and, through the
-forwarding select, at the fetch stage's old-record register. The macro's
+The write of the update stage takes the macro port. A record may therefore
+issue on a macro in cycle t only when nothing issued on it in cycle t-2, and
+one macro sustains one update every two cycles (two issues in a row, then two
+writes). The two macros work in parallel, so a bank can take one record per
+cycle when the records alternate between macros in pairs.
+
+The update stage has two long paths, both ending at the macro's write-data
+pins and, through the forwarding select, at the fetch stage's word register.
+One starts at the registered word and passes the half select, the field
+adders, the saturation and clear select and the merge. The other starts at the
+registered slot select and adds the slot read ahead of the adders. The macro's
 clock-to-output (about 240 ps at the slow corner) is spent in the fetch stage,
 which has only the forwarding select after it.
 
@@ -108,15 +120,17 @@ Forwarding
 The macro read of cycle t returns the word as written up to cycle t-1. The
 only write it can miss is that of the update in the stage ahead, which writes
 in cycle t+1. The fetch stage compares its word address with the update
-stage's and selects as follows.
+stage's and loads the word register as follows.
 
-===================================== ========================== ==========================
-fetch stage against update stage      old record from            other half from
-===================================== ========================== ==========================
-other word, or no update              macro read data            macro read data
-same word, same half                  new record of the update   other half of the update
-same word, other half                 other half of the update   new record of the update
-===================================== ========================== ==========================
+===================================== ==========================================
+fetch stage against update stage      word register loads
+===================================== ==========================================
+no fetch                              zero
+other word, or no update              macro read data
+same word                             write data of the update stage
+===================================== ==========================================
+
+The zero of an empty fetch stage is also the data of the memory clear.
 
 A younger update to the same word can therefore issue in the cycle after the
 older one (cycle 1) and is written in cycle 3, three cycles after the older
@@ -165,8 +179,8 @@ Frame-end token
 A record of all zeros in the entry register is the token. It takes no slot
 and its credit is returned in the next cycle. When it leaves the entry
 register, every slot whose record is still waiting to issue is marked as
-ahead of it. The marks are cleared as those records issue, in either macro,
-and ``token_applied`` pulses in the cycle after the last mark has gone. Every
+ahead of it. The marks are cleared as those records issue, and
+``token_applied`` pulses in the cycle after the last mark has gone. Every
 record that came before the token is then at least in the fetch stage, so a
 later read-and-clear of its word finds it through forwarding or in the macro.
 A second token waits in the entry register until the first has been applied.
@@ -176,8 +190,8 @@ Memory clear and credits after reset
 
 After the core reset each pipeline writes zero into the 256 words of its macro
 through its update stage, both macros in parallel, with the update stage's
-word register as the counter. Counted from the first cycle with ``rst_n``
-high, the writes take cycles 1 to 256, ``init_done`` is high from cycle 258
+word address register as the counter. Counted from the first cycle with
+``rst_n`` high, the writes take cycles 1 to 256, ``init_done`` is high from cycle 258
 and the eight credits leave as pulses in cycles 259 to 266. The credit count
 resets to eight and is held back until ``init_done``. No record can arrive
 before, because the partition holds no credit.
@@ -196,20 +210,26 @@ Size
 ^^^^
 
 The project's synthesis script (``flow/synth.tcl``, ASAP7, slow corner) gives
-the following for one bank. The loop delays are from OpenSTA on that netlist
-with ideal clocks and wires.
+the following for one bank. The path delays are from OpenSTA on that netlist
+with ideal clocks and wires, 28.23 ps of uncertainty, a 5% late derate on
+cells and 10% on the macros.
 
-============================================ ===========
-item                                         value
-============================================ ===========
-cells, one bank (two macros included)        8,276
-cells of one ``rld_bank_pipeline``           2,149
-flops, one bank                              1,116
-flops of the buffer (entry and slots)        593
-update loop, old record to write-data pins   452 ps
-update loop, old record to itself            427 ps
-macro output to the fetch registers          343 ps
-============================================ ===========
+================================================ ===========
+item                                             value
+================================================ ===========
+cells, one bank (two macros included)            6,637
+cells of ``rld_bank`` without the pipelines      3,208
+cells of one ``rld_bank_pipeline``               1,715
+flops, one bank                                  988
+flops of the buffer (entry and slots)            592
+flops of one pipeline                            158
+slot select to write-data pins (worst path)      668 ps
+word register to write-data pins                 461 ps
+word register to itself                          451 ps
+macro output to the word register                269 ps
+port state to the macro address pins             575 ps
+================================================ ===========
 
-Most of the cells are flops with their reset and load logic. The eight banks
-come to about 66,000 cells.
+The worst path leaves 195 ps of the 863 ps that remain after the
+uncertainty and the macro's setup. The buffer's enable muxes and the slot
+read select are most of the cells of ``rld_bank``.

@@ -77,24 +77,29 @@ tag                p[2:0]
 
 One read-and-clear leaves every eight cycles, as a one-cycle
 ``clear_valid[bank]`` with ``clear_addr`` and ``clear_tag``, all from flops.
-A request is issued only when the reorder buffer entry of its tag is empty,
-so a solver that falls behind slows the sweep instead of overrunning the
-buffer.
+A request is issued only when its reorder buffer entry is empty, so a solver
+that falls behind slows the sweep instead of overrunning the buffer.
+``clear_addr`` and ``clear_tag`` are loaded in every cycle and mean something
+only with ``clear_valid``.
 
 Reorder buffer and hand-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The buffer has one 64-bit entry per tag. An entry is pending from the issue
-until the bank's return with that tag, and full from the return until the
-record moves to the output register. Returns are taken in any order. At most
-one bank returns in a cycle, because requests are eight cycles apart and a
-bank returns 3 to 5 cycles after the request, so the eight returns are merged
-by an AND-OR and registered once on entry.
+The buffer has eight 64-bit entries, and a request uses the entry given by
+its tag. Requests are eight cycles apart and return within 16 cycles, so at
+most three are outstanding, and the other entries hold records while the
+solver falls behind without stopping the sweep. An entry is pending
+from the issue until the bank's return with its tag, and full from the return
+until the record moves to the output register. Returns are taken in any
+order. At most one bank returns in a cycle, because requests are eight cycles
+apart and a bank returns 3 to 5 cycles after the request, so the eight
+returns are merged by an AND-OR and registered once on entry.
 
 The output register holds ``pixel_valid``, ``pixel_record``, ``pixel_first``
 and ``pixel_line_end``. It loads the entry of the next pixel in raster order
 when that entry is full and the register is empty or being taken
-(``pixel_valid`` and ``pixel_ready``). ``pixel_first`` marks pixel (0, 0) and
+(``pixel_valid`` and ``pixel_ready``). ``pixel_record`` is meaningful only
+while ``pixel_valid`` is high. ``pixel_first`` marks pixel (0, 0) and
 ``pixel_line_end`` marks every pixel with x = 127.
 
 Frame membership
@@ -143,16 +148,20 @@ Interface timing
 
 The banks are up to 200 um away. ``clear_valid``, ``clear_addr`` and
 ``clear_tag`` leave from flops and are registered on entry in the bank.
-``read_valid``, ``read_record`` and ``read_tag`` leave the bank one AND-OR
-level after its update stage registers and reach the entry register here
-through the eight-way merge. ``flushed``, ``token_applied`` and
-``bank_init_done`` are registered on entry. Every one of these paths is a
-flop, at most four gate levels and one buffered wire across half the die, so
-no register stage is added on the way in either direction.
+``read_valid``, ``read_record`` and ``read_tag`` leave the bank three gate
+levels after its update stage registers (half-word select, return AND, OR of
+the two pipelines, 285 ps in the bank's synthesized netlist) and reach the
+entry register here through the eight-way merge. ``flushed``,
+``token_applied`` and ``bank_init_done`` are registered on entry. Every one of
+these paths is a flop, at most six gate levels and one buffered wire across
+half the die, so no register stage is added on the way in either direction.
 
 Size
 ^^^^
 
-The project's synthesis script gives 4,588 cells with 801 flops. The reorder
-buffer accounts for 512 of the flops and, like the bank's slots, its data
-flops have no reset because each entry is read only while it is full.
+The project's synthesis script gives 2,697 cells with 536 flops. The entry
+register, the reorder buffer, ``pixel_record``, ``clear_addr`` and
+``clear_tag`` are data flops without reset, because each is read only under
+a valid, full or pending bit. The entry register and the request registers
+take a new value every cycle, so they need no enable either. The control
+bits, counters, state and every register on the register bus are reset.
