@@ -39,5 +39,7 @@ clean:
 	rm -rf build/rld_channel build/llanidloes_rld build/signoff
 
 -include flow/rld_channel.mk
+-include flow/rld_channel_back.mk
 -include flow/llanidloes_rld.mk
+-include flow/scan_shift.mk
 -include model/murphi/model.mk

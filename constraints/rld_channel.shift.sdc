@@ -1,0 +1,47 @@
+set scan_period 10000
+
+# clocks
+# In shift, scan_clk reaches the partition on all three clock pins, since
+# the top muxes it onto core_clk and ring_clk and u_ev_clk_mux takes it from
+# the scan_clk pin in place of ev_clk.
+create_clock -name scan_clk -period $scan_period [get_ports {scan_clk core_clk ring_clk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# mode
+# Shift holds scan_mode and scan_en high, which opens u_core_gate through its
+# test enable and selects scan_clk in u_ev_clk_mux.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+# ev_clk is idle and deselected during shift
+set_case_analysis 0 [get_ports ev_clk]
+# the raw resets are held inactive during shift
+set_case_analysis 1 [get_ports ev_rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# functional ports, registered on both sides of the boundary
+set inputs [get_ports {core_rst_n evict0_credit evict1_credit ctl_flush ev_data[*] ev_valid ring_in_valid ring_in_data[*]}]
+set outputs [get_ports {ev_credit evict0_valid evict0_addr[*] evict0_data[*] evict1_valid evict1_addr[*] evict1_data[*] ctl_flushed ctl_wake ring_out_valid ring_out_data[*]}]
+set budget [expr {0.6 * $scan_period}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# scan ports
+# The top passes scan_in and scan_out to its pins without a register, so of
+# each period the partition keeps 60%, the top's wires 20% and the outside 20%.
+set scan_budget [expr {0.4 * $scan_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
