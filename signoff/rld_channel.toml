@@ -48,6 +48,37 @@ modes = ["func"]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3764]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3764]
+
+# shift: every functional port on scan_clk, registered on both sides
+[[timing.port]]
+name = ["core_rst_n", "evict0_credit", "evict1_credit", "ctl_flush", "ev_data*", "ev_valid", "ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["ev_credit", "evict0_valid", "evict0_addr*", "evict0_data*", "evict1_valid", "evict1_addr*", "evict1_data*", "ctl_flushed", "ctl_wake", "ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
