@@ -46,7 +46,7 @@ $gate setOrient [$top_row getOrient]
 $gate setLocation $x $row_y
 $gate setPlacementStatus FIRM
 
-global_placement -timing_driven -skip_io -density $place_density
+global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max
