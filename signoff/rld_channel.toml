@@ -6,6 +6,10 @@ synth = "build/rld_channel/1_synth.v"
 odb = "build/rld_channel/6_final.odb"
 gds = "build/rld_channel/6_final.gds"
 
+# the top's memories, simulated by the bench around the partition
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_channel.func.sdc"]
