@@ -51,7 +51,10 @@ that counts correctly never holds more than eight.
 
 A word sent during an ev reset is ignored and costs no credit. Words sent
 before or during a core reset are discarded by the partition, and their
-credits come back after the core reset ends.
+credits come back after the core reset ends. The core reset reaches the
+write side through a synchronizer in ``ev_clk<q>``, so words sent in the
+first 6 ``ev_clk<q>`` cycles after ``core_rst_n`` rises may be discarded as
+well, with their credits returned in the same way.
 
 Result port
 ~~~~~~~~~~~
@@ -109,7 +112,10 @@ address name          access reset   function
 ======= ============= ====== ======= ==================================================
 
 A frame-end command is refused, and REFUSED counts it, while a read-out or
-the memory clear after a core reset is in progress.
+the memory clear after a core reset is in progress. A read-out is in
+progress from the command until the sequencer has handed the frame's last
+pixel to the solver, so up to 40 results of a frame can still be on their
+way to the result port when the next command is accepted.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -363,6 +363,7 @@ def case_reset_core():
                 case.send(q, pair_words(scene_events(case, scene, q, 40, later)))
         script.end()
     case.reject_values()
+    case.values[5] = solver.default_config()["RLD_SCALE"]
     case.exact_frame(frame_tags(tags))
     return case
 
@@ -579,6 +580,7 @@ def case_stalls():
         case.scripts[q].end()
     case.reject_values()
     case.values[4] = 60
+    case.exact_frame()
     case.exact_frame()
     return case
 

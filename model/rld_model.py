@@ -46,26 +46,15 @@ BACKGROUND = 3
 REJECT_COUNT_MAX = 0xFFFF
 
 # partition register addresses
-OFFSET_BASE = 0x00
 A_START = 0x40
 A_END = 0x41
 B_START = 0x42
 B_END = 0x43
 BG_START = 0x44
 BG_END = 0x45
-REJECT_COUNT = 0x48
-CHANNEL_STATUS = 0x49
 
 WINDOW_REGISTERS = {A_START: "a_start", A_END: "a_end", B_START: "b_start",
                     B_END: "b_end", BG_START: "bg_start", BG_END: "bg_end"}
-
-# top register addresses
-ID = 0x00
-CONTROL = 0x01
-TOP_STATUS = 0x02
-REFUSED = 0x03
-FRAME_COUNT = 0x04
-ID_VALUE = 0x52D1
 
 # ring packets
 OP_WRITE = 0x1
@@ -170,13 +159,6 @@ def pack_record(record):
     gate_a, gate_b, background, moment = record
     return ((gate_a << GATE_A_LSB) | (gate_b << GATE_B_LSB)
             | (background << BACKGROUND_LSB) | (moment << MOMENT_LSB))
-
-
-def unpack_record(value):
-    return ((value >> GATE_A_LSB) & FIELD_MAX[0],
-            (value >> GATE_B_LSB) & FIELD_MAX[1],
-            (value >> BACKGROUND_LSB) & FIELD_MAX[2],
-            (value >> MOMENT_LSB) & FIELD_MAX[3])
 
 
 def raster_location(index):

@@ -20,6 +20,7 @@ module llanidloes_rld_tb;
   localparam logic [7:0] TOP_STATUS = 8'h02;
   localparam logic [7:0] TOP_REFUSED = 8'h03;
   localparam logic [7:0] TOP_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] SOLVER_RLD_SCALE = 8'h10;
   localparam logic [7:0] CH_A_START = 8'h40;
   localparam logic [7:0] CH_A_END = 8'h41;
   localparam logic [7:0] CH_B_START = 8'h42;
@@ -179,7 +180,7 @@ module llanidloes_rld_tb;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     set_ev_period(2000);
 
-    // started here, once the periods are set, so no generator runs on a random start value
+    // the generators start only now, because a gate-level run fills unset variables with random values
     fork
       forever begin
         #(core_low_ps / 1000.0);
@@ -427,7 +428,7 @@ module llanidloes_rld_tb;
     end
   endtask
 
-  // every credit must come back once traffic stops, so none has drifted
+  // all eight credits are back once traffic stops
   task automatic wait_credits(input real timeout_ns);
     real start;
     bit reached;
@@ -445,7 +446,7 @@ module llanidloes_rld_tb;
     end
   endtask
 
-  // credits stay low during a core reset, once the reset has passed its synchronizer
+  // no credit during a core reset, once the reset has passed its synchronizer
   real core_reset_since;
   initial core_reset_since = 0.0;
 
@@ -463,6 +464,9 @@ module llanidloes_rld_tb;
   endtask
 
   // ring host
+  int ring_edges;
+  int ring_first_edge;
+  int ring_rx_first_edge;
   int ring_rx_count;
   int ring_rx_nibbles;
   int ring_expected_count;
@@ -470,10 +474,14 @@ module llanidloes_rld_tb;
   logic [31:0] ring_rx_packet;
   real ring_request_time;
   bit ring_abort;
+  bit ring_check_latency;
 
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = 4'd0;
+    ring_edges = 0;
+    ring_first_edge = 0;
+    ring_rx_first_edge = 0;
     ring_rx_count = 0;
     ring_rx_nibbles = 0;
     ring_expected_count = 0;
@@ -481,14 +489,18 @@ module llanidloes_rld_tb;
     ring_rx_packet = 32'd0;
     ring_request_time = 0.0;
     ring_abort = 1'b0;
+    ring_check_latency = 1'b1;
   end
 
   always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
     if (ring_rst_n !== 1'b1) begin
       ring_rx_nibbles = 0;
     end else if (ring_out_valid === 1'b1) begin
       if (ring_rx_nibbles == 8)
         fail("ring_out holds valid past eight nibbles");
+      if (ring_rx_nibbles == 0)
+        ring_rx_first_edge = ring_edges;
       ring_rx_shift = {ring_rx_shift[27:0], ring_out_data};
       ring_rx_nibbles = ring_rx_nibbles + 1;
       if (ring_rx_nibbles == 8) begin
@@ -507,6 +519,8 @@ module llanidloes_rld_tb;
     for (int i = 7; i >= 8 - nibbles; i--) begin
       @(posedge ring_clk);
       #1.0;
+      if (i == 7)
+        ring_first_edge = ring_edges;
       if (ring_abort || ring_rst_n !== 1'b1) begin
         ring_in_valid = 1'b0;
         ring_in_data = 4'd0;
@@ -528,6 +542,8 @@ module llanidloes_rld_tb;
 
   task automatic ring_access(input logic [31:0] request, output logic [31:0] response);
     int waited;
+    int latency;
+    bit executed;
     if (ring_rx_count != ring_expected_count)
       fail($sformatf("unexpected ring packet %08h", ring_rx_packet));
     ring_send(request);
@@ -540,6 +556,14 @@ module llanidloes_rld_tb;
         fail($sformatf("no ring response to %08h", request));
     end
     response = ring_rx_packet;
+
+    // latency from pin to pin, 52 cycles plus 4 or 5 where a node executes the request
+    latency = ring_rx_first_edge - ring_first_edge - 1;
+    executed = (request[27:24] == OP_WRITE || request[27:24] == OP_READ) && request[31:28] <= 4'd4;
+    if (ring_check_latency && !executed && latency != 52)
+      fail($sformatf("packet %08h passed the ring in %0d cycles, not 52", request, latency));
+    if (ring_check_latency && executed && latency != 56 && latency != 57)
+      fail($sformatf("request %08h answered in %0d cycles, not 56 or 57", request, latency));
   endtask
 
   task automatic ring_write(input int node, input logic [7:0] address, input logic [15:0] value);
@@ -675,11 +699,15 @@ module llanidloes_rld_tb;
       end else begin
         ready_next = (int'(lfsr[31:25]) % 100) < ready_percent;
       end
+    end else if (ready_mode == 2) begin
+      ready_next = 1'b0;
     end else begin
       ready_next = 1'b1;
     end
-    #0.1;
-    res_ready = ready_next;
+    if (res_ready !== ready_next) begin
+      #0.1;
+      res_ready = ready_next;
+    end
   end
 
   task automatic sample_result();
@@ -738,7 +766,6 @@ module llanidloes_rld_tb;
     end
   endtask
 
-  // tags: exact, split across two frames, count bound, unchecked
   task automatic check_frame(input int frame);
     int index;
     logic [51:0] entry;
@@ -765,8 +792,8 @@ module llanidloes_rld_tb;
       fail($sformatf("%0d results of read-out %0d differ from the model", mismatches, frame + 1));
   endtask
 
-  // a pixel whose events straddle a read-out: the counts add up, and the
-  // frame that holds every event of the pixel shows the whole record
+  // a pixel whose events straddle a read-out has counts that add up, and a
+  // frame that holds all of its events shows the whole record
   task automatic check_split(input int first, input int second, input logic [47:0] empty_result);
     int index;
     logic [47:0] whole;
@@ -959,24 +986,34 @@ module llanidloes_rld_tb;
     load_expected(0, {CASES, "reset_core_f0.hex"});
     startup(1'b0);
 
-    // a long core reset with a ring write held across it
-    #3.1;
-    core_rst_n = 1'b0;
-    #60;
-    ring_done = 1'b0;
-    fork
-      begin
-        ring_write(3, CH_A_START, 16'h03F0);
-        ring_done = 1'b1;
-      end
-      begin
-        #1200;
-        if (ring_done)
-          fail("a ring write completed during a core reset");
-        core_rst_n = 1'b1;
-      end
-    join
-    ring_expect(3, CH_A_START, 16'h03F0, "ring write held across a core reset");
+    // long core resets, each with a ring write held across it, one node at a time
+    for (int node = 0; node <= QUADRANTS; node++) begin
+      #3.1;
+      core_rst_n = 1'b0;
+      #60;
+      ring_done = 1'b0;
+      ring_check_latency = 1'b0;
+      fork
+        begin
+          if (node == 0)
+            ring_write(0, SOLVER_RLD_SCALE, 16'h1357);
+          else
+            ring_write(node, CH_A_START, 16'h03F0 + 16'(node));
+          ring_done = 1'b1;
+        end
+        begin
+          #1200;
+          if (ring_done)
+            fail("a ring write completed during a core reset");
+          core_rst_n = 1'b1;
+        end
+      join
+      ring_check_latency = 1'b1;
+      if (node == 0)
+        ring_expect(0, SOLVER_RLD_SCALE, 16'h1357, "ring write held across a core reset");
+      else
+        ring_expect(node, CH_A_START, 16'h03F0 + 16'(node), "ring write held across a core reset");
+    end
     ring_expect(0, TOP_STATUS, 16'h0000, "top status after the memory clear");
     wait_credits(20000.0);
 
@@ -1008,6 +1045,7 @@ module llanidloes_rld_tb;
       fail("frame end after the core reset was not sent at once");
     ring_expect(0, TOP_REFUSED, 16'd1, "frame end during the memory clear");
     ring_expect(3, CH_A_START, 16'h0400, "gate A start after a core reset");
+    ring_expect(0, SOLVER_RLD_SCALE, values[5][15:0], "solver scale after a core reset");
 
     settle();
     check_reject_counts(0);
@@ -1215,17 +1253,42 @@ module llanidloes_rld_tb;
   endtask
 
   task automatic run_stalls();
+    real command_time;
+    logic [15:0] status;
+    logic [15:0] refused;
     load_scripts("stalls");
     load_values("stalls");
     load_expected(0, {CASES, "stalls_f0.hex"});
+    load_expected(1, {CASES, "stalls_f1.hex"});
     startup(1'b0);
     apply_config("stalls");
     go_all();
     settle();
     ready_mode = 1;
     ready_percent = int'(values[4]);
-    readout(0, readout_first);
+    expect_readout(0);
+    frame_end(command_time);
+
+    // the last results held back while the next frame end arrives, which is
+    // refused exactly when the top still reports the read-out in progress
+    while (results_seen < FRAME_PIXELS - 12)
+      core_wait(1);
+    ready_mode = 2;
+    core_wait(300);
+    ring_read(0, TOP_STATUS, status);
+    ring_write(0, TOP_CONTROL, 16'h0001);
+    ring_read(0, TOP_REFUSED, refused);
+    if (refused !== {15'd0, status[0]})
+      fail($sformatf("frame end with status %04h gave %0d refusals", status, refused));
+    if (status[0] == 1'b0)
+      expect_readout(1);
+    ready_mode = 1;
+    wait_readout(0, 200000.0);
     check_frame(0);
+    if (status[0] == 1'b0) begin
+      wait_readout(1, 200000.0);
+      check_frame(1);
+    end
     ready_mode = 0;
     expect_idle_status();
   endtask
@@ -1256,7 +1319,7 @@ module llanidloes_rld_tb;
       ring_expect(0, values[32 + i][7:0], 16'h0000, "unmapped top register");
     end
 
-    // solver registers: reset value, then a write and a read back
+    // solver registers read at reset, written and read back
     for (int i = 0; i < 16; i++) begin
       if (values[48 + i][31] == 1'b1) begin
         ring_expect(0, 8'h10 + 8'(i), values[48 + i][15:0], "solver register reset value");

@@ -192,14 +192,14 @@ module rld_event_sender #(
       else if (running)
         step();
     end
+
+    // inputs change 0.2 ns after the edge, because a clock that reaches the
+    // design through a mux can otherwise see them on the edge that launched them
+    if (valid !== drive_valid || (drive_valid && data !== drive_data)) begin
+      valid <= #0.2 drive_valid;
+      data <= #0.2 drive_data;
+    end
   end
 
-  // inputs change a little after the edge, so no simulator can let the
-  // design see them on the edge that launched them
-  always @(posedge clk) begin
-    #0.2;
-    valid = drive_valid;
-    data = drive_data;
-  end
 
 endmodule

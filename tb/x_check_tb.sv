@@ -145,7 +145,6 @@ module x_check_tb;
     end
   end
 
-
   task automatic fail(input string reason);
     $display("X CHECK FAIL %s at %0.3f ns", reason, $realtime);
     $finish;
