@@ -114,8 +114,8 @@ address name          access reset   function
 A frame-end command is refused, and REFUSED counts it, while a read-out or
 the memory clear after a core reset is in progress. A read-out is in
 progress from the command until the sequencer has handed the frame's last
-pixel to the solver, so up to 40 results of a frame can still be on their
-way to the result port when the next command is accepted.
+pixel to the solver, so the results of the frame's last pixels can still be
+on their way to the result port when the next command is accepted.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
