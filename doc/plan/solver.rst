@@ -260,20 +260,32 @@ The reciprocal unit is busy in all eight slots, multipliers 0 and 1 in all
 eight, multiplier 2 in seven and multiplier 3 in six. Values that live
 longer than eight cycles are held in short shift chains that move at their
 own write slot (x, r21), and the reserved flags travel with the pixel in a
-fifteen-stage chain that moves at slot 0.
+fifteen-stage chain that moves at slot 0. Values of a fixed age (q, u, k
+and the shift of delta) pass through delay lines that move in every cycle.
+
+The slot is kept as a one-hot code in 24 rings of eight flops, all reset to
+slot 0. Each ring serves one operand mux or a few register groups, so that
+every select flop drives about 20 loads. A second copy of a decoder would
+not do, because synthesis merges flops with the same input.
+
+Each value in the pipeline is registered before it is checked for a
+reserved code. The checks of Nc, B', d and x' therefore set their flag one
+cycle after the value is formed, and the x that a Newton step updates is
+chosen one cycle ahead. None of this moves an operation of the table.
 
 Flow control
 ^^^^^^^^^^^^
 
-The pipeline never stalls. The slot counter, every unit and every pipeline
+The pipeline never stalls. The slot rings, every unit and every pipeline
 register advance in every cycle, and a value that must live longer than a
-cycle is loaded in its own slot. Only the valid bits, the slot counter, the
+cycle is loaded in its own slot. Only the valid bits, the slot rings, the
 queue pointers and counters, the configuration registers and ``reg_rdata``
 are reset. Every other register is qualified by a valid bit.
 
 Results wait in a result queue of 16 entries inside the solver. An entry is
 taken when a pixel leaves the input register, and the count with the
-``first`` and ``line_end`` marks is written at once. The RLD lifetime is
+``first`` and ``line_end`` marks is written in the next cycle, while the
+input register still holds them. The RLD lifetime is
 written at t = 24 and the CoM lifetime at t = 119, always in input order. A
 pixel leaves the input register only at slot 0 and only while fewer than 16
 entries are taken, so every result in flight has its entry and nothing is
@@ -288,7 +300,9 @@ period without a record sends an empty stage down the pipeline.
 
 ``out_valid`` is high while the oldest entry holds both lifetimes, and
 ``out_data``, ``out_first`` and ``out_line_end`` show that entry. The entry
-is freed in a cycle with ``out_valid`` and ``out_ready`` high.
+is freed in a cycle with ``out_valid`` and ``out_ready`` high. The oldest
+entry is selected by two one-hot copies of the read pointer, each for half
+of the output bits.
 
 ``busy`` is high while the input register holds a record or any queue entry
 is taken, and in the cycle of a register access and the cycle after it, so
