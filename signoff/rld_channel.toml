@@ -92,3 +92,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[25]", "ev_data[26]", "ev_data[27]", "ev_data[28]", "ev_data[29]", "ev_data[30]", "ev_data[31]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]"]
+reason = "reserved flag bits 31:25 of each event, which the specification ignores"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["ev_rst_n"]
+to = ["u_ev_read_reset_sync.stage1_q", "u_ev_read_reset_sync.stage2_q", "u_ev_write_reset_sync.stage1_q", "u_ev_write_reset_sync.stage2_q"]
+reason = "link reset pin, released through a synchronizer in ev_clk for the write side and in core_clk for the read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q"]
+reason = "ring reset pin, released through a synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_q"]
+reason = "the partition's core reset taken into ev_clk by a two-flop synchronizer, so ev_credit stays low while it lasts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.read_gray_q", "u_ingest.write_gray_q"]
+reason = "Gray-coded pointers of the eight-word ingest FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_q", "u_ring_node.request_q"]
+reason = "four-phase request and acknowledge of the ring node's register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.memory_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.packet_q", "u_ring_node.request_write_q"]
+reason = "request fields held by the ring side from the raised request until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_wdata"]
+reason = "read data held by the core side from the raised acknowledge until the request drops"
