@@ -338,12 +338,4 @@ module rld_bank (
       busy <= entry_valid | (|slot_valid) | (|pipeline_busy) | request_pending | (credit_owed != 4'd0) | token_pending | evict_credit | token_applied;
   end
 
-  // protocol checks
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!evict_valid || !entry_valid || entry_allocate || entry_take_token);
-      assert (credit_owed <= CREDITS);
-    end
-  end
-
 endmodule

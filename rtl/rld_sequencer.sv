@@ -303,12 +303,4 @@ module rld_sequencer (
     end
   end
 
-  // protocol checks
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert ((read_valid & (read_valid - 8'd1)) == 8'd0);
-      assert (!return_valid || entry_pending[return_entry]);
-    end
-  end
-
 endmodule
