@@ -1,0 +1,285 @@
+Top-level floorplan and power grid
+==================================
+
+The top level ``llanidloes_rld`` holds its own cells, the 16 SRAM macros of
+the eight accumulator banks and the four channel partitions, which are
+placed as hard blocks. The partitions stand abreast on the south edge, each
+over its event pins. The macros stand upright in one band along the north
+edge, two to a bank, so that each quadrant's banks stand above its partition
+and the eviction wires run north. The strip between the partition row and
+the macro band holds the sequencer and the gate control, and takes the bank
+logic that does not fit into the bank channels. The solver and the result
+stream sit in the south-east corner beside the result pins, and the ring
+master in the south-west corner beside the ring pins.
+
+Every size below is computed by ``flow/llanidloes_rld/floorplan.tcl`` from
+the synthesized netlist, the partition's placed database and the settings
+in ``flow/llanidloes_rld/settings.tcl``, and written to
+``reports/2_floorplan_outline.txt``. The figures quoted are those of the
+current netlist and partition.
+
+Blocks
+------
+
+============================ ================= ===========================================
+block                        outline (um)      placement
+============================ ================= ===========================================
+``fakeram_256x128``          16.720 x 84.000   upright, flush with the core's north edge
+``rld_channel``              58.428 x 115.020  R0, flush with the core's south edge
+============================ ================= ===========================================
+
+Blocks are found by query. A partition is a block instance named
+``u_channel<q>``, and a bank macro one named
+``u_bank<b>/u_sram<h>/u_macro``. Any other block instance stops the floorplan.
+Every block position is kept on the 0.048 um track grid of M4 and M5, which
+puts the SRAM pins and the partition pins on routing tracks.
+
+Macro band
+~~~~~~~~~~
+
+The fakeram pins are all on the west edge of the macro at R0, on M4. Each
+bank is a pair: ``u_sram0`` at MY on the west and ``u_sram1`` at R0 on the
+east, so that both pin edges face the bank channel between them. The bank's
+pipeline sits in that channel.
+
+====================== ========== ==============================================
+item                   size (um)  derivation
+====================== ========== ==============================================
+bank channel           8.00       rows of 6.00 um after a 1.00 um halo on each
+                                  side, 504 um2 of rows beside 84 um of pins
+pair                   41.44      2 x 16.72 + 8.00
+pair gap               1.08       backs of neighbouring pairs, below two halos,
+                                  so no row remains there
+trunk gap              5.40       between banks 3 and 4, the column of the
+                                  ``core_clk`` trunk
+band                   343.40     8 x 41.44 + 6 x 1.08 + 5.40
+====================== ========== ==============================================
+
+The band is centred on the core, so that the trunk gap lies under the
+``core_clk`` pin.
+
+Partition row
+~~~~~~~~~~~~~
+
+The four partitions stand in quadrant order from west to east with plain
+channels of 10.00 um between them, which carry only the ring and scan wires.
+The row is 4 x 58.428 + 3 x 10.00 = 263.712 um and is centred under the
+band, so each pair of banks stands over its own partition. A soft placement
+blockage covers each channel between partitions. It keeps the placer out and
+still lets legalization put a repair buffer there.
+
+Core and die
+~~~~~~~~~~~~
+
+The core is sized for 52% utilization, counted as the cell area of the top
+(with the scan swap), the macros and the cells inside the four partitions,
+over the core area. The die keeps the plan's 2:1 outline with a margin of
+2.16 um between die and core on every side.
+
+==================== ============ =================================================
+item                 area (um2)   source
+==================== ============ =================================================
+top cells            11,545.8     netlist, with 908.1 for the scan swap
+macros               22,471.7     16 x 16.72 x 84.00
+partition cells      15,054.0     4 x 3,763.5 from the partition's database
+used area            49,071.5
+core area            94,368       used area / 0.52
+==================== ============ =================================================
+
+With a die of twice the height in width, the core height h solves
+2 h^2 + 4.32 h = 94,368, which gives h = 216.1 um. The height is rounded to a
+multiple of 2.16 um, the common multiple of the row height (0.27 um) and the
+M4 track pitch (0.048 um), so rows fill the core and the macros flush with
+its top stay on their tracks. That gives a core of 437.184 x 216.000 um and a
+die of 441.504 x 220.320 um (2.0:1), at 52.0%.
+
+The strip between partition row and macro band is what the height leaves:
+216.000 - 115.020 - 84.000 = 16.98 um. Its own logic (sequencer, gate
+control, reset and clock root cells) is 629 um2. The banks' logic is
+7,058 um2, of which the channels hold 8 x 504 x 0.62 = 2,500 um2 at the
+placement density. The rest spills into the strip below each pair and into
+the rows beside the band, so the floorplan checks the whole north zone: its
+18,291 um2 of rows hold 7,688 um2 of logic at a density of 0.42, below the
+placement density of 0.62. The south-east corner beside the partition row is
+86.7 um wide and holds the solver and result stream (3,782 um2) at about
+0.38.
+
+Note that the plan counted some 18,000 cells in the top. The current
+netlist has 86,637 (the solver 28,265 and each bank about 6,600), which is why the
+strip and the corners are as large as they are.
+
+Pins
+----
+
+Pins lie on M5 on the north and south edges and on M4 on the east and west
+edges. ``place_pins`` places them within the ranges below and orders them
+against their loads, which lines the event pins up under the partitions'
+own pins.
+
+======== ================================================= ====================================
+edge     pins                                              range
+======== ================================================= ====================================
+south    ``ev_clk<q>``, ``ev_rst_n<q>``, ``ev_data<q>``,   under partition ``u_channel<q>``
+         ``ev_valid<q>``, ``ev_credit<q>``
+north    ``core_clk``                                      the middle of the edge, within 0.5 um
+north    ``core_rst_n``, ``scan_clk``, ``scan_en``,        the middle 40 um
+         ``scan_mode``
+north    ``scan_in`` and ``scan_out`` bits 4q to 4q + 3    over partition ``u_channel<q>``
+north    ``scan_in`` and ``scan_out`` bit 16 + k           the k-th quarter of the edge, over
+                                                           the top's k-th chain
+east     ``res_valid``, ``res_ready``, ``res_data``,       beside the partition row
+         ``res_frame``, ``res_line``
+west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      beside the partition row
+         ``ring_out_*``
+======== ================================================= ====================================
+
+Rows, halos and taps
+--------------------
+
+Rows fill the core and are cut 1.00 um away from every block. The halo
+leaves room for M4 access to the SRAM pins and to the partitions' side
+pins. ``tapcell`` puts ``TAPCELL_ASAP7_75t_L`` at both ends of every row
+segment and every 25 um along it. Rows in the bank channels (6.00 um) and
+in the trunk gap (3.40 um) are shorter than a tap distance, so their end
+caps, which are well taps, serve every cell in them. No row remains in the
+pair gaps.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails to M9. M8 and M9 carry only power.
+Every strap is a VDD and VSS pair.
+
+========== ========== ========== ========== ==========================================
+layer      direction  width (um) pitch (um) role
+========== ========== ========== ========== ==========================================
+M1, M2     rails      0.018      0.54       follow the rows
+M5         vertical   0.120      5.40       from the rails up, 2.70 over each SRAM
+M6         horizontal 0.288      5.40
+M7         vertical   0.544      10.80      crosses the partitions' M6 supply pins
+M8         horizontal 1.600      12.50      VSS 6.25 um from VDD
+M9         vertical   3.200      50.00      VSS 25 um from VDD, bumps on every strap
+========== ========== ========== ========== ==========================================
+
+Each SRAM has its own M5 straps, set from its outline, which land on its M4
+supply bars and join the core's M6 straps. Core straps that crossed a
+macro's edge overlapped the bars too little for a via. Each partition is
+joined where the core's M7 straps cross its M6 supply straps, through a
+macro grid that adds only the M6 to M7 vias. M9 carries the top's supply
+pins.
+
+The via arrays above M6 use cut pitches of 0.078 um between M6 and M7 and
+0.114 um between M8 and M9, since pdngen's own arrays break the cut spacing
+of V6 and V8. The kit gives M8 and M9 no resistance, which stops OpenROAD's
+drop analysis, so the analysis sets them to the extraction rules' 8.4 and
+8.9 mohm per um.
+
+Bumps
+~~~~~
+
+The top is fed by bumps on its M9 straps, 50 um apart along each strap,
+those of VSS 25 um from those of VDD. ``pdn.tcl`` writes them to
+``reports/3_pdn_sources.toml`` as the ``[power]`` table for sign-off:
+``sources.VDD`` and ``sources.VSS``, each bump as five points on its strap
+spread over the 16 um of its pad. Feeding a bump at a single point counts
+the spreading resistance of the thin M9 (0.4 ohm per square) twice over.
+
+Drop budget
+~~~~~~~~~~~
+
+The top's static drop may reach 2.5% of the 0.70 V typical supply, 17.5 mV
+on each net, and each partition's own 0.5% (3.5 mV) comes on top at its
+cells. ``ir.tcl`` checks it on the placed database at the typical corner and
+fails above the budget. Each SRAM draws its budget of 1.4 mW, each partition
+the power of its own placed database (4.3 mW at the default activity), and
+the top's cells their own at the default activity (58.8 mW with the SRAMs).
+Bumps of 16 um stand 50 um apart each way.
+
+=========================== ========== ==========
+grid                        VDD        VSS
+=========================== ========== ==========
+M8 at 25 um, M9 1.6 um      2.79%      (not run)
+M8 at 12.5 um, M9 3.2 um    1.97%      1.65%
+=========================== ========== ==========
+
+The worst drop lies in the top rows of the strip under banks 1 and 2, where
+the banks' overflow is densest. Note that the default activity understates
+the partitions' power, so the margin of about 0.5% is to be confirmed with
+the workload's activity.
+
+Placement
+---------
+
+Global placement is timing driven with the functional SDC at the slow
+corner and a target density of 0.62. Two regions guide it, each over a
+corner beside the partition row, from the core's south edge to the top of
+the row (85.7 x 115.0 um).
+
+=================== ============================= ============================================
+region              members                       reason
+=================== ============================= ============================================
+``solver_corner``   ``u_solver``, ``u_result``    left free, the solver spread over both
+                    (3,782 um2), east of          corners and the strip, and its paths took
+                    ``u_channel3``                chains of wire buffers
+``ring_corner``     ``u_ring`` (77 um2), west of  with the solver held, the ring master moved
+                    ``u_channel0``                east beside it, away from the ring pins
+=================== ============================= ============================================
+
+The regions guide global placement only and are removed after it. The
+legalizer keeps every cell outside a region's group out of the region, and
+the port buffers of the outer partitions' event pins and the repair buffers
+on the solver's nets must stand there.
+
+The banks need no region, since the SRAM pins draw their logic into the
+channels and the strip below. A region for the sequencer in the middle of
+the strip made the global placer diverge (GPL-0305, its free-area count in a
+region that small came out negative), so the sequencer is left to the
+placer, which puts it at the east end of the band, beside banks 6 and 7 and
+the solver.
+
+After the scan stitch, ``place.tcl`` buffers the ports, repairs slew and
+capacitance with ``scan_en`` and ``scan_mode`` free, legalizes, repairs
+setup, and checks the placement, the supplies and the constraints. Setup
+repair runs with a utilization limit of 80%, because the limit counts the
+macros and the partitions' outlines, which alone fill over 60% of the core.
+The partitions are timed by their Liberty views.
+
+Stages
+------
+
+Every file of the top lies in ``build/llanidloes_rld``, with logs in
+``logs/``, reports in ``reports/`` and the partition's views in
+``abstract/``. ``flow/llanidloes_rld.mk`` runs the stages. Like the
+partition's, a stage runs again only when the content of its inputs
+changes, by the stamps of ``flow/stamp.py``.
+
+================= ========================== =============================== ==================== =========================================
+stage             script                     writes                          target               does
+================= ========================== =============================== ==================== =========================================
+views             ``abstract.tcl``           ``abstract/rld_channel.lef``,   ``abstract-channel`` the partition's outline, pins and
+                                             ``rld_channel_<corner>.lib``                         obstructions, a timing view per corner
+synthesis         ``flow/synth.tcl``         ``1_synth.v``                   ``synth-top``        the top, the partition a black box
+floorplan         ``floorplan.tcl``          ``2_floorplan.odb``             ``floorplan-top``    outline, blocks, pins, blockages, taps
+power grid        ``pdn.tcl``                ``3_pdn.odb``                   ``floorplan-top``    the grid to M9 and the bump list
+scan swap         ``scan_swap.tcl``          ``4_1_scan_swap.odb``           ``place-top``        every flop to its scan twin
+global placement  ``global_place.tcl``       ``4_2_global_place.odb``        ``place-top``        regions, timing-driven placement
+scan stitch       ``scan_stitch.tcl``        ``4_3_scan_stitch.odb``         ``place-top``        four chains on ``scan_in[19:16]``
+placement         ``place.tcl``              ``4_place.odb``, ``.v``         ``place-top``        repair, legal placement, checks
+reports           ``report.tcl``, ``ir.tcl`` ``reports/4_place_*``           ``place-top``        timing at SS, drop at TT, figures
+================= ========================== =============================== ==================== =========================================
+
+The scan swap and stitch are the partition's own scripts, run with the top's
+settings (``FLOW_SETTINGS``): four chains, the first on ``scan_in[16]``,
+with ``core_clk`` as the main clock and ``ring_clk`` joining through lockup
+latches. The floorplan marks the SRAM and partition masters as not
+sequential in its database, because the swap takes every sequential master
+for a flop.
+
+Each timing view of the partition is written in its own OpenROAD session
+with only its corner loaded, since with several loaded every view gets the
+slow clock-to-output. Its SDC is the partition's functional SDC without
+``set_driving_cell``, which ``write_timing_model`` would fold into every
+arc, and without the case analysis on ``scan_en`` and ``scan_mode``, so that
+the scan pins keep their arcs. ``CHANNEL_BUILD`` chooses the partition's
+build folder and ``CHANNEL_LEF`` another set of views, such as those of the
+routed partition.

@@ -1,0 +1,181 @@
+Partition back end
+==================
+
+The channel partition ``rld_channel`` is taken from its placed database
+(``build/rld_channel/4_place.odb``) to a routed, filled and extracted layout,
+its GDS, and the abstract and timing models that the top level places four
+times. Each stage is one OpenROAD script in ``flow/rld_channel/`` that reads
+the previous stage's database and writes its own, as in the front end
+described in ``doc/flow.rst``.
+
+Stages
+------
+
+================ ==================== ================================== ==========================================
+stage            script               writes                             does
+================ ==================== ================================== ==========================================
+clock tree       ``cts.tcl``          ``5_1_cts.odb``                    gate placement, trees, latency trim,
+                                                                         setup and hold repair at SS and FF
+routing          ``route.tcl``        ``5_2_route.odb``                  global route, repair on its parasitics,
+                                                                         antenna check, detailed route
+final            ``finish.tcl``       ``6_final.odb``, ``.def``, ``.v``, fill, final database, extraction,
+                                      ``.spef``                          final timing reports
+stream-out       ``gds.py``           ``6_final.gds``                    DEF to GDS with the kit's cell layouts
+views            ``views.tcl``        ``views/rld_channel.lef``,         abstract, and one Liberty model a corner
+                                      ``views/rld_channel_{slow,fast,
+                                      typical}.lib``
+================ ==================== ================================== ==========================================
+
+The make targets are ``cts-channel``, ``route-channel``, ``final-channel``
+(through the GDS) and ``views-channel``, in ``flow/rld_channel_back.mk``. The
+project's Makefile includes it beside ``flow/rld_channel.mk``, which builds
+``4_place.odb``. Alone it runs as ``make -f flow/rld_channel.mk -f
+flow/rld_channel_back.mk views-channel``. Every stage is stamped with the
+hashes of its inputs by ``flow/stamp.py``, so it runs again only when the
+content of its database, scripts, settings or SDC changes. The routing
+stamp also records ``THREADS``, because the detailed router's result depends
+on the thread count. ``THREADS`` defaults to 4. ``gds.py`` runs under
+``$PYTHON_EXE``, whose Python has KLayout.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north pin and reaches the regional gate
+``u_core_gate/u_icg`` (an ``ICGx2``) first. The gate stands in the top row
+right under the pin and its enable register in the row below. The tree
+builder then makes a tree below the gate for the gated registers, a tree
+below ``u_ev_clk_mux`` for ``ev_clk``, and one for ``ring_clk``. The few
+ungated ``core_clk`` registers (the gate's enable register, the
+synchronizers, the core reset register, ``ctl_flush``'s first register and
+``ctl_wake``) hang on a short branch of their own, which the tree builder
+pads with delay buffers to the latency of the gated leaves.
+
+Three steps follow the tree builder.
+
+* The tree builder drives the gate through two buffers of its own even when
+  the gate is beside the pin. These add about 70 ps, so they are spliced
+  out, and the pin drives the gate over a short wire.
+* The ungated branch was padded for those two buffers. Its delay buffers are
+  then removed one at a time while the ungated registers stay later than
+  the gated by more than half a buffer.
+* In shift mode ``scan_clk`` enters on every clock pin, so the paths between
+  domains, which the functional SDC bounds without a hold check, are timed
+  for hold as paths of one clock. The ``ring_clk`` tree is therefore padded
+  at its root with ``BUFx12`` until its registers are no earlier than either
+  ``core_clk`` branch. With the ring tree about 100 ps early, the
+  ring-to-core synchronizer paths missed hold in shift by 38 ps.
+
+================================ ========================================================
+setting                          reason
+================================ ========================================================
+``set_wire_rc -clock -layer M5`` the platform's clock wire estimate (51 ohm/um) is about
+                                 three times M5's 19 ohm/um, and the tree is routed on
+                                 M4 to M6
+``BUFx8`` and ``BUFx12``, LVT    strong buffers keep the clock-pin slew below 60 ps at
+                                 the typical corner, and LVT keeps the insertion short
+root and delay buffer ``BUFx12``  drives the long root wires, and pads in steps of about
+                                 29 ps at SS
+clusters of 30 sinks, 20 um      four buffer levels below the gate, which is the fewest
+                                 the builder makes for 4,000 sinks. Clusters of 40 kept
+                                 the four levels and only lengthened the leaves
+``-repair_clock_nets``           buffers long clock wires that the tree leaves
+================================ ========================================================
+
+Post-tree repair
+----------------
+
+Once the tree is built the script sets ``::clock_tree_built`` and reads
+``constraints/rld_channel.func.sdc`` again. The port budgets of
+``core_clk`` and ``ring_clk`` then count from the propagated mean arrival at
+the registers (through ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``). The
+slow and fast Liberty views are loaded as two corners. Setup is repaired at
+SS and hold at both, with a hold margin of 12 ps beyond the SDC's 8 ps of
+uncertainty, because the partition's hold reads 4 to 6 ps worse in flat
+timing at the top than alone. Detailed placement and mirroring follow.
+
+The event inputs are timed against the ``ev_clk`` pin, so their data must
+be delayed by the whole ``ev_clk`` insertion. The worst hold miss before
+repair, about 140 ps, is on these inputs.
+
+Routing
+-------
+
+Signals route on M2 to M6 and clocks on M4 to M6 (the front end's
+``signal_layers`` and ``clock_layers``). M1 carries only the cells' pins and
+the rails, and the M6 straps are the supply pins.
+
+================================== =====================================================
+setting                            reason
+================================== =====================================================
+layer adjustment 0.5 on M2         M2 holds the rails and most pin access, and the
+                                   detailed router needs the room there
+0.3 on M3, 0.2 on M4 to M6         more of the wire goes up to M4 and M5
+``-congestion_iterations 50``      global route ends without overflow
+repair on global-route parasitics  ``repair_design`` with the placement's 20% slew and
+                                   capacitance margins, then setup and hold as after the
+                                   tree, and an incremental global route of what moved
+================================== =====================================================
+
+The paths between ``core_clk`` and ``ring_clk`` get a second hold repair.
+In shift mode both pins carry ``scan_clk``, so these paths are hold checks
+of one clock on the same trees, while the functional SDC declares them false
+for hold. For this repair the script replaces the two hold exceptions with
+``set_min_delay 0`` between the clocks, which reproduces the shift check,
+and puts the exceptions back afterwards. The same cannot be done for
+``ev_clk``, because in shift its registers are clocked from the ``scan_clk``
+pin through ``u_ev_clk_mux`` and not from the ``ev_clk`` pin.
+
+The kit's technology LEF has no antenna rules and the library no diode, so
+``check_antennas`` runs after global and after detailed routing and finds
+nothing to repair. The detailed router runs to its default end with the
+pinned thread count, and its markers go to ``reports/5_2_route_drc.rpt``.
+The stage fails when markers remain.
+
+Final database
+--------------
+
+``finish.tcl`` fills every free site with decap cells (``DECAPx10`` down to
+``DECAPx1``) and plain fillers (``FILLER``, ``FILLERxp5``), so that every row
+is filled and every n-well runs on to a tap. The decaps' M1 shapes meet no
+wire because signals route from M2. It then writes ``6_final.odb``,
+``6_final.def`` and ``6_final.v`` before extraction, which drops the
+router's patches. Extraction uses the kit's ``rcx_patterns.rules`` (the kit
+has one rule set), and the SPEF is read for each corner, so the fast corner
+is timed on its own annotation. The final reports go to
+``reports/6_final_*``.
+
+Stream-out
+----------
+
+``gds.py`` reads the DEF with the layer map of the kit's ``asap7.lyt``, with
+the technology LEF and the L and R cell LEFs named by absolute path (the
+technology file's own LEF list counts from the DEF's folder, and a DEF read
+from elsewhere loses its vias). The LEF abstracts of the cells are then
+replaced by the kit's layouts of both flavours, and the top cell is written
+with the cells kept as instances. A cell without a layout stops the stage.
+
+Views
+-----
+
+``views.tcl`` runs once for each corner, with only that corner's Liberty
+loaded, because with several corners every view takes the slow
+clock-to-output. Each session reads ``6_final.odb`` and ``6_final.spef`` and
+a copy of the functional SDC, written to ``views/rld_channel.views.sdc``,
+that leaves out two kinds of line.
+
+* ``set_driving_cell``, which ``write_timing_model`` counts into every arc,
+  about 25 ps on the clock pins, which hides hold at the top.
+* The case analysis on ``scan_en`` and ``scan_mode``, so that the scan ports
+  keep their arcs for the top's shift mode.
+
+The models are written with ``write_timing_model`` and the clocks
+propagated, so each arc includes the partition's clock insertion. The
+typical session also writes the abstract with ``write_abstract_lef
+-bloat_occupied_layers``, and stops when a register's clock-pin slew exceeds
+the 60 ps that sign-off allows at that corner.
+
+Results
+-------
+
+The figures below are those of the run that produced the committed
+databases. Times are wall-clock on four threads of the shared machine.

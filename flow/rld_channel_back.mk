@@ -1,0 +1,75 @@
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python3)
+OPENROAD ?= openroad
+THREADS ?= 4
+
+CHANNEL_BUILD ?= build/rld_channel
+CHANNEL_FLOW := flow/rld_channel
+CHANNEL_COMMON := flow/common.tcl $(CHANNEL_FLOW)/settings.tcl
+CHANNEL_FUNC_SDC := constraints/rld_channel.func.sdc
+CHANNEL_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
+
+.PHONY: cts-channel route-channel final-channel views-channel channel-back-inputs
+.DELETE_ON_ERROR:
+
+cts-channel: $(CHANNEL_BUILD)/5_1_cts.odb
+route-channel: $(CHANNEL_BUILD)/5_2_route.odb
+final-channel: $(CHANNEL_BUILD)/6_final.gds
+views-channel: $(CHANNEL_VIEWS)/rld_channel.lef $(foreach corner,slow fast typical,$(CHANNEL_VIEWS)/rld_channel_$(corner).lib)
+
+# As in flow/rld_channel.mk, a stage depends on a stamp of its inputs'
+# hashes, which is rewritten only when they change.
+channel-back-inputs:
+
+define channel_back_openroad
+	@mkdir -p $(CHANNEL_BUILD)/logs
+	$(3) BUILD_DIR=$(CHANNEL_BUILD) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $(CHANNEL_FLOW)/$(1).tcl > $(CHANNEL_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(CHANNEL_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# clock tree and post-tree repair
+$(CHANNEL_BUILD)/5_1_cts.stamp: $(CHANNEL_BUILD)/4_place.odb channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/cts.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC)
+
+$(CHANNEL_BUILD)/5_1_cts.odb: $(CHANNEL_BUILD)/5_1_cts.stamp
+	$(call channel_back_openroad,cts,5_1_cts)
+
+# global and detailed routing
+$(CHANNEL_BUILD)/5_2_route.stamp: $(CHANNEL_BUILD)/5_1_cts.odb channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/route.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC) --note threads=$(THREADS)
+
+$(CHANNEL_BUILD)/5_2_route.odb: $(CHANNEL_BUILD)/5_2_route.stamp
+	$(call channel_back_openroad,route,5_2_route)
+
+# fill, final database, extraction
+$(CHANNEL_BUILD)/6_final.stamp: $(CHANNEL_BUILD)/5_2_route.odb channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/finish.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC)
+
+$(CHANNEL_BUILD)/6_final.odb: $(CHANNEL_BUILD)/6_final.stamp
+	$(call channel_back_openroad,finish,6_final)
+
+# The DEF, netlist and SPEF come with the database.
+$(CHANNEL_BUILD)/6_final.def $(CHANNEL_BUILD)/6_final.spef: $(CHANNEL_BUILD)/6_final.odb
+
+# stream-out
+$(CHANNEL_BUILD)/6_final.gds.stamp: $(CHANNEL_BUILD)/6_final.def channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/gds.py
+
+$(CHANNEL_BUILD)/6_final.gds: $(CHANNEL_BUILD)/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) $(CHANNEL_FLOW)/gds.py $(CHANNEL_BUILD)/6_final.def $@ --top rld_channel \
+	  --lef $(CHANNEL_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R,$(CHANNEL_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --cells $(foreach flavour,L R,$(CHANNEL_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  > $(CHANNEL_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(CHANNEL_BUILD)/logs/6_final_gds.log; exit 1; }
+
+# abstract and timing models, one corner a session
+$(CHANNEL_VIEWS)/views.stamp: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef \
+	  $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC)
+
+$(CHANNEL_VIEWS)/rld_channel_%.lib: $(CHANNEL_VIEWS)/views.stamp
+	$(call channel_back_openroad,views,views_$*,CORNER=$*)
+
+$(CHANNEL_VIEWS)/rld_channel.lef: $(CHANNEL_VIEWS)/rld_channel_typical.lib
