@@ -144,7 +144,7 @@ nothing lost or added                arrivals less returns equal the issued sum 
 exact write                          each update writes the ghost value of its record and leaves the
                                      other half at its ghost value
 read-and-clear                       returns exactly the ghost value at its issue, 3 to 5 cycles after
-                                     ``clear_valid``
+                                     ``clear_valid`` (the RTL adds one return register, 4 to 6)
 token                                a read-and-clear after ``token_applied`` returns at least what
                                      had arrived before the token
 turnaround                           a same-word record right behind an issue, with the port free in

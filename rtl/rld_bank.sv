@@ -185,12 +185,10 @@ module rld_bank (
     assign issue_address[m] = request_here[m] ? request_address[8:0] : oldest_address;
   end
 
-  // slot of the record in the fetch and update stages
-  // the slot is released at the end of the fetch stage but read again in the
-  // update stage, which is safe because a freed slot is written at the end of
-  // the following cycle at the earliest
-  logic [SLOTS-1:0] update_slot;
-  logic [63:0]      update_delta;
+  // slot of the record in the fetch stage
+  // the slot is released at the end of the fetch stage, on the same edge that
+  // loads its record into the delta register of the pipeline
+  logic [63:0] fetch_delta;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -199,12 +197,8 @@ module rld_bank (
       fetch_slot <= issue_select;
   end
 
-  always_ff @(posedge clk) begin
-    update_slot <= fetch_slot;
-  end
-
   for (genvar k = 0; k < 64; k++) begin : g_delta
-    assign update_delta[k] = |(record_bits[k] & update_slot);
+    assign fetch_delta[k] = |(record_bits[k] & fetch_slot);
   end
 
   // macro pipelines
@@ -227,7 +221,7 @@ module rld_bank (
     .issue_word(issue_address[0][8:1]),
     .issue_half(issue_address[0][0]),
     .issue_tag(request_tag),
-    .update_delta(update_delta),
+    .fetch_delta(fetch_delta),
     .port_free(port_free[0]),
     .return_valid(pipeline_return[0]),
     .return_record(pipeline_record[0]),
@@ -249,7 +243,7 @@ module rld_bank (
     .issue_word(issue_address[1][8:1]),
     .issue_half(issue_address[1][0]),
     .issue_tag(request_tag),
-    .update_delta(update_delta),
+    .fetch_delta(fetch_delta),
     .port_free(port_free[1]),
     .return_valid(pipeline_return[1]),
     .return_record(pipeline_record[1]),
@@ -324,9 +318,17 @@ module rld_bank (
   // returns to the sequencer
   // at most one clear is in flight and each pipeline drives zero outside its
   // return, so the two are ORed
-  assign read_valid = |pipeline_return;
-  assign read_record = pipeline_record[0] | pipeline_record[1];
-  assign read_tag = pipeline_tag[0] | pipeline_tag[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= |pipeline_return;
+  end
+
+  always_ff @(posedge clk) begin
+    read_record <= pipeline_record[0] | pipeline_record[1];
+    read_tag <= pipeline_tag[0] | pipeline_tag[1];
+  end
 
   // busy, from the previous cycle
   // the output pulses are kept in busy so that no gate timing can freeze one
@@ -335,7 +337,7 @@ module rld_bank (
     if (!rst_n)
       busy <= 1'b1;
     else
-      busy <= entry_valid | (|slot_valid) | (|pipeline_busy) | request_pending | (credit_owed != 4'd0) | token_pending | evict_credit | token_applied;
+      busy <= entry_valid | (|slot_valid) | (|pipeline_busy) | request_pending | (credit_owed != 4'd0) | token_pending | evict_credit | token_applied | read_valid;
   end
 
 endmodule

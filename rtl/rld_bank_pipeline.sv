@@ -6,7 +6,7 @@ module rld_bank_pipeline (
   input  logic [7:0]   issue_word,
   input  logic         issue_half,
   input  logic [2:0]   issue_tag,
-  input  logic [63:0]  update_delta,
+  input  logic [63:0]  fetch_delta,
   output logic         port_free,
   output logic         return_valid,
   output logic [63:0]  return_record,
@@ -86,34 +86,44 @@ module rld_bank_pipeline (
     update_tag <= fetch_tag;
   end
 
-  // fetched word with forwarding
+  // fetched record and other half, with forwarding
   // a read issued one cycle behind an update of the same word misses that
-  // write, so the word is taken from the update stage instead; with no fetch
-  // the word is zero, which is also the data of the memory clear
+  // write, so both halves are taken from the update stage instead; with no
+  // fetch they are zero, which is also the data of the memory clear
   logic         same_word;
+  logic         same_half;
   logic         take_memory;
-  logic         take_update;
-  logic [127:0] update_data;
+  logic         take_same_half;
+  logic         take_other_half;
+  logic [63:0]  memory_old;
+  logic [63:0]  memory_other;
+  logic [63:0]  update_old;
+  logic [63:0]  update_other;
+  logic [63:0]  update_delta;
+  logic [63:0]  update_new;
 
   assign same_word = update_valid & (fetch_word == update_word);
+  assign same_half = fetch_half == update_half;
   assign take_memory = fetch_valid & !same_word;
-  assign take_update = fetch_valid & same_word;
+  assign take_same_half = fetch_valid & same_word & same_half;
+  assign take_other_half = fetch_valid & same_word & !same_half;
+
+  assign memory_old = fetch_half ? sram_read_data[127:64] : sram_read_data[63:0];
+  assign memory_other = fetch_half ? sram_read_data[63:0] : sram_read_data[127:64];
 
   always_ff @(posedge clk) begin
-    update_data <= ({128{take_memory}} & sram_read_data) | ({128{take_update}} & sram_write_data);
+    update_old <= ({64{take_memory}} & memory_old) | ({64{take_same_half}} & update_new) | ({64{take_other_half}} & update_other);
+    update_other <= ({64{take_memory}} & memory_other) | ({64{take_same_half}} & update_other) | ({64{take_other_half}} & update_new);
+    update_delta <= fetch_delta;
   end
 
   // field adders with whole-record saturation
-  logic [63:0]                       update_old;
   logic [rld_pkg::GATE_A_BITS:0]     gate_a_sum;
   logic [rld_pkg::GATE_B_BITS:0]     gate_b_sum;
   logic [rld_pkg::BACKGROUND_BITS:0] background_sum;
   logic [rld_pkg::MOMENT_BITS:0]     moment_sum;
   logic                              overflow;
   logic [63:0]                       sum_record;
-  logic [63:0]                       update_new;
-
-  assign update_old = update_half ? update_data[127:64] : update_data[63:0];
 
   assign gate_a_sum = {1'b0, update_old[GATE_A_MSB:rld_pkg::GATE_A_LSB]} + {1'b0, update_delta[GATE_A_MSB:rld_pkg::GATE_A_LSB]};
   assign gate_b_sum = {1'b0, update_old[GATE_B_MSB:rld_pkg::GATE_B_LSB]} + {1'b0, update_delta[GATE_B_MSB:rld_pkg::GATE_B_LSB]};
@@ -123,13 +133,13 @@ module rld_bank_pipeline (
   assign overflow = gate_a_sum[rld_pkg::GATE_A_BITS] | gate_b_sum[rld_pkg::GATE_B_BITS] | background_sum[rld_pkg::BACKGROUND_BITS] | moment_sum[rld_pkg::MOMENT_BITS];
 
   assign sum_record = {moment_sum[rld_pkg::MOMENT_BITS-1:0], background_sum[rld_pkg::BACKGROUND_BITS-1:0], gate_b_sum[rld_pkg::GATE_B_BITS-1:0], gate_a_sum[rld_pkg::GATE_A_BITS-1:0]};
-  assign update_new = update_clear ? '0 : (overflow ? '1 : sum_record);
+  assign update_new = (sum_record | {64{overflow}}) & {64{!update_clear}};
 
   // macro port
   assign sram_enable = update_valid | issue_valid;
   assign sram_write = update_valid;
   assign sram_address = update_valid ? update_word : issue_word;
-  assign sram_write_data = update_half ? {update_new, update_data[63:0]} : {update_data[127:64], update_new};
+  assign sram_write_data = update_half ? {update_new, update_other} : {update_other, update_new};
 
   assign port_free = init_done & !update_valid;
 

@@ -52,7 +52,7 @@ module rld_sequencer (
   logic [2:0]  merged_tag;
 
   // at most one bank returns in a cycle, with requests eight cycles apart and
-  // a bank latency of 3 to 5 cycles, so the returns are merged ahead of the
+  // a bank latency of 4 to 6 cycles, so the returns are merged ahead of the
   // entry register
   always_comb begin
     merged_record = '0;

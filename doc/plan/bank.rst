@@ -34,7 +34,7 @@ port                dir   width  meaning
 ``clear_valid``     in    1      read-and-clear request, registered on entry
 ``clear_addr``      in    10     record address of the request
 ``clear_tag``       in    3      tag returned with the record
-``read_valid``      out   1      one-cycle pulse with the old record
+``read_valid``      out   1      one-cycle pulse with the old record, from a flop
 ``read_record``     out   64     old record, zero outside a ``read_valid`` cycle
 ``read_tag``        out   3      tag of the request, zero outside a ``read_valid`` cycle
 ``token_applied``   out   1      one-cycle pulse when a token has been applied
@@ -42,10 +42,11 @@ port                dir   width  meaning
 ``init_done``       out   1      level, 1 once the memory clear has finished
 =================== ===== ====== ===========================================================
 
-``read_valid``, ``read_record`` and ``read_tag`` come from the update stage
-registers of the two pipelines through the half-word select, an AND with the
-return bit and an OR of the two pipelines. At most one read-and-clear is in
-flight in a bank, so the two never return together.
+``read_valid``, ``read_record`` and ``read_tag`` leave from the return
+register of ``rld_bank``, which is loaded in the cycle after the update stage
+with the OR of the two pipelines' returns. Each pipeline gives zero outside
+its return, and at most one read-and-clear is in flight in a bank, so the two
+never return together.
 
 Input buffer
 ^^^^^^^^^^^^
@@ -62,11 +63,13 @@ macro port is free and has no read-and-clear request waiting for it. Age is
 kept as one bit for each pair of slots, written when a slot is allocated, so
 records for one macro keep their order while records for the other macro may
 pass them. A slot is released at the end of the fetch stage and its credit is
-returned in the next cycle. Its record is read once more in the update stage,
-through a registered one-hot select shared by both pipelines. This is safe
-because a released slot is written at the end of the following cycle at the
-earliest. Credits freed in one cycle (up to two, a slot and a token) are
-counted and sent as one pulse per cycle.
+returned in the next cycle. Its record is read in the fetch stage through the
+registered one-hot select of that stage, shared by both pipelines, and is
+loaded into the delta register of the pipeline on the edge that releases the
+slot. A released slot is written at the end of the following cycle at the
+earliest, so the delta is taken one cycle before the slot can change. Credits
+freed in one cycle (up to two, a slot and a token) are counted and sent as one
+pulse per cycle.
 
 The entry register and the slots are a small memory. Their address and record
 flops have neither reset nor any use outside a valid entry, and neither have
@@ -80,25 +83,31 @@ earliest and fetched in cycle 3, and its credit pulse leaves in cycle 4.
 Update pipeline
 ^^^^^^^^^^^^^^^
 
-Each macro has its own pipeline of three stages, counted from the issue.
+Each macro has its own pipeline of three stages, counted from the issue. A
+read-and-clear adds a fourth cycle for the return register.
 
 ===== ======== ============================================================================
 cycle stage    work
 ===== ======== ============================================================================
 0     issue    the read-and-clear request for this macro, or the oldest waiting record
                whose macro port is free; read of its word on the macro port
-1     fetch    word out of the macro, or the word being written by the update stage
-               (forwarding), registered whole; slot released
-2     update   record half selected from the word; record read from its slot; four
-               field adds with saturation, or a zero record for a read-and-clear;
-               the new record merged into the word, which is written on the macro port
+1     fetch    record half and other half of the word out of the macro, split by the
+               half bit, or forwarded from the update stage; record read from its slot;
+               all three registered; slot released
+2     update   four field adds of the registered record and delta with saturation, or
+               a zero record for a read-and-clear; the new record merged with the
+               registered other half and written on the macro port
+3     return   for a read-and-clear only, the old record and the tag in the return
+               register of ``rld_bank``
 ===== ======== ============================================================================
 
-The fetch and update stages keep the word, the half, the tag and the fetch
-stage's word address in flops without reset, qualified by the valid and clear
-bits of their stage, which are reset. The update stage's word address is
-reset because it counts the memory clear. The word register takes a new value
-every cycle and needs no enable.
+The update stage holds the old record, the other half and the delta (64 bits
+each) in flops without reset. They load every cycle and need no enable. The
+half, the tag and the fetch stage's word address are kept in flops without
+reset as well, qualified by the valid and clear bits of their stage, which
+are reset. The update stage's word address is reset because it counts the
+memory clear. The return register's valid bit is reset and its record and
+tag load every cycle, which gives zero outside a return.
 
 The write of the update stage takes the macro port. A record may therefore
 issue on a macro in cycle t only when nothing issued on it in cycle t-2, and
@@ -106,29 +115,34 @@ one macro sustains one update every two cycles (two issues in a row, then two
 writes). The two macros work in parallel, so a bank can take one record per
 cycle when the records alternate between macros in pairs.
 
-The update stage has two long paths, both ending at the macro's write-data
-pins and, through the forwarding select, at the fetch stage's word register.
-One starts at the registered word and passes the half select, the field
-adders, the saturation and clear select and the merge. The other starts at the
-registered slot select and adds the slot read ahead of the adders. The macro's
-clock-to-output (about 240 ps at the slow corner) is spent in the fetch stage,
-which has only the forwarding select after it.
+The update stage starts from registers only. Its long path runs from the
+record and delta registers through the field adders, the saturation override
+and the clear, and the merge with the other half into the macro's write-data
+pins (11 gate levels). The new record also goes back through the forwarding
+select into the fetch stage's record registers. The half select is in the
+fetch stage, after the macro's clock-to-output (about 240 ps at the slow
+corner), and the slot read is in the fetch stage after the registered slot
+select.
 
 Forwarding
 ^^^^^^^^^^
 
 The macro read of cycle t returns the word as written up to cycle t-1. The
 only write it can miss is that of the update in the stage ahead, which writes
-in cycle t+1. The fetch stage compares its word address with the update
-stage's and loads the word register as follows.
+in cycle t+1. The fetch stage compares its word address and half with the
+update stage's and loads the record and other-half registers as follows.
 
-===================================== ==========================================
-fetch stage against update stage      word register loads
-===================================== ==========================================
-no fetch                              zero
-other word, or no update              macro read data
-same word                             write data of the update stage
-===================================== ==========================================
+=============================== ======================== ======================
+fetch stage against update      record register loads    other-half register
+stage                                                    loads
+=============================== ======================== ======================
+no fetch                        zero                     zero
+other word, or no update        macro half of the fetch  other macro half
+same word, same half            new record of the update other half of the
+                                                         update
+same word, other half           other half of the update new record of the
+                                                         update
+=============================== ======================== ======================
 
 The zero of an empty fetch stage is also the data of the memory clear.
 
@@ -141,11 +155,14 @@ written. The stale macro data is never used for a word still in flight.
 Saturation
 ^^^^^^^^^^
 
-The four fields are added separately, each with its carry out. If any field
-overflows, every field of the new record is written at its maximum. A
-saturated record (every field at its maximum) stays unchanged, because any
-record with a non-zero field overflows that field. A record whose fields
-reach their maxima exactly without overflow is written as the sum.
+The four fields are added separately, each with its carry out, from the
+registered record and delta. If any field overflows, every field of the new
+record is written at its maximum. The OR of the four carries is ORed into
+every bit of the sum, and a read-and-clear then masks the record to zero with
+its registered clear bit. A saturated record (every field at its maximum)
+stays unchanged, because any record with a non-zero field overflows that
+field. A record whose fields reach their maxima exactly without overflow is
+written as the sum.
 
 Read-and-clear
 ^^^^^^^^^^^^^^
@@ -156,7 +173,7 @@ cycle after it arrives or at most two cycles later, and no record issues on
 that macro while it waits. It passes the pipeline like an update. Its old
 record is the forwarded one, the update stage writes a zero record into its
 half and writes the other half back as it was fetched. ``read_valid`` rises
-3 to 5 cycles after ``clear_valid``.
+4 to 6 cycles after ``clear_valid``.
 
 When an update and a read-and-clear of the same record meet in the bank, the
 issue order decides the frame.
@@ -202,34 +219,38 @@ Busy
 ``busy`` is a register of the state of the previous cycle. It is 1 while the
 entry register or a slot is occupied, a pipeline stage is valid or the memory
 clear is running, a read-and-clear request is pending, a credit is owed or a
-token is waiting. It is also 1 in the cycle after a credit or token pulse, so
-that no gate timing can stop the clock with a pulse held high. The gate
-control keeps the clock for two more edges after ``busy`` falls.
+token is waiting. It is also 1 in the cycle after a credit, token or
+``read_valid`` pulse, so that no gate timing can stop the clock with a pulse
+held high. The gate control keeps the clock for two more edges after ``busy``
+falls.
 
 Size
 ^^^^
 
 The project's synthesis script (``flow/synth.tcl``, ASAP7, slow corner) gives
 the following for one bank. The path delays are from OpenSTA on that netlist
-with ideal clocks and wires, 28.23 ps of uncertainty, a 5% late derate on
-cells and 10% on the macros.
+with every flop replaced by its scan twin (``SDFHx1``), ideal clocks and
+wires, 28.23 ps of uncertainty, a 5% late derate on cells and 10% on the
+macros.
 
 ================================================ ===========
 item                                             value
 ================================================ ===========
-cells, one bank (two macros included)            6,637
-cells of ``rld_bank`` without the pipelines      3,208
-cells of one ``rld_bank_pipeline``               1,715
-flops, one bank                                  988
+cells, one bank (two macros included)            6,899
+cells of ``rld_bank`` without the pipelines      3,363
+cells of one ``rld_bank_pipeline``               1,767
+flops, one bank                                  1,177
 flops of the buffer (entry and slots)            592
-flops of one pipeline                            158
-slot select to write-data pins (worst path)      668 ps
-word register to write-data pins                 461 ps
-word register to itself                          451 ps
-macro output to the word register                269 ps
-port state to the macro address pins             575 ps
+flops of one pipeline                            222
+record register to write-data pins               439 ps
+update stage to the record registers             417 ps
+macro output to the other-half register          347 ps
+slot select to the delta register                263 ps
+return register to ``read_record``               94 ps
+port state to the macro address pins             572 ps
 ================================================ ===========
 
-The worst path leaves 195 ps of the 863 ps that remain after the
-uncertainty and the macro's setup. The buffer's enable muxes and the slot
-read select are most of the cells of ``rld_bank``.
+The worst path, from the issue logic to the macro address pins, leaves
+290 ps of the 863 ps that remain after the uncertainty and the macro's
+setup, and the write-data pins keep 423 ps. The buffer's enable muxes and the
+slot read select are most of the cells of ``rld_bank``.

@@ -92,7 +92,7 @@ solver falls behind without stopping the sweep. An entry is pending
 from the issue until the bank's return with its tag, and full from the return
 until the record moves to the output register. Returns are taken in any
 order. At most one bank returns in a cycle, because requests are eight cycles
-apart and a bank returns 3 to 5 cycles after the request, so the eight
+apart and a bank returns 4 to 6 cycles after the request, so the eight
 returns are merged by an AND-OR and registered once on entry.
 
 The output register holds ``pixel_valid``, ``pixel_record``, ``pixel_first``
@@ -130,7 +130,7 @@ flush walk, token queued behind the evictions, token applied    tens to a few
 (16 combining entries and eight queue entries per port)         hundred
 token entry register, sticky bit and state change               3
 first to last request                                           65,528
-last request to its hand-off (request flop, bank 3 to 5, entry  about 10
+last request to its hand-off (request flop, bank 4 to 6, entry  about 11
 register, buffer entry, output register)
 solver and result stream latency                                tens
 =============================================================== ==============
@@ -148,13 +148,12 @@ Interface timing
 
 The banks are up to 200 um away. ``clear_valid``, ``clear_addr`` and
 ``clear_tag`` leave from flops and are registered on entry in the bank.
-``read_valid``, ``read_record`` and ``read_tag`` leave the bank three gate
-levels after its update stage registers (half-word select, return AND, OR of
-the two pipelines, 285 ps in the bank's synthesized netlist) and reach the
-entry register here through the eight-way merge. ``flushed``,
-``token_applied`` and ``bank_init_done`` are registered on entry. Every one of
-these paths is a flop, at most six gate levels and one buffered wire across
-half the die, so no register stage is added on the way in either direction.
+``read_valid``, ``read_record`` and ``read_tag`` leave the bank from its
+return register and reach the entry register here through the eight-way merge.
+``flushed``, ``token_applied`` and ``bank_init_done`` are registered on entry.
+Every one of these paths is a flop, at most six gate levels and one buffered
+wire across half the die, so no register stage is added on the way in either
+direction.
 
 Size
 ^^^^
