@@ -7,8 +7,9 @@ placed as hard blocks. The partitions stand abreast on the south edge, each
 over its event pins. The macros stand upright in one band along the north
 edge, two to a bank, so that each quadrant's banks stand above its partition
 and the eviction wires run north. The strip between the partition row and
-the macro band holds the sequencer and the gate control, and takes the bank
-logic that does not fit into the bank channels. The solver and the result
+the macro band holds the gate control and the bank logic that does not fit
+into the bank channels, and the sequencer stands at the east end of the
+band. The solver and the result
 stream sit in the south-east corner beside the result pins, and the ring
 master in the south-west corner beside the ring pins.
 
@@ -79,33 +80,33 @@ over the core area. The die keeps the plan's 2:1 outline with a margin of
 ==================== ============ =================================================
 item                 area (um2)   source
 ==================== ============ =================================================
-top cells            11,545.8     netlist, with 908.1 for the scan swap
+top cells            12,118.8     netlist, with 981.0 for the scan swap
 macros               22,471.7     16 x 16.72 x 84.00
 partition cells      15,054.0     4 x 3,763.5 from the partition's database
-used area            49,071.5
-core area            94,368       used area / 0.52
+used area            49,644.5
+core area            95,470       used area / 0.52
 ==================== ============ =================================================
 
 With a die of twice the height in width, the core height h solves
-2 h^2 + 4.32 h = 94,368, which gives h = 216.1 um. The height is rounded to a
+2 h^2 + 4.32 h = 95,470, which gives h = 217.4 um. The height is rounded to a
 multiple of 2.16 um, the common multiple of the row height (0.27 um) and the
 M4 track pitch (0.048 um), so rows fill the core and the macros flush with
-its top stay on their tracks. That gives a core of 437.184 x 216.000 um and a
-die of 441.504 x 220.320 um (2.0:1), at 52.0%.
+its top stay on their tracks. That gives a core of 437.616 x 218.160 um and a
+die of 441.936 x 222.480 um (1.99:1), at 52.0%.
 
 The strip between partition row and macro band is what the height leaves:
-216.000 - 115.020 - 84.000 = 16.98 um. Its own logic (sequencer, gate
+218.160 - 115.020 - 84.000 = 19.14 um. Its own logic (sequencer, gate
 control, reset and clock root cells) is 629 um2. The banks' logic is
-7,058 um2, of which the channels hold 8 x 504 x 0.62 = 2,500 um2 at the
+7,631 um2, of which the channels hold 8 x 504 x 0.62 = 2,500 um2 at the
 placement density. The rest spills into the strip below each pair and into
 the rows beside the band, so the floorplan checks the whole north zone: its
-18,291 um2 of rows hold 7,688 um2 of logic at a density of 0.42, below the
+19,279 um2 of rows hold 8,260 um2 of logic at a density of 0.43, below the
 placement density of 0.62. The south-east corner beside the partition row is
-86.7 um wide and holds the solver and result stream (3,782 um2) at about
+86.9 um wide and holds the solver and result stream (3,782 um2) at about
 0.38.
 
 Note that the plan counted some 18,000 cells in the top. The current
-netlist has 86,637 (the solver 28,265 and each bank about 6,600), which is why the
+netlist has 89,803 (the solver 28,265 and each bank 7,006), which is why the
 strip and the corners are as large as they are.
 
 Pins
@@ -172,7 +173,7 @@ The via arrays above M6 use cut pitches of 0.078 um between M6 and M7 and
 0.114 um between M8 and M9, since pdngen's own arrays break the cut spacing
 of V6 and V8. The kit gives M8 and M9 no resistance, which stops OpenROAD's
 drop analysis, so the analysis sets them to the extraction rules' 8.4 and
-8.9 mohm per um.
+8.9 ohm per um of minimum-width wire.
 
 Bumps
 ~~~~~
@@ -181,8 +182,9 @@ The top is fed by bumps on its M9 straps, 50 um apart along each strap,
 those of VSS 25 um from those of VDD. ``pdn.tcl`` writes them to
 ``reports/3_pdn_sources.toml`` as the ``[power]`` table for sign-off:
 ``sources.VDD`` and ``sources.VSS``, each bump as five points on its strap
-spread over the 16 um of its pad. Feeding a bump at a single point counts
-the spreading resistance of the thin M9 (0.4 ohm per square) twice over.
+spread over the 16 um of its pad. A single point for each bump would
+overstate the drop, since the thin M9 (0.4 ohm per square) would then carry
+all of a bump's current away from one spot.
 
 Drop budget
 ~~~~~~~~~~~
@@ -192,20 +194,20 @@ on each net, and each partition's own 0.5% (3.5 mV) comes on top at its
 cells. ``ir.tcl`` checks it on the placed database at the typical corner and
 fails above the budget. Each SRAM draws its budget of 1.4 mW, each partition
 the power of its own placed database (4.3 mW at the default activity), and
-the top's cells their own at the default activity (58.8 mW with the SRAMs).
-Bumps of 16 um stand 50 um apart each way.
+the top's cells their own at the default activity. Bumps of 16 um stand
+50 um apart each way.
 
 =========================== ========== ==========
 grid                        VDD        VSS
 =========================== ========== ==========
 M8 at 25 um, M9 1.6 um      2.79%      (not run)
-M8 at 12.5 um, M9 3.2 um    1.97%      1.65%
+M8 at 12.5 um, M9 3.2 um    1.94%      0.94%
 =========================== ========== ==========
 
-The worst drop lies in the top rows of the strip under banks 1 and 2, where
-the banks' overflow is densest. Note that the default activity understates
-the partitions' power, so the margin of about 0.5% is to be confirmed with
-the workload's activity.
+The worst drop lies in the top rows of the strip, under the bank macros,
+where the banks' overflow is densest. Note that the default activity
+understates the partitions' power, so the margin of about 0.5% on VDD is to
+be confirmed with the workload's activity.
 
 Placement
 ---------
@@ -213,7 +215,7 @@ Placement
 Global placement is timing driven with the functional SDC at the slow
 corner and a target density of 0.62. Two regions guide it, each over a
 corner beside the partition row, from the core's south edge to the top of
-the row (85.7 x 115.0 um).
+the row (about 86 x 115 um).
 
 =================== ============================= ============================================
 region              members                       reason

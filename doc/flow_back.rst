@@ -73,7 +73,7 @@ setting                          reason
                                  M4 to M6
 ``BUFx8`` and ``BUFx12``, LVT    strong buffers keep the clock-pin slew below 60 ps at
                                  the typical corner, and LVT keeps the insertion short
-root and delay buffer ``BUFx12``  drives the long root wires, and pads in steps of about
+``BUFx12`` at root and delays   drives the long root wires, and pads in steps of about
                                  29 ps at SS
 clusters of 30 sinks, 20 um      four buffer levels below the gate, which is the fewest
                                  the builder makes for 4,000 sinks. Clusters of 40 kept
@@ -177,5 +177,47 @@ the 60 ps that sign-off allows at that corner.
 Results
 -------
 
-The figures below are those of the run that produced the committed
-databases. Times are wall-clock on four threads of the shared machine.
+The figures below are those of the run that produced the current databases,
+from the placed database of 58% utilization. Times are wall-clock on four
+threads of the shared machine. Slack is in ps, with placement parasitics
+after the tree, global-route parasitics after repair, and extracted
+parasitics at the end.
+
+=============== ========== ========== ========== ================================
+stage           setup SS   hold SS    hold FF    other
+=============== ========== ========== ========== ================================
+clock tree      +101.7     +29.7      +11.3      664 hold buffers, 3,659 um2,
+                                                 2.1 min
+global route    +48.9      +25.6      +11.4      no overflow, 42 hold buffers
+detailed route                                   0 violations after 5 passes
+                                                 (6,556, 585, 247, 2, 0),
+                                                 27 min of which 22 routing
+final           +82.8      +29.9      +7.4       109.7 mm of wire, 256,518 vias,
+                                                 3,662 um2 (58%), 1.1 min
+=============== ========== ========== ========== ================================
+
+============ ============================== ============================
+clock        mean insertion SS (FF), ps     registers within, SS, ps
+============ ============================== ============================
+``core_clk`` 192.0 (110.2)                  184.4 to 217.0, 90% in 9
+``ev_clk``   131.1 (75.9)                   125.2 to 142.8
+``ring_clk`` 225.0 (134.6)                  222.9 to 259.9
+============ ============================== ============================
+
+These are midway between early and late, with the SDC's driving cell on
+the clock pin. The slow model, written without it, gives a rising
+``core_clk`` insertion of 154 ps (early, nearest register) to 192 ps (late,
+farthest register).
+The worst register clock-pin slew is 54.3 ps at SS, 47.9 ps at TT and 45.3
+ps at FF.
+
+Shift mode still misses hold by a few ps on two kinds of path. The
+``ring_clk`` registers end 33 ps after the ``core_clk`` mean once routed,
+because the padding was sized on estimated parasitics and stops only past
+the later ``core_clk`` branch. The shift SDC times the ring inputs against
+the ``scan_clk`` mean, which the ``core_clk`` registers set, so those inputs
+miss by up to 10 ps at FF. The ``ev_clk`` registers are reached in shift
+from the ``scan_clk`` pin through ``u_ev_clk_mux`` and two wire buffers, 75
+ps after ``core_clk``, and two ``core_clk`` to ``ev_clk`` synchronizer
+inputs miss by 6 ps at SS and 7 ps at TT. Both need a hold repair in a
+session that reads the shift SDC.

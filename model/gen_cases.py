@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -24,6 +25,7 @@ CHECK_EXACT = 0x0
 CHECK_SPLIT = 0x1
 CHECK_BOUND = 0x2
 CHECK_NONE = 0x3
+CHECK_SENT = 0x4
 
 EMPTY_RESULT = rm.result_word(solver.solve(0, solver.default_config()))
 
@@ -73,6 +75,7 @@ class Case:
         self.frames = []
         self.config = []
         self.values = {}
+        self.sent = [[] for _ in range(rm.QUADRANTS)]
 
     # configuration through the ring, kept in the model as well
     def configure(self, quadrant, address, value):
@@ -86,6 +89,7 @@ class Case:
     def send(self, quadrant, words, model=True):
         self.scripts[quadrant].words(words)
         if model:
+            self.sent[quadrant].extend(words)
             for word in words:
                 self.chip.apply_word(quadrant, word)
 
@@ -375,7 +379,7 @@ def case_reset_ev():
     tags = []
     for q in range(rm.QUADRANTS):
         limbo, exact = split_pixels(case.rng)
-        tags.append({pixel: CHECK_NONE for pixel in limbo})
+        tags.append({pixel: CHECK_SENT for pixel in limbo})
         script = case.scripts[q]
         for k in range(resets[q]):
             script.loop(pair_words(scene_events(case, scene, q, 600, limbo)))
@@ -493,8 +497,21 @@ def case_collisions():
         case.send(q, pair_words(events))
         case.scripts[q].mark()
 
-        # hammered pixels keep going through the flush
+        # hammered pixels keep going through the flush, and in quadrants 0 and 3
+        # they share the stream with misses to one macro, which stall the
+        # pipeline and slow the flush walk, some of them flagged bad
         events = [rm.make_event(p, scene.tdc(q, p)) for p in rng.choices(sorted(hammered), k=8000)]
+        if q in (0, 3):
+            candidates = [p for p in others if ((p ^ (p >> 6)) & 3) == 0]
+            single_macro = rng.sample(candidates, 48)
+            hammered.update(single_macro)
+            mixed = []
+            for i, event in enumerate(events):
+                for k in range(2):
+                    pixel = single_macro[(2 * i + k) % 48]
+                    mixed.append(rm.make_event(pixel, scene.tdc(q, pixel), 1, 1 if (2 * i + k) % 23 == 5 else 0))
+                mixed.append(event)
+            events = mixed
         case.send(q, pair_words(events))
         case.scripts[q].end()
     case.reject_values()
@@ -585,6 +602,97 @@ def case_stalls():
     return case
 
 
+def accepted_times(config):
+    windows = copy.deepcopy(config)
+    windows.offsets = [0] * rm.COLUMNS
+    return [t for t in range(4096) if rm.classify(rm.make_event(0, t), windows)[0] != rm.REJECT]
+
+
+# distinct offsets that set and clear every bit in every quadrant, with the
+# upper nibble of some writes set, which the registers drop
+def offset_table(case):
+    rng = case.rng
+    table = []
+    used = set()
+    for q in range(rm.QUADRANTS):
+        config = case.chip.quadrants[q].config
+        highest = 0xFFF - min(accepted_times(config))
+        top = max(v for v in range(highest + 1) if v not in used)
+        while True:
+            values = rng.sample([v for v in range(1, highest + 1) if v not in used], rm.COLUMNS)
+            values[rng.randrange(rm.COLUMNS)] = top
+            if q == 0:
+                values[35] |= 0x080
+            if len(set(values)) < rm.COLUMNS or used & set(values):
+                continue
+            set_counts = [sum((v >> bit) & 1 for v in values) for bit in range(12)]
+            if min(set_counts) >= 6 and max(set_counts) <= rm.COLUMNS - 6:
+                break
+        used.update(values)
+        table.append([v | (rng.randrange(16) << 12 if rng.random() < 0.25 else 0) for v in values])
+    return table
+
+
+# per column, an event on the lowest accepted time and one just below it, so
+# that any change of the offset moves one of them across the reject edge, and
+# events whose negative time wraps into a window in 12 bits
+def offset_events(case, q):
+    config = case.chip.quadrants[q].config
+    accepted = accepted_times(config)
+    lowest = min(accepted)
+    events = []
+    for column in range(rm.COLUMNS):
+        offset = config.offsets[column]
+        row = (7 * column + 3 * q) % rm.ROWS
+        pixel = rm.pixel_of(column, row)
+        events.append(rm.make_event(pixel, offset + lowest))
+        events.append(rm.make_event(pixel, offset + lowest - 1))
+        wraps = [w for w in accepted if w >= 4096 - offset]
+        if wraps:
+            for w in case.rng.sample(wraps, min(2, len(wraps))):
+                events.append(rm.make_event(rm.pixel_of(column, (row + 16) % rm.ROWS), offset + w - 4096))
+    return events
+
+
+def quadrant_outcome(config, words, column):
+    quadrant = rm.Quadrant()
+    quadrant.config = config
+    for word in words:
+        quadrant.apply_word(word)
+    return quadrant.reject_count, [quadrant.records[rm.pixel_of(column, row)] for row in range(rm.ROWS)]
+
+
+# every single-bit change of an offset must show in REJECT_COUNT or in the
+# column's results, and a corrected time taken in 12 bits without the sign
+# must show in REJECT_COUNT
+def check_offset_events(case):
+    for q in range(rm.QUADRANTS):
+        config = case.chip.quadrants[q].config
+        words = case.sent[q]
+        for column in range(rm.COLUMNS):
+            rejects, records = quadrant_outcome(config, words, column)
+            results = [case.chip.solve(record) for record in records]
+            for bit in range(12):
+                flipped = copy.deepcopy(config)
+                flipped.offsets[column] ^= 1 << bit
+                other_rejects, other_records = quadrant_outcome(flipped, words, column)
+                if other_rejects != rejects:
+                    continue
+                if [case.chip.solve(record) for record in other_records] == results:
+                    raise ValueError("quadrant %d column %d offset bit %d is not observed" % (q, column, bit))
+        wrapped = 0
+        accepted = set(accepted_times(config))
+        for word in words:
+            for event in rm.word_events(word):
+                tdc = (event >> rm.TDC_LSB) & rm.TDC_MASK
+                offset = config.offsets[event & 0x3F]
+                if (event >> rm.PRESENT_BIT) & 1 and not (event >> rm.ERROR_BIT) & 1 and tdc < offset:
+                    if (tdc - offset) & 0xFFF in accepted:
+                        wrapped += 1
+        if wrapped < 20:
+            raise ValueError("quadrant %d has %d negative times that wrap into a window" % (q, wrapped))
+
+
 def case_ring():
     case = Case("ring", 1111)
     scene = Scene(case.rng)
@@ -625,13 +733,20 @@ def case_ring():
         case.values[112 + index] = response
 
     # classification of the events of the read-out
-    case.configure(0, 0, 0x040)
     case.configure(1, rm.B_END, 0xA00)
     case.configure(2, rm.A_START, 0x3C0)
     case.configure(3, rm.BG_START, 0x200)
+    offsets = offset_table(case)
     for q in range(rm.QUADRANTS):
-        case.send(q, pair_words(scene_events(case, scene, q, 600)))
+        for column in range(rm.COLUMNS):
+            case.configure(q, column, offsets[q][column])
+            case.values[256 + 64 * q + column] = offsets[q][column] & 0xFFF
+    for q in range(rm.QUADRANTS):
+        events = scene_events(case, scene, q, 600) + offset_events(case, q)
+        case.rng.shuffle(events)
+        case.send(q, pair_words(events))
         case.scripts[q].end()
+    check_offset_events(case)
     case.reject_values()
     for q in range(rm.QUADRANTS):
         lit = any(record != rm.EMPTY_RECORD for record in case.chip.quadrants[q].records)

@@ -6,6 +6,7 @@ module llanidloes_rld_tb;
   localparam int FRAME_PIXELS = 8192;
   localparam int MAX_FRAMES = 2;
   localparam int RING_TIMEOUT_CYCLES = 4000;
+  localparam int STATUS_GAP = 38;
   localparam string CASES = "tests/cases/";
 
   // expected-result tags
@@ -13,6 +14,7 @@ module llanidloes_rld_tb;
   localparam logic [3:0] CHECK_SPLIT = 4'h1;
   localparam logic [3:0] CHECK_BOUND = 4'h2;
   localparam logic [3:0] CHECK_NONE = 4'h3;
+  localparam logic [3:0] CHECK_SENT = 4'h4;
 
   // register map
   localparam logic [7:0] TOP_ID = 8'h00;
@@ -322,6 +324,15 @@ module llanidloes_rld_tb;
     endcase
   endfunction
 
+  function automatic int sender_pixel_events(input int q, input int pixel);
+    case (q)
+      0: return u_sender0.pixel_events[pixel];
+      1: return u_sender1.pixel_events[pixel];
+      2: return u_sender2.pixel_events[pixel];
+      default: return u_sender3.pixel_events[pixel];
+    endcase
+  endfunction
+
   task automatic sender_load(input int q, input string path);
     case (q)
       0: u_sender0.load(path);
@@ -472,6 +483,7 @@ module llanidloes_rld_tb;
   int ring_expected_count;
   logic [31:0] ring_rx_shift;
   logic [31:0] ring_rx_packet;
+  logic [31:0] ring_rx_log [0:3];
   real ring_request_time;
   bit ring_abort;
   bit ring_check_latency;
@@ -505,6 +517,7 @@ module llanidloes_rld_tb;
       ring_rx_nibbles = ring_rx_nibbles + 1;
       if (ring_rx_nibbles == 8) begin
         ring_rx_packet = ring_rx_shift;
+        ring_rx_log[ring_rx_count % 4] = ring_rx_shift;
         ring_rx_count = ring_rx_count + 1;
       end
     end else begin
@@ -595,6 +608,37 @@ module llanidloes_rld_tb;
     command_time = ring_request_time;
   endtask
 
+  // A status read of partition 3 sent gap cycles ahead of the frame end
+  // reaches its node 40 cycles after the top, so it is executed about
+  // 40 - gap ring cycles after the command, during the partition's flush.
+  // The two packets stay at least 18 cycles apart on every link.
+  task automatic frame_end_with_status(input int gap, output real command_time, output logic [15:0] status);
+    int waited;
+    logic [31:0] read_response;
+    logic [31:0] write_response;
+    if (ring_rx_count != ring_expected_count)
+      fail($sformatf("unexpected ring packet %08h", ring_rx_packet));
+    ring_send({4'h4, OP_READ, CH_STATUS, 16'h0000});
+    repeat (gap - 9) @(posedge ring_clk);
+    ring_send({4'h0, OP_WRITE, TOP_CONTROL, 16'h0001});
+    command_time = ring_request_time;
+    ring_expected_count = ring_expected_count + 2;
+    waited = 0;
+    while (ring_rx_count < ring_expected_count) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+      if (waited > RING_TIMEOUT_CYCLES)
+        fail("no ring response to a status read and a frame end sent together");
+    end
+    read_response = ring_rx_log[(ring_expected_count - 2) % 4];
+    write_response = ring_rx_log[(ring_expected_count - 1) % 4];
+    if (read_response[31:16] !== {4'h0, OP_READ_DATA, CH_STATUS})
+      fail($sformatf("status read ahead of a frame end answered %08h", read_response));
+    if (write_response !== {4'h0, OP_WRITE_DONE, TOP_CONTROL, 16'h0001})
+      fail($sformatf("frame end behind a status read answered %08h", write_response));
+    status = read_response[15:0];
+  endtask
+
   // configuration writes, one packet a line, ending with a zero packet
   logic [31:0] config_packets [0:1023];
 
@@ -614,10 +658,10 @@ module llanidloes_rld_tb;
   endtask
 
   // scalar expectations of a case
-  logic [63:0] values [0:255];
+  logic [63:0] values [0:511];
 
   task automatic load_values(input string name);
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 512; i++)
       values[i] = 64'd0;
     $readmemh({CASES, name, "_values.hex"}, values);
   endtask
@@ -642,6 +686,7 @@ module llanidloes_rld_tb;
   logic [49:0] hold_result;
   int ready_mode;
   int ready_percent;
+  int ready_stop;
   int stall_left;
   logic [31:0] lfsr;
   logic ready_next;
@@ -661,6 +706,7 @@ module llanidloes_rld_tb;
     hold_result = 50'd0;
     ready_mode = 0;
     ready_percent = 100;
+    ready_stop = MAX_FRAMES * FRAME_PIXELS;
     stall_left = 0;
     lfsr = 32'h1D87_2B41;
     ready_next = 1'b1;
@@ -704,6 +750,8 @@ module llanidloes_rld_tb;
     end else begin
       ready_next = 1'b1;
     end
+    if (results_seen >= ready_stop)
+      ready_next = 1'b0;
     if (res_ready !== ready_next) begin
       #0.1;
       res_ready = ready_next;
@@ -769,6 +817,8 @@ module llanidloes_rld_tb;
   task automatic check_frame(input int frame);
     int index;
     logic [51:0] entry;
+    int line;
+    int sent;
     for (int i = 0; i < FRAME_PIXELS; i++) begin
       index = frame * FRAME_PIXELS + i;
       entry = expected[index];
@@ -782,6 +832,15 @@ module llanidloes_rld_tb;
           if (received[index][47:32] > entry[47:32])
             report_mismatch(index, $sformatf("count %0d above the %0d events sent",
                                              received[index][47:32], entry[47:32]));
+        end
+        CHECK_SENT: begin
+          line = i / 128;
+          sent = sender_pixel_events((line / 32) * 2 + (i % 128) / 64, (line % 32) * 64 + i % 64);
+          if (int'(received[index][47:32]) > sent)
+            report_mismatch(index, $sformatf("count %0d above the %0d events sent", received[index][47:32], sent));
+          else if (received[index][47:32] == 16'd0 && received[index] !== entry[47:0])
+            report_mismatch(index, $sformatf("no events, expected %s, got %s", result_text(entry[47:0]),
+                                             result_text(received[index])));
         end
         CHECK_SPLIT, CHECK_NONE: begin
         end
@@ -858,6 +917,58 @@ module llanidloes_rld_tb;
     frame_end(command_time);
     wait_readout(frame, 200000.0);
     readout_ns = last_result_time - command_time;
+  endtask
+
+  // The port holds back the last 17 or 18 results of a read-out. The result
+  // register, the 16 queue entries and the solver's input register hold 18,
+  // so the sweep has handed over its last pixel and the queue is full.
+  logic [15:0] held_refused;
+
+  task automatic hold_readout(input int frame, input int held, input int status_gap);
+    real command_time;
+    real start;
+    logic [15:0] status;
+    ready_stop = (frame + 1) * FRAME_PIXELS - held;
+    expect_readout(frame);
+    if (status_gap == 0) begin
+      frame_end(command_time);
+    end else begin
+      frame_end_with_status(status_gap, command_time, status);
+      $display("partition 3 status %04h read %0d ring cycles after the frame end", status, 40 - status_gap);
+      if (status[1] !== 1'b1)
+        fail($sformatf("partition 3 status %04h during its flush, flush bit clear", status));
+    end
+    start = $realtime;
+    while (results_seen < ready_stop) begin
+      core_wait(64);
+      if ($realtime - start > 200000.0)
+        fail($sformatf("read-out %0d delivered %0d results before the hold", frame + 1,
+                       results_seen - frame * FRAME_PIXELS));
+    end
+    core_wait(300);
+    if (results_seen != ready_stop)
+      fail($sformatf("%0d results passed a held port", results_seen - ready_stop));
+    ring_expect(0, TOP_STATUS, 16'h0000, "top status with the last results held back");
+    ring_read(0, TOP_REFUSED, held_refused);
+  endtask
+
+  // the next frame end is accepted, its sweep waits for the solver, and the
+  // port then takes every result, so the old results leave while the new
+  // frame's first pixel sits in the solver's input register
+  task automatic release_readout(input int frame);
+    real command_time;
+    int mode;
+    expect_readout(frame + 1);
+    frame_end(command_time);
+    ring_expect(0, TOP_STATUS, 16'h0001, "top status with a read-out behind held results");
+    ring_expect(0, TOP_REFUSED, held_refused, "frame end while results are held back");
+    mode = ready_mode;
+    ready_mode = 0;
+    ready_stop = MAX_FRAMES * FRAME_PIXELS;
+    core_wait(200);
+    ready_mode = mode;
+    wait_readout(frame, 200000.0);
+    check_frame(frame);
   endtask
 
   task automatic settle();
@@ -1226,13 +1337,14 @@ module llanidloes_rld_tb;
     apply_config("collisions");
     go_all();
 
-    // hammered pixels keep their events coming through the flush
+    // hammered pixels keep their events coming through the flush, and the
+    // second frame end meets the first read-out's last results held back
     wait_marks(1, 200000.0);
-    readout(0, readout_first);
-    check_frame(0);
+    hold_readout(0, 17, STATUS_GAP);
     settle();
     check_reject_counts(0);
-    readout(1, readout_second);
+    release_readout(0);
+    wait_readout(1, 200000.0);
     check_frame(1);
     check_split(0, 1, values[4][47:0]);
     expect_idle_status();
@@ -1253,9 +1365,6 @@ module llanidloes_rld_tb;
   endtask
 
   task automatic run_stalls();
-    real command_time;
-    logic [15:0] status;
-    logic [15:0] refused;
     load_scripts("stalls");
     load_values("stalls");
     load_expected(0, {CASES, "stalls_f0.hex"});
@@ -1266,30 +1375,12 @@ module llanidloes_rld_tb;
     settle();
     ready_mode = 1;
     ready_percent = int'(values[4]);
-    expect_readout(0);
-    frame_end(command_time);
-
-    // the last results held back while the next frame end arrives, which is
-    // refused exactly when the top still reports the read-out in progress
-    while (results_seen < FRAME_PIXELS - 12)
-      core_wait(1);
-    ready_mode = 2;
-    core_wait(300);
-    ring_read(0, TOP_STATUS, status);
-    ring_write(0, TOP_CONTROL, 16'h0001);
-    ring_read(0, TOP_REFUSED, refused);
-    if (refused !== {15'd0, status[0]})
-      fail($sformatf("frame end with status %04h gave %0d refusals", status, refused));
-    if (status[0] == 1'b0)
-      expect_readout(1);
-    ready_mode = 1;
-    wait_readout(0, 200000.0);
-    check_frame(0);
-    if (status[0] == 1'b0) begin
-      wait_readout(1, 200000.0);
-      check_frame(1);
-    end
+    hold_readout(0, 18, 0);
+    release_readout(0);
+    wait_readout(1, 200000.0);
+    check_frame(1);
     ready_mode = 0;
+    ring_expect(0, TOP_FRAME_COUNT, 16'd2, "completed read-outs");
     expect_idle_status();
   endtask
 
@@ -1388,8 +1479,11 @@ module llanidloes_rld_tb;
         fail($sformatf("packet %08h left the ring as %08h, expected %08h", request, response, values[112 + i]));
     end
 
-    // the configuration of the events below
+    // the configuration of the events below, with every offset read back
     apply_config("ring");
+    for (int q = 0; q < QUADRANTS; q++)
+      for (int column = 0; column < 64; column++)
+        ring_expect(q + 1, 8'(column), values[256 + 64 * q + column][15:0], "offset read back");
     go_all();
     settle();
     check_reject_counts(0);

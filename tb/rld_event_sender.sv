@@ -41,6 +41,9 @@ module rld_event_sender #(
   bit done_step;
   int guard;
 
+  // present events sent to each pixel since the script was loaded
+  int pixel_events [0:2047];
+
   initial begin
     valid = 1'b0;
     data = 64'd0;
@@ -74,6 +77,8 @@ module rld_event_sender #(
     stops = 0;
     running = 1'b0;
     finished = 1'b0;
+    for (int i = 0; i < 2048; i++)
+      pixel_events[i] = 0;
     if (^script[0] === 1'bx)
       fail($sformatf("cannot read %s", path));
   endtask
@@ -125,6 +130,10 @@ module rld_event_sender #(
             credits = credits - 1;
             words_sent = words_sent + 1;
             events_sent = events_sent + present_count(entry[63:0]);
+            if (entry[23])
+              pixel_events[entry[10:0]] = pixel_events[entry[10:0]] + 1;
+            if (entry[55])
+              pixel_events[entry[42:32]] = pixel_events[entry[42:32]] + 1;
             position = position + 1;
           end
           busy_cycles = busy_cycles + 1;
