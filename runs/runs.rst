@@ -11,5 +11,11 @@ run                        level      commit    stage     WNS ps TNS ps        h
 ========================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
 synth_entries.rst          channel    e1f9fca   synthesis .      .             .          .     .            3,302.6
 rld_channel_place_io.rst   channel    19c764d   placement +49.1  0             +15.4/+2.1 .     .            3,763.5
-rld_channel_place_io.rst   channel    (next)    placement +111.5 0             +17.3/+2.7 .     .            3,569.0
+rld_channel_place_io.rst   channel    9679834   placement +111.5 0             +17.3/+2.7 .     .            3,569.0
+rld_channel_route.rst      channel    d8979e3   routed    +82.8  0             +29.9/+7.4 0     0            3,662
+llanidloes_rld_place.rst   top        .         placement -203.5 -536,727      .          .     .            .
+llanidloes_rld_place.rst   top        d23e239   placement +0.6   0             .          .     .            .
 ========================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
+
+The first top placement ran on RTL from before commit d1d7cdb, in a build
+folder that was not kept, so its commit is not given.
