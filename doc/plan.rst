@@ -242,3 +242,49 @@ Units
 .. include:: plan/result.rst
 .. include:: plan/ring.rst
 .. include:: plan/gates.rst
+
+Clock structure
+---------------
+
+``core_clk`` enters at the middle of the north edge, passes the scan clock
+mux ``u_core_clk_mux`` and drives a trunk of placed buffers that ends at 14
+regional gates: one inside each partition next to its ``core_clk`` pin, one
+per bank, one for the sequencer and the ring master's core side at the
+centre, and one for the solver and result stream in the south-east corner.
+Each gate is an ``rld_clock_gate``, an ``ICGx2_ASAP7_75t_R`` with its enable
+register beside it on a short ungated branch. Below each gate the flow builds
+a local tree. Ungated core_clk flops are limited to the enable registers, the
+synchronizers, the reset distribution and the gate control.
+
+================================================ ============ ===========================
+figure                                           limit        plan
+================================================ ============ ===========================
+trunk arrival at the 14 gate inputs              within 20 ps balanced by hand, allowing for
+                                                              the partition's pin to gate
+insertion at top flops and macro clock pins      350 ps       170 ps trunk, 130 ps below
+insertion at partition flops                     595 ps       170 ps trunk, 40 ps pin to
+                                                              gate, 170 ps leaf tree
+skew within the top                              80 ps        .
+skew between top and partition flops             100 ps       leaf latencies matched
+core_clk flops behind a regional gate            95% or more  .
+================================================ ============ ===========================
+
+The routed partition measures 192 ps of insertion from its ``core_clk`` pin at
+SS, its registers between 184 and 217 ps (run record rld_channel_route in
+runs/).
+
+Floorplan and sizes
+-------------------
+
+The partition outline is derived from its synthesized cell area at 58%
+utilization and a 1:2 outline, which gives 58.428 x 115.020 um at
+``COMBINE_ENTRIES`` = 16 (the flow document, section Floorplan). The top
+stands the four partitions abreast on the south edge with 10 um channels,
+the 16 macros upright in one band along the north edge in pairs at MY and R0
+around 8 um bank channels, and sizes its core at 52% of the cell area of the
+whole design. That gives 441.936 x 222.480 um with the synthesized top of
+about 90,000 cells, against the estimate of 406 x 203 um for 18,000 (the
+floorplan document, sections Blocks and Core and die). The grid runs to M6 in
+the partition, whose M6 straps are its supply pins, and to M9 in the top,
+which joins the partitions from M7. Static drop is budgeted at 0.5% in the
+partition and 2.5% in the top, with 1.4 mW per SRAM macro.
