@@ -98,17 +98,36 @@ module rld_solver (
   logic [9:0][7:0] load;
   logic [STAGES-1:0] pixel_valid;
 
+  logic [RINGS-1:0][7:0] slot_ring_next;
+
+  for (genvar ring = 0; ring < RINGS; ring++) begin : g_slot_ring
+    assign slot_ring_next[ring] = {slot_ring[ring][6:0], slot_ring[ring][7]};
+  end
+
   always_ff @(posedge clk) begin
-    for (int ring = 0; ring < RINGS; ring++) begin
-      if (!rst_n)
-        slot_ring[ring] <= 8'h01;
-      else
-        slot_ring[ring] <= {slot_ring[ring][6:0], slot_ring[ring][7]};
-    end
+    if (!rst_n)
+      slot_ring <= {RINGS{8'h01}};
+    else
+      slot_ring <= slot_ring_next;
   end
 
   // register enables, ring j also loads entry j of the r21 chain
   assign load = slot_ring[RING_ENTRY+9:RING_ENTRY];
+
+  // enables by slot as plain vectors, which Icarus can index in a loop
+  logic [9:0] load_slot0;
+  logic [9:0] load_slot1;
+  logic [9:0] load_slot2;
+  logic [9:0] load_slot5;
+  logic [9:0] load_slot7;
+
+  for (genvar entry = 0; entry < 10; entry++) begin : g_load_slot
+    assign load_slot0[entry] = load[entry][0];
+    assign load_slot1[entry] = load[entry][1];
+    assign load_slot2[entry] = load[entry][2];
+    assign load_slot5[entry] = load[entry][5];
+    assign load_slot7[entry] = load[entry][7];
+  end
 
   // input register, released only with room in the result queue
   logic input_full;
@@ -315,7 +334,7 @@ module rld_solver (
     if (load[0][1])
       ratio[0] <= ratio_next;
     for (int entry = 1; entry < 10; entry++) begin
-      if (load[entry][1])
+      if (load_slot1[entry])
         ratio[entry] <= ratio[entry-1];
     end
   end
@@ -414,13 +433,13 @@ module rld_solver (
     if (load[7][7])
       x_chain[3][0] <= x_next[19:0];
     for (int entry = 1; entry < 3; entry++) begin
-      if (load[7+entry][0])
+      if (load_slot0[7+entry])
         x_chain[0][entry] <= x_chain[0][entry-1];
-      if (load[7+entry][5])
+      if (load_slot5[7+entry])
         x_chain[1][entry] <= x_chain[1][entry-1];
-      if (load[7+entry][2])
+      if (load_slot2[7+entry])
         x_chain[2][entry] <= x_chain[2][entry-1];
-      if (load[7+entry][7])
+      if (load_slot7[7+entry])
         x_chain[3][entry] <= x_chain[3][entry-1];
     end
     if (load[5][4])
@@ -663,21 +682,36 @@ module rld_solver (
 
   assign out_valid = finished != '0;
   // read side, one-hot in two copies that each select half of the outputs
+  logic [DEPTH-1:0] read_select_low;
+  logic [DEPTH-1:0] read_select_high;
+
+  assign read_select_low = read_select[0];
+  assign read_select_high = read_select[1];
+
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (!rst_n)
-        read_select[half] <= DEPTH'(1);
-      else if (pop)
-        read_select[half] <= {read_select[half][DEPTH-2:0], read_select[half][DEPTH-1]};
+    if (!rst_n) begin
+      read_select[0] <= DEPTH'(1);
+      read_select[1] <= DEPTH'(1);
+    end else if (pop) begin
+      read_select[0] <= {read_select_low[DEPTH-2:0], read_select_low[DEPTH-1]};
+      read_select[1] <= {read_select_high[DEPTH-2:0], read_select_high[DEPTH-1]};
     end
+  end
+
+  logic [DEPTH-1:0][23:0] read_low_term;
+  logic [DEPTH-1:0][25:0] read_high_term;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_read_term
+    assign read_low_term[i] = {24{read_select_low[i]}} & {queue_com[i][7:0], queue_rld[i]};
+    assign read_high_term[i] = {26{read_select_high[i]}} & {queue_line_end[i], queue_first[i], queue_count[i], queue_com[i][15:8]};
   end
 
   always_comb begin
     read_low = '0;
     read_high = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_low = read_low | ({24{read_select[0][i]}} & {queue_com[i][7:0], queue_rld[i]});
-      read_high = read_high | ({26{read_select[1][i]}} & {queue_line_end[i], queue_first[i], queue_count[i], queue_com[i][15:8]});
+      read_low = read_low | read_low_term[i];
+      read_high = read_high | read_high_term[i];
     end
   end
 
