@@ -31,7 +31,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # hours: every level to GDS, then the whole sign-off
-signoff: route-channel route-top
+signoff: eco-channel views-channel final-top
 	signoff run signoff/rld_channel.toml
 	signoff run signoff/llanidloes_rld.toml
 
@@ -41,5 +41,6 @@ clean:
 -include flow/rld_channel.mk
 -include flow/rld_channel_back.mk
 -include flow/llanidloes_rld.mk
+-include flow/llanidloes_rld_back.mk
 -include flow/scan_shift.mk
 -include model/murphi/model.mk

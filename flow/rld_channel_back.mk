@@ -7,15 +7,17 @@ CHANNEL_BUILD ?= build/rld_channel
 CHANNEL_FLOW := flow/rld_channel
 CHANNEL_COMMON := flow/common.tcl $(CHANNEL_FLOW)/settings.tcl
 CHANNEL_FUNC_SDC := constraints/rld_channel.func.sdc
+CHANNEL_SHIFT_SDC := constraints/rld_channel.shift.sdc
 CHANNEL_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
 
-.PHONY: cts-channel route-channel final-channel views-channel channel-back-inputs
+.PHONY: cts-channel route-channel final-channel eco-channel views-channel channel-back-inputs
 .DELETE_ON_ERROR:
 
 cts-channel: $(CHANNEL_BUILD)/5_1_cts.odb
 route-channel: $(CHANNEL_BUILD)/5_2_route.odb
 final-channel: $(CHANNEL_BUILD)/6_final.gds
+eco-channel: $(CHANNEL_BUILD)/6_1_eco.done
 views-channel: $(CHANNEL_VIEWS)/rld_channel.lef $(foreach corner,slow fast typical,$(CHANNEL_VIEWS)/rld_channel_$(corner).lib)
 
 # As in flow/rld_channel.mk, a stage depends on a stamp of its inputs'
@@ -57,12 +59,37 @@ $(CHANNEL_BUILD)/6_final.def $(CHANNEL_BUILD)/6_final.spef: $(CHANNEL_BUILD)/6_f
 $(CHANNEL_BUILD)/6_final.gds.stamp: $(CHANNEL_BUILD)/6_final.def channel-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/gds.py
 
-$(CHANNEL_BUILD)/6_final.gds: $(CHANNEL_BUILD)/6_final.gds.stamp
-	$(KLAYOUT_PYTHON) $(CHANNEL_FLOW)/gds.py $(CHANNEL_BUILD)/6_final.def $@ --top rld_channel \
+define channel_gds
+	$(KLAYOUT_PYTHON) $(CHANNEL_FLOW)/gds.py $(CHANNEL_BUILD)/6_final.def $(CHANNEL_BUILD)/6_final.gds --top rld_channel \
 	  --lef $(CHANNEL_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R,$(CHANNEL_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  --cells $(foreach flavour,L R,$(CHANNEL_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-	  > $(CHANNEL_BUILD)/logs/6_final_gds.log 2>&1 \
-	  || { tail -n 30 $(CHANNEL_BUILD)/logs/6_final_gds.log; exit 1; }
+	  > $(CHANNEL_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(CHANNEL_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(CHANNEL_BUILD)/6_final.gds: $(CHANNEL_BUILD)/6_final.gds.stamp
+	$(call channel_gds,6_final_gds)
+
+# shift-mode hold ECO
+# It starts from a copy of the final database and its SPEF, taken only when
+# the final stage has run again, and leaves its result in the 6_final files
+# that sign-off reads. The GDS stamp is rewritten for the new DEF ahead of
+# the stream-out, so that final-channel finds the GDS current.
+$(CHANNEL_BUILD)/6_final_pre_eco.odb: $(CHANNEL_BUILD)/6_final.stamp | $(CHANNEL_BUILD)/6_final.odb
+	cp $(CHANNEL_BUILD)/6_final.odb $@
+	cp $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_BUILD)/6_final_pre_eco.spef
+
+$(CHANNEL_BUILD)/6_1_eco.stamp: $(CHANNEL_BUILD)/6_final_pre_eco.odb channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_BUILD)/6_final_pre_eco.spef $(CHANNEL_FLOW)/eco.tcl $(CHANNEL_COMMON) $(CHANNEL_SHIFT_SDC) --note threads=$(THREADS)
+
+$(CHANNEL_BUILD)/6_1_eco.odb: $(CHANNEL_BUILD)/6_1_eco.stamp
+	$(call channel_back_openroad,eco,6_1_eco)
+
+$(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco.odb $(CHANNEL_FLOW)/eco_finish.tcl $(CHANNEL_FUNC_SDC)
+	$(call channel_back_openroad,eco_finish,6_1_eco_finish)
+	+@$(PYTHON) flow/stamp.py $(CHANNEL_BUILD)/6_final.gds.stamp $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py
+	$(call channel_gds,6_1_eco_gds)
+	touch $@
 
 # abstract and timing models, one corner a session
 $(CHANNEL_VIEWS)/views.stamp: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef channel-back-inputs
