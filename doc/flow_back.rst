@@ -219,5 +219,26 @@ the ``scan_clk`` mean, which the ``core_clk`` registers set, so those inputs
 miss by up to 10 ps at FF. The ``ev_clk`` registers are reached in shift
 from the ``scan_clk`` pin through ``u_ev_clk_mux`` and two wire buffers, 75
 ps after ``core_clk``, and two ``core_clk`` to ``ev_clk`` synchronizer
-inputs miss by 6 ps at SS and 7 ps at TT. Both need a hold repair in a
-session that reads the shift SDC.
+inputs miss by 6 ps at SS and 7 ps at TT. Both are repaired by the ECO
+stage below.
+
+ECO stage
+---------
+
+``make eco-channel`` runs ``flow/rld_channel/eco.tcl`` on the routed
+database, kept as ``6_final_pre_eco.odb``, in a session with the fast corner
+and the shift SDC alone, because that SDC cannot be read after the
+functional one. The clock gate's SE pin is set to 0 by case analysis before
+the SDC is read, since OpenSTA passes no edge through an ICG whose test
+enable is held at 1 and would leave the gated registers untimed, and the
+SPEF is read before the SDC, as sign-off does. Hold is repaired with a 10 ps
+margin, only the new cells are legalized (every other cell is locked for the
+step), the wires of the touched nets are destroyed and routed again
+incrementally, and ``eco_finish.tcl`` fills the rows and writes the final
+database after checking functional setup at SS and hold at SS and FF.
+
+The ECO added 25 ``BUFx2`` cells on 50 rerouted nets, with no routing
+violation left. Sign-off then read shift hold of +24.8, +16.7 and +8.9 ps at
+SS, TT and FF (from -6.1, -7.0 and -10.2), and functional setup of +82.9 ps
+and hold of +31.6 and +10.0 ps at SS and FF. The FF shift margin is thinner
+than the 12 ps kept elsewhere.
