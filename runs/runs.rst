@@ -13,6 +13,7 @@ synth_entries.rst          channel    e1f9fca   synthesis .      .             .
 rld_channel_place_io.rst   channel    19c764d   placement +49.1  0             +15.4/+2.1 .     .            3,763.5
 rld_channel_place_io.rst   channel    9679834   placement +111.5 0             +17.3/+2.7 .     .            3,569.0
 rld_channel_route.rst      channel    d8979e3   routed    +82.8  0             +29.9/+7.4 0     0            3,662
+rld_channel_signoff.rst    channel    1c44539   sign-off  +82.9  0             +31.6/+8.9 0     0            3,627
 llanidloes_rld_place.rst   top        .         placement -203.5 -536,727      .          .     .            .
 llanidloes_rld_place.rst   top        d23e239   placement +0.6   0             .          .     .            .
 ========================== ========== ========= ========= ====== ============= ========== ===== ============ ==========

@@ -10,24 +10,37 @@ photon count. It is built in the ASAP7 kit at a core clock of 1.0625 GHz
 the channel partition `rld_channel` and the top `llanidloes_rld` with 16 SRAM
 macros in eight accumulator banks.
 
-![placed channel partition, cells coloured by unit: ingest at the south edge, then classify and registers, the combining buffer, and the two eviction queues at the north edge](runs/rld_channel_place.png)
+![placed top: partitions abreast on the south edge, SRAM pairs in the north band, bank logic in the channels and the strip, solver in the south-east corner](runs/llanidloes_rld_place.png)
 
-**Status: not signed off.** Both levels are placed; clock tree, routing and
-the whole sign-off run are not done yet. The figures below say where each
-comes from; open items stand in `signoff/pending`.
+**Status: not signed off.** The channel partition passes the whole sign-off
+(`SIGNOFF PASS rld_channel`, runs/rld_channel_signoff.rst, commit 1c44539).
+The top is placed and meets setup at the slow corner with ideal clocks; its
+clock tree, routing and sign-off are not done. The top is about five times
+its planned size, which fails the size check and the plan's scan chain
+length. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition setup at SS, placed, ideal clocks | WNS >= -47 ps | +111.5 ps | `make place-channel`, runs/rld_channel_place_io.rst, 9679834 |
-| partition hold at SS / FF, placed, ideal clocks | >= 0 | +17.3 / +2.7 ps | same |
-| partition utilization | 58% | 56.2% placed | `scripts/check_floorplan.py`, 9679834 |
+| partition sign-off | SIGNOFF PASS | PASS, 26 checks | runs/rld_channel_signoff.rst, 1c44539 |
+| partition setup at SS, routed, func | >= 0 | +82.9 ps | same |
+| partition hold at SS / TT / FF, func and shift | >= 0 | +24.8 / +16.7 / +8.9 ps (shift, worst) | same |
+| partition core_clk insertion from its pin, SS | part of 595 ps | 192 ps | same |
+| partition utilization (signoff's count) | 58% | 57.7% | same |
 | partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | same |
-| partition cells | about 23,000 | 24,581 placed (26,471 synthesized) | runs/synth_entries.rst |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | `signoff run --only bench`, 5af0ad7 |
+| partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
+| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
+| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps | runs/llanidloes_rld_place.rst, d23e239 |
+| top utilization | 52% | 52.0% placed | same |
+| top cells | 36,000 planned, at most 54,000 | 84,260 logic | pending `llanidloes_rld:size:cells` |
+| top scan chains | 1,400 to 1,750 flops | about 3,365 | pending `top_scan_chain_flops` |
+| top mutants | 85% of 30 | 83% (25 of 30) | pending `llanidloes_rld:mutants:all` |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench, 1c44539 |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
-| SLVT share, each level | <= 25% | 0% (LVT and RVT only) | synthesis and placement reports |
+| SLVT share, each level | <= 25% | 0% (LVT and RVT only) | synthesis reports |
+| top insertion, skew, trunk spread, gated share | 350 / 595 ps, 80 / 100 ps, 20 ps, 95% | not measured (no top clock tree) | . |
+| top static drop | <= 2.5% | 1.94% VDD at placement, default activity; 3.49% VSS in a later report run | runs/llanidloes_rld_place.rst |
 
 ## Use
 
