@@ -242,3 +242,189 @@ violation left. Sign-off then read shift hold of +24.8, +16.7 and +8.9 ps at
 SS, TT and FF (from -6.1, -7.0 and -10.2), and functional setup of +82.9 ps
 and hold of +31.6 and +10.0 ps at SS and FF. The FF shift margin is thinner
 than the 12 ps kept elsewhere.
+
+Top back end
+============
+
+The top ``llanidloes_rld`` goes from its placed database
+(``build/llanidloes_rld/4_place.odb``) through the clock tree, routing and
+fill to its final database and GDS, with the same stage pattern as the
+partition. The scripts are in ``flow/llanidloes_rld/`` and the targets
+``cts-top``, ``route-top`` and ``final-top`` in
+``flow/llanidloes_rld_back.mk``.
+
+The front end places the top against the abstract of the placed partition
+(``build/llanidloes_rld/abstract``). The back end reads the routed
+partition's views instead: every stage runs with ``CHANNEL_LEF`` set to
+``build/rld_channel/views/rld_channel.lef``, and ``settings.tcl`` takes the
+three Liberty models from the same folder. The two LEFs are identical, so
+the database needs no change of master. The stream-out merges
+``build/rld_channel/6_final.gds``.
+
+================ ==================== ================================== ==========================================
+stage            script               writes                             does
+================ ==================== ================================== ==========================================
+clock tree       ``cts.tcl``          ``5_1_cts.odb``                    trunk, local trees, SRAM clock pins,
+                                                                         branch padding, setup and hold repair
+routing          ``route.tcl``        ``5_2_global_route.odb``,          global route, repair on its parasitics,
+                                      ``5_2_route.odb``                  detailed route on 8 threads
+final            ``finish.tcl``       ``6_final.odb``, ``.def``, ``.v``, fill, final database, extraction,
+                                      ``.spef``                          final timing reports
+stream-out       ``gds.py``           ``6_final.gds``                    DEF to GDS with the kit's cells and the
+                                                                         partition's GDS
+================ ==================== ================================== ==========================================
+
+``ROUTE_THREADS`` (default 8) sets the routing stage's threads and is
+recorded in its stamp. The other stages use ``THREADS`` (default 4).
+
+Clock trunk
+-----------
+
+``core_clk`` enters at the middle of the north edge and passes
+``u_core_clk_mux``, which is placed at the top of the strip under the pin.
+The script finds the ten regional gates of the top by query (``ICG*``
+masters named ``*/u_icg``) and the four partitions by their ``core_clk``
+pins. Each gate is moved to the centroid of its registers, with its enable
+register in the row below. The trunk is then built of placed, fixed buffers
+along the strip.
+
+==================== ====================== ==============================================
+level                cell                   position
+==================== ====================== ==============================================
+root                 ``BUFx16f`` (LVT)      core centre, middle of the strip
+first                two ``BUFx16f``        quarter points of the core width
+second               four ``BUFx12``        eighth points
+==================== ====================== ==============================================
+
+The ten top gates hang on the nearest second-level buffer. The partition
+pins hang on the nearest first-level buffer, because the two outer
+partitions' pins stand within 7 um of it and the inner ones within 75 um.
+The ungated ``core_clk`` registers (reset synchronizer and distribution,
+gate control) get a ``BUFx4`` tap of their own at their centroid.
+
+Balance is by delay buffers ahead of each endpoint. The target is the
+latest arrival at a gate input before padding. The partition counts from
+its own gate, which stands 4 ps behind its pin when the pin is driven by a
+trunk buffer. The 27 ps of the partition's views include the SDC's
+``BUFx4`` driving cell. Endpoints get LVT ``BUFx2`` cells (about 40 ps at
+SS in place), and the last of them becomes RVT where 6 ps or more are
+missing. Because timing the whole design takes most of a minute, the count
+is set in a few legalized rounds and not buffer by buffer.
+
+Local trees and branches
+------------------------
+
+``clock_tree_synthesis -clk_nets`` builds a tree below each gate's output,
+below the ungated tap and for ``ring_clk`` (``BUFx8`` and ``BUFx12`` LVT,
+clusters of 30 sinks within 20 um, ``set_wire_rc -clock`` on M5). The
+trunk is left out of the list, so it is not buffered again. The 16 SRAM
+clock pins are taken off their bank's net before the tree builder runs,
+since it would put them on a macro tree of their own. Afterwards each is
+joined to the leaf net of its bank's tree whose driver stands nearest the
+pin.
+
+Each enable register then hangs on its gate's input through a chain of
+RVT ``BUFx2`` cells (about 26 ps each in a chain), as many as fit in the
+lead of its region's mean leaf latency. The ungated tap is padded in the
+same way to the mean of all gated leaves.
+
+Post-tree repair
+----------------
+
+The script sets ``::clock_tree_built`` and reads
+``constraints/llanidloes_rld.func.sdc`` again, so the port budgets count
+from the propagated mean arrival. Setup is repaired at SS and hold at SS
+and FF with a margin of 10 ps. The fakeram's 50 ps of hold comes from its
+own view. A full setup repair had not finished its first pass after five
+minutes, so setup repair is held to the worst paths and four passes. A
+database of the tree before repair is written as ``5_1_cts_tree.odb``.
+
+Routing and final database
+--------------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
+grid. The layer adjustments are those of the partition (0.5 on M2, 0.3 on
+M3, 0.2 above). The global route is written as ``5_2_global_route.odb``
+before detailed routing, so that its figures stand even when the detailed
+route does not end. The final stage is the partition's ``finish.tcl``
+unchanged.
+
+Stream-out
+----------
+
+``gds.py`` reads the DEF with the kit's layer map and the LEFs by absolute
+path, replaces the cell abstracts with the kit's L and R layouts, and
+copies in the partition's tree from its own GDS. The partition's standard
+cells map onto the kit's by name, and its own via cells take the prefix
+``rld_channel_``, so that none merges with a top cell of the same name.
+``fakeram_256x128`` has a LEF and no layout, so it is allowed to stay empty
+(``--allow-empty 'fakeram.*'``), as the kit's flow does with
+``GDS_ALLOW_EMPTY``. Any other empty cell stops the stage.
+
+Clock report
+------------
+
+``scripts/clock_report.py --odb DB [--spef SPEF]`` times the top and the
+routed partition in one openroad session for each corner and prints, for
+each of the 14 regions and the ungated registers, the trunk arrival at the
+gate input, the insertion to flops and SRAM clock pins (earliest and
+latest), the skew within the region, and the skew on paths between each
+partition and the top registers in the cones of its pins. Partition
+latencies come from its routed database and SPEF, timed with the views'
+SDC (no driving cell). The share of ``core_clk`` flops behind a regional
+gate counts the top and four partitions. The report fails when a section
+cannot be produced, for example on a database without a trunk.
+
+Results
+-------
+
+The figures below come from the run on the placed top of 92,335 cells,
+whose setup at SS with ideal clocks was -76.4 ps (at
+``u_bank6/request_tag[2]``), on four threads for the tree and eight for
+routing. Slack is in ps, with placement parasitics after
+the tree and global-route parasitics after global routing.
+
+=============== ========== ========== ========== ================================
+stage           setup SS   hold SS    hold FF    other
+=============== ========== ========== ========== ================================
+clock tree      -312.8     -5.0       -6.9       115 trunk and branch delay
+                                                 buffers, 10,926 hold buffers,
+                                                 63,281 um2, 15.1 min
+global route    -785.4     -86.6                 no overflow, 19.7% of the
+                                                 derated tracks, 1,055.8 mm,
+                                                 8.2 min, before its repair
+=============== ========== ========== ========== ================================
+
+The global route's worst setup path ends at ``u_solver/reg_rdata[5]``.
+The repair on global-route parasitics was stopped after 12 minutes
+still inside ``repair_design``, and the detailed route and the final stage
+did not run, so ``5_2_route.odb``,
+``6_final.*`` and the top's GDS are not yet made. The stream-out was
+checked on the placed top's DEF, which it merged with the partition's GDS
+into 138 cells.
+
+``scripts/clock_report.py`` on ``5_1_cts.odb`` (placement parasitics):
+
+============================== ========= ========= =========
+figure                         SS        TT        FF
+============================== ========= ========= =========
+trunk spread at the 14 gates   23.1      16.6      11.8
+top insertion, latest          890.7     693.4     583.3
+top skew                       466.2     382.3     335.8
+partition flops, latest        464.4     346.8     281.4
+top to partition skew, worst   242.7     177.1     143.5
+============================== ========= ========= =========
+
+The trunk delivers ``core_clk`` to the gate inputs between 261 and 285 ps
+at SS. The local trees below the gates take 160 to 630 ps more, and that
+is where the targets of 350 ps insertion and 80 ps skew are missed. The
+placer spread each region over much of the die. The sequencer's 832
+registers have an average sink wire of 349 um and a skew of 282 ps within
+the region, and the banks' trees 63 to 142 ps. The setup misses after the
+tree (worst at ``u_bank7/request_tag[2]``, captured at 460 ps from the
+sequencer at up to 890 ps) follow from this spread and not from the
+trunk. Regions held together by placement fences, with each gate at the
+centre of its fence, are needed before the tree can meet its targets.
+
+Of the 29,381 ``core_clk`` flops of the whole design (the top and four
+partitions), 29,277 (99.65%) stand behind a regional gate.

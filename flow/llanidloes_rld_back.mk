@@ -1,0 +1,77 @@
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python3)
+OPENROAD ?= openroad
+THREADS ?= 4
+ROUTE_THREADS ?= 8
+
+TOP_BUILD ?= build/llanidloes_rld
+TOP_FLOW := flow/llanidloes_rld
+TOP_COMMON := flow/common.tcl $(TOP_FLOW)/settings.tcl
+TOP_FUNC_SDC := constraints/llanidloes_rld.func.sdc
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The back end times and streams the partition as routed, so it reads the
+# partition's own views and GDS rather than the abstract of its placement.
+CHANNEL_BUILD ?= build/rld_channel
+TOP_ROUTED_LEF := $(CHANNEL_BUILD)/views/rld_channel.lef
+TOP_ROUTED_VIEWS := $(TOP_ROUTED_LEF) $(foreach corner,slow fast typical,$(CHANNEL_BUILD)/views/rld_channel_$(corner).lib)
+TOP_ROUTED_GDS := $(CHANNEL_BUILD)/6_final.gds
+
+.PHONY: cts-top route-top final-top top-back-inputs
+.DELETE_ON_ERROR:
+
+cts-top: $(TOP_BUILD)/5_1_cts.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+final-top: $(TOP_BUILD)/6_final.gds
+
+# As in flow/llanidloes_rld.mk, a stage depends on a stamp of its inputs'
+# hashes, which is rewritten only when they change.
+top-back-inputs:
+
+define top_back_openroad
+	@mkdir -p $(TOP_BUILD)/logs
+	BUILD_DIR=$(TOP_BUILD) CHANNEL_BUILD=$(CHANNEL_BUILD) CHANNEL_LEF=$(TOP_ROUTED_LEF) THREADS=$(3) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(3) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# clock trunk, local trees and post-tree repair
+$(TOP_BUILD)/5_1_cts.stamp: $(TOP_BUILD)/4_place.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+
+$(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_1_cts.stamp
+	$(call top_back_openroad,cts,5_1_cts,$(THREADS))
+
+# global and detailed routing
+# The detailed router's result depends on its thread count, so the stamp
+# records it.
+$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_cts.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
+	$(call top_back_openroad,route,5_2_route,$(ROUTE_THREADS))
+
+# fill, final database, extraction
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
+	$(call top_back_openroad,finish,6_final,$(THREADS))
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# stream-out, with the partition's routed GDS and the kit's cells
+# The fakeram has a LEF and no layout, so its cell stays empty, as the kit's
+# own flow allows.
+$(TOP_BUILD)/6_final.gds.stamp: $(TOP_BUILD)/6_final.def $(TOP_ROUTED_GDS) top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $(TOP_BUILD)/6_final.def $(TOP_ROUTED_GDS) $(TOP_ROUTED_LEF) $(TOP_FLOW)/gds.py
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_final.def $@ --top llanidloes_rld \
+	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_ROUTED_LEF) \
+	  --cells $(foreach flavour,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --block rld_channel=$(TOP_ROUTED_GDS) --allow-empty 'fakeram.*' \
+	  > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
