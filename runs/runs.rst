@@ -16,6 +16,8 @@ rld_channel_route.rst      channel    d8979e3   routed    +82.8  0             +
 rld_channel_signoff.rst    channel    1c44539   sign-off  +82.9  0             +31.6/+8.9 0     0            3,627
 llanidloes_rld_place.rst   top        .         placement -203.5 -536,727      .          .     .            .
 llanidloes_rld_place.rst   top        d23e239   placement +0.6   0             .          .     .            .
+llanidloes_rld_cts.rst     top        d23e239   clock     -312.8 -20,715       -5.0/-6.9  .     .            .
+llanidloes_rld_cts.rst     top        d23e239   glob. rt. -785.4 .             .          0     .            .
 ========================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build

@@ -14,8 +14,10 @@ macros in eight accumulator banks.
 
 **Status: not signed off.** The channel partition passes the whole sign-off
 (`SIGNOFF PASS rld_channel`, runs/rld_channel_signoff.rst, commit 1c44539).
-The top is placed and meets setup at the slow corner with ideal clocks; its
-clock tree, routing and sign-off are not done. The top is about five times
+The top is placed and meets setup at the slow corner with ideal clocks; it
+has a clock trunk and local trees that miss their insertion and skew targets,
+and a global route without overflow, but no detailed route, GDS or sign-off
+run. The top is about five times
 its planned size, which fails the size check and the plan's scan chain
 length. Every open item stands in `signoff/pending` with its figure.
 
@@ -39,7 +41,11 @@ length. Every open item stands in `signoff/pending` with its figure.
 | throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench, 1c44539 |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
 | SLVT share, each level | <= 25% | 0% (LVT and RVT only) | synthesis reports |
-| top insertion, skew, trunk spread, gated share | 350 / 595 ps, 80 / 100 ps, 20 ps, 95% | not measured (no top clock tree) | . |
+| top trunk spread at the 14 gates, SS | within 20 ps | 23.1 ps | runs/llanidloes_rld_cts.rst, 1363c52 |
+| top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 891 ps; 464 ps | same |
+| skew within the top; top to partitions, SS | 80 ps; 100 ps | 466 ps; 243 ps | same |
+| core_clk flops behind a regional gate | >= 95% | 99.65% | same |
+| top setup at SS after the clock tree | >= 0 | -312.8 ps | same |
 | top static drop | <= 2.5% | 1.94% VDD at placement, default activity; 3.49% VSS in a later report run | runs/llanidloes_rld_place.rst |
 
 ## Use
