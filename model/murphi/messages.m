@@ -111,7 +111,7 @@ begin
   return 0;
 end;
 
--- fifo helpers
+-- fifo procedures
 procedure push(var fifo: fifo_t; message: message_t);
 begin
   assert fifo.length < FIFO_DEPTH "fifo overrun";
