@@ -42,6 +42,11 @@ estimate of about 1,500, and the rest stand in the strip below its macros. A
 guide for the sequencer at the centre made global placement diverge
 (GPL-0305), so the sequencer stands at the east end of the band.
 
+These runs timed the partitions by views of the placed partition, which
+carry no clock tree. With the routed partition's views the run 4 database
+reads -76.4 ps at SS with ideal clocks (runs/llanidloes_rld_cts.rst), because
+the partition's boundary registers then see its 192 ps of insertion.
+
 Not judged in these runs: hold (no clock tree yet, -155 ps at SS and -291 ps
 at FF with ideal clocks), shift-mode timing, and timing inside the
 partitions. The drop figures used default activity. A later report run with

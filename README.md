@@ -33,7 +33,7 @@ length. Every open item stands in `signoff/pending` with its figure.
 | partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | same |
 | partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
-| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps | runs/llanidloes_rld_place.rst, d23e239 |
+| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps with placed-partition views; -76.4 ps with routed-partition views | runs/llanidloes_rld_place.rst, d23e239 |
 | top utilization | 52% | 52.0% placed | same |
 | top cells | 36,000 planned, at most 54,000 | 84,260 logic | pending `llanidloes_rld:size:cells` |
 | top scan chains | 1,400 to 1,750 flops | about 3,365 | pending `top_scan_chain_flops` |
