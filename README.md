@@ -33,20 +33,20 @@ length. Every open item stands in `signoff/pending` with its figure.
 | partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | same |
 | partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
-| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps with placed-partition views; -76.4 ps with routed-partition views | runs/llanidloes_rld_place.rst, d23e239 |
+| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps with placed-partition views; -76.4 ps with routed-partition views | runs/llanidloes_rld_place.rst, d23e239; runs/llanidloes_rld_cts.rst, 1363c52 |
 | top utilization | 52% | 52.0% placed | same |
-| top cells | 36,000 planned, at most 54,000 | 84,260 logic | pending `llanidloes_rld:size:cells` |
-| top scan chains | 1,400 to 1,750 flops | about 3,365 | pending `top_scan_chain_flops` |
-| top mutants | 85% of 30 | 83% (25 of 30) | pending `llanidloes_rld:mutants:all` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench, 1c44539 |
+| top cells | 36,000 planned, at most 54,000 | 84,260 logic | `signoff run --only size` on `make synth-top`, 11e0459; pending `llanidloes_rld:size:cells` |
+| top scan chains | 1,400 to 1,750 flops | about 3,365 | `make check-top`, runs/llanidloes_rld_place.rst, d23e239; pending `top_scan_chain_flops` |
+| top mutants | 85% of 30 | 83% (25 of 30) | `.ci/run` top function step, acec91c; pending `llanidloes_rld:mutants:all` |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst, 1c44539 |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
-| SLVT share, each level | <= 25% | 0% (LVT and RVT only) | synthesis reports |
+| SLVT share, each level | <= 25% | 0% (LVT and RVT only) | `flow/synth_report.py` Vt mix of `make synth-channel` and `make synth-top`, acec91c |
 | top trunk spread at the 14 gates, SS | within 20 ps | 23.1 ps | runs/llanidloes_rld_cts.rst, 1363c52 |
 | top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 891 ps; 464 ps | same |
 | skew within the top; top to partitions, SS | 80 ps; 100 ps | 466 ps; 243 ps | same |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
 | top setup at SS after the clock tree | >= 0 | -312.8 ps | same |
-| top static drop | <= 2.5% | 1.94% VDD at placement, default activity; 3.49% VSS in a later report run | runs/llanidloes_rld_place.rst |
+| top static drop | <= 2.5% | 1.94% VDD at placement, default activity; 3.49% VSS in a later report run | runs/llanidloes_rld_place.rst, d23e239; pending `top_ir_drop_placed` |
 
 ## Use
 
