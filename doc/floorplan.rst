@@ -7,9 +7,8 @@ placed as hard blocks. The partitions stand abreast on the south edge, each
 over its event pins. The macros stand upright in one band along the north
 edge, two to a bank, so that each quadrant's banks stand above its partition
 and the eviction wires run north. The strip between the partition row and
-the macro band holds the gate control and the bank logic that does not fit
-into the bank channels, and the sequencer stands at the east end of the
-band. The solver and the result
+the macro band holds the sequencer and gate control at its centre and, below
+each pair, the bank logic that does not fit into the bank channel. The solver and the result
 stream sit in the south-east corner beside the result pins, and the ring
 master in the south-west corner beside the ring pins.
 
@@ -46,15 +45,23 @@ pipeline sits in that channel.
 ====================== ========== ==============================================
 item                   size (um)  derivation
 ====================== ========== ==============================================
-bank channel           8.00       rows of 6.00 um after a 1.00 um halo on each
-                                  side, 504 um2 of rows beside 84 um of pins
-pair                   41.44      2 x 16.72 + 8.00
+bank channel           11.90      rows of 9.90 um after a 1.00 um halo on each
+                                  side, 832 um2 of rows beside 84 um of pins
+pair                   45.34      2 x 16.72 + 11.90
 pair gap               1.08       backs of neighbouring pairs, below two halos,
                                   so no row remains there
-trunk gap              5.40       between banks 3 and 4, the column of the
-                                  ``core_clk`` trunk
-band                   343.40     8 x 41.44 + 6 x 1.08 + 5.40
+trunk gap              13.00      between banks 3 and 4, the column of the
+                                  ``core_clk`` trunk and of the sequencer
+band                   381.20     8 x 45.34 + 6 x 1.08 + 13.00
 ====================== ========== ==============================================
+
+A bank's logic (954 um2 placed, about 1,050 um2 after repair and the clock
+tree) takes its channel and the strip below its pair, 832 + 46.4 x 15.1 =
+1,533 um2 of rows, at about 0.69. With the planned channel of 8 um those
+rows were 1,141 um2, and legalization failed on 334 cells of the inner
+banks. The wider channel stays within the 12 um of a plain channel. The
+trunk gap holds the sequencer and gate control (612 um2) in 11 x 84 um of
+rows and the strip below it, at about 0.55.
 
 The band is centred on the core, so that the trunk gap lies under the
 ``core_clk`` pin.
@@ -65,7 +72,9 @@ Partition row
 The four partitions stand in quadrant order from west to east with plain
 channels of 10.00 um between them, which carry only the ring and scan wires.
 The row is 4 x 58.428 + 3 x 10.00 = 263.712 um and is centred under the
-band, so each pair of banks stands over its own partition. A soft placement
+band. The band is wider than the row, so the outer pairs reach past the
+row's ends, and each pair stands within one partition width of its own
+partition. A soft placement
 blockage covers each channel between partitions. It keeps the placer out and
 still lets legalization put a repair buffer there.
 
@@ -141,7 +150,7 @@ Rows fill the core and are cut 1.00 um away from every block. The halo
 leaves room for M4 access to the SRAM pins and to the partitions' side
 pins. ``tapcell`` puts ``TAPCELL_ASAP7_75t_L`` at both ends of every row
 segment and every 25 um along it. Rows in the bank channels (6.00 um) and
-in the trunk gap (3.40 um) are shorter than a tap distance, so their end
+in the trunk gap (11.00 um) are shorter than a tap distance, so their end
 caps, which are well taps, serve every cell in them. No row remains in the
 pair gaps.
 
@@ -213,31 +222,38 @@ Placement
 ---------
 
 Global placement is timing driven with the functional SDC at the slow
-corner and a target density of 0.62. Two regions guide it, each over a
-corner beside the partition row, from the core's south edge to the top of
-the row (about 86 x 115 um).
+corner and a target density of 0.62. Regions hold each gated region of the
+top together, so that the tree below its gate stays short.
 
 =================== ============================= ============================================
-region              members                       reason
+region              members                       box
 =================== ============================= ============================================
-``solver_corner``   ``u_solver``, ``u_result``    left free, the solver spread over both
-                    (3,782 um2), east of          corners and the strip, and its paths took
-                    ``u_channel3``                chains of wire buffers
-``ring_corner``     ``u_ring`` (77 um2), west of  with the solver held, the ring master moved
-                    ``u_channel0``                east beside it, away from the ring pins
+``bank<b>``         ``u_bank<b>`` and its two     the pair's column from the strip's foot to
+                    macros (954 um2 of cells)     the core's north edge, 46.4 x 100 um; banks
+                                                  0 and 7 also take the zone beside the band
+``sequencer``       ``u_sequencer``,              the trunk gap between banks 3 and 4 from the
+                    ``u_gate_ctrl`` (612 um2)     strip's foot to the core's north edge
+``solver_corner``   ``u_solver``, ``u_result``    the corner east of ``u_channel3``, from the
+                    (3,743 um2)                   core's south edge to the partitions' top
+``ring_corner``     ``u_ring`` (77 um2)           the corner west of ``u_channel0``
 =================== ============================= ============================================
+
+The placer sees no fixed cell inside a region unless it belongs to the
+region's group, so each bank's macros join its group. Without them the
+banks' cells were placed over the macros. The placer also counts every
+placement blockage as fixed area inside each region, and the channels'
+blockages (3,472 um2) left the sequencer's region with a negative free area
+and made the placer diverge (GPL-0305). Those blockages are therefore lifted
+for global placement and laid again after it.
 
 The regions guide global placement only and are removed after it. The
 legalizer keeps every cell outside a region's group out of the region, and
-the port buffers of the outer partitions' event pins and the repair buffers
-on the solver's nets must stand there.
+the port buffers, the clock tree and the repair buffers must stand there.
 
-The banks need no region, since the SRAM pins draw their logic into the
-channels and the strip below. A region for the sequencer in the middle of
-the strip made the global placer diverge (GPL-0305, its free-area count in a
-region that small came out negative), so the sequencer is left to the
-placer, which puts it at the east end of the band, beside banks 6 and 7 and
-the solver.
+Without the regions, the banks spilled over half the band and the
+sequencer went to the east end of the strip beside the solver, and the trees
+below their gates reached 890 ps of insertion with 466 ps of skew
+(runs/llanidloes_rld_cts.rst).
 
 After the scan stitch, ``place.tcl`` buffers the ports, repairs slew and
 capacitance with ``scan_en`` and ``scan_mode`` free, legalizes, repairs

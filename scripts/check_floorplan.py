@@ -248,7 +248,8 @@ def check_macros(check, target):
         if quadrant < len(partitions):
             span = partitions[quadrant].getBBox()
             centre = (west.getBBox().xMax() + east.getBBox().xMin()) / 2
-            reach = 0.5 * (span.xMax() - span.xMin())
+            # the band is wider than the partition row, so the outer pairs reach past it
+            reach = span.xMax() - span.xMin()
             if not span.xMin() - reach <= centre <= span.xMax() + reach:
                 check.fail(f"bank {bank} stands away from its partition u_channel{quadrant}")
 

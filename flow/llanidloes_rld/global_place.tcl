@@ -11,7 +11,7 @@ proc microns {value} {
 
 proc members {pattern} {
   return [lmap inst [$::block getInsts] {
-    if {![regexp $pattern [$inst getName]]} {
+    if {![regexp $pattern [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]} {
       continue
     }
     set inst
@@ -41,23 +41,62 @@ proc guide {name insts box} {
 }
 
 set core [$block getCoreArea]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set core_south [microns [$core yMin]]
+set core_north [microns [$core yMax]]
 set west [microns [[[$block findInst u_channel0] getBBox] xMin]]
 set east [microns [[[$block findInst u_channel3] getBBox] xMax]]
 set partition_top [microns [[[$block findInst u_channel0] getBBox] yMax]]
 
+proc macro_box {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
 # placement guidance
-# Left free, the solver spread over both corners and the strip, so the
-# solver and the result stream are held to the south-east corner beside the
-# result pins. Once they were, the ring master moved east beside them, so it
-# is held to the south-west corner beside the ring pins.
-# A region in the strip for the sequencer made the placer diverge
-# (GPL-0305), so the sequencer is left free.
-guide solver_corner [members {^u_(solver|result)/}] \
-  [list [expr {$east + $macro_halo}] [microns [$core yMin]] [microns [$core xMax]] $partition_top]
-guide ring_corner [members {^u_ring/}] \
-  [list [microns [$core xMin]] [microns [$core yMin]] [expr {$west - $macro_halo}] $partition_top]
+# Each gated region is held together, so that the tree below its gate
+# stays short. A bank takes the column of its macro pair down to the
+# partitions, that is its channel and the strip below, and the outer banks
+# the zones beside the band as well. Its macros join its group, since the
+# placer sees no fixed cell inside a region that is not a member. The
+# sequencer and gate control take the trunk gap between banks 3 and 4 and
+# the centre of the strip below it. The solver and the ring master keep the
+# south corners beside their pins.
+set band_bottom [lindex [macro_box u_bank0/u_sram0/u_macro] 1]
+set strip_bottom [expr {$partition_top + $macro_halo}]
+
+set sequencer_west [expr {[lindex [macro_box u_bank3/u_sram1/u_macro] 2] + $pair_gap / 2}]
+set sequencer_east [expr {[lindex [macro_box u_bank4/u_sram0/u_macro] 0] - $pair_gap / 2}]
+guide sequencer [members {^u_(sequencer|gate_ctrl)/}] [list $sequencer_west $strip_bottom $sequencer_east $core_north]
+
+for {set bank 0} {$bank < 8} {incr bank} {
+  set west_macro [$block findInst u_bank$bank/u_sram0/u_macro]
+  set east_macro [$block findInst u_bank$bank/u_sram1/u_macro]
+  set x0 [expr {$bank == 0 ? $core_west : [lindex [macro_box [$west_macro getName]] 0] - $pair_gap / 2}]
+  set x1 [expr {$bank == 7 ? $core_east : [lindex [macro_box [$east_macro getName]] 2] + $pair_gap / 2}]
+  guide bank$bank [concat [members "^u_bank$bank/"] $west_macro $east_macro] [list $x0 $strip_bottom $x1 $core_north]
+}
+
+guide solver_corner [members {^u_(solver|result)/}] [list [expr {$east + $macro_halo}] $core_south $core_east $partition_top]
+guide ring_corner [members {^u_ring/}] [list $core_west $core_south [expr {$west - $macro_halo}] $partition_top]
+
+# The placer counts every placement blockage as fixed area inside each
+# region, which leaves a small region with none and makes it diverge
+# (GPL-0305). The channels' soft blockages are therefore lifted for global
+# placement and laid again after it.
+set channel_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channel_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
 
 global_placement -timing_driven -skip_io -density $place_density
+foreach box $channel_blockages {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
 
 # The region only guides global placement. Legalization would keep every
 # other cell out of it, port and repair buffers too, so it goes now.

@@ -49,9 +49,9 @@ proc read_libraries {corners} {
 set target_utilization 0.52
 set aspect_width 2.0
 set core_margin 2.16
-set bank_channel 8.0
+set bank_channel 11.9
 set pair_gap 1.08
-set trunk_gap 5.4
+set trunk_gap 13.0
 set partition_channel 10.0
 set macro_halo 1.0
 set signal_layers M2-M7
