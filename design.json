@@ -123,7 +123,8 @@
       "+test=collisions",
       "+test=saturation",
       "+test=stalls",
-      "+test=ring"
+      "+test=ring",
+      "+test=wake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -94,7 +94,8 @@
       "+test=collisions",
       "+test=saturation",
       "+test=stalls",
-      "+test=ring"
+      "+test=ring",
+      "+test=wake"
     ],
     "instance": "dut.u_channel0"
   },

@@ -215,6 +215,15 @@ returns read data in ``reg_rdata`` on the next cycle and drives zero for
 addresses that are not its own. The sequencer owns addresses 0x00 to 0x0F and
 the solver 0x10 to 0x1F.
 
+A partition node works the same way on the partition's gated clock, whose
+gate opens through its enable register alone. A request to a sleeping
+partition is therefore acknowledged one cycle later than one to an awake
+partition, and a request to the sleeping top two cycles later. Counted from
+the request's first nibble at the ``ring_in`` pins, a node raises ``request``
+after 11 ``ring_clk`` cycles plus 10 for each node ahead of it, and the
+response's first nibble leaves ``ring_out`` after 55 cycles plus one for each
+ring edge from the request up to the first that samples ``acknowledge`` high.
+
 Sequencer to banks
 ~~~~~~~~~~~~~~~~~~
 
@@ -281,10 +290,13 @@ utilization and a 1:2 outline, which gives 58.428 x 115.020 um at
 ``COMBINE_ENTRIES`` = 16 (the flow document, section Floorplan). The top
 stands the four partitions abreast on the south edge with 10 um channels,
 the 16 macros upright in one band along the north edge in pairs at MY and R0
-around 8 um bank channels, and sizes its core at 52% of the cell area of the
-whole design. That gives 441.936 x 222.480 um with the synthesized top of
+around bank channels of 11.9 um, and sizes its core at 52% of the cell area of
+the whole design. That gives 439.344 x 220.320 um with the synthesized top of
 about 90,000 cells, against the estimate of 406 x 203 um for 18,000 (the
-floorplan document, sections Blocks and Core and die). The grid runs to M6 in
+floorplan document, sections Blocks and Core and die). The bank channels are
+wider than the 8 um first planned, because each bank's logic is about 950 um2
+and its column of channel and strip must hold it at a density that
+legalizes. The grid runs to M6 in
 the partition, whose M6 straps are its supply pins, and to M9 in the top,
 which joins the partitions from M7. Static drop is budgeted at 0.5% in the
 partition and 2.5% in the top, with 1.4 mW per SRAM macro.

@@ -159,6 +159,7 @@ module llanidloes_rld_tb;
   int core_high_ps;
   int core_low_ps;
   int ev_half_ps [QUADRANTS];
+  int ring_half_ps;
   longint core_cycles;
   real watchdog_ns;
 
@@ -181,6 +182,7 @@ module llanidloes_rld_tb;
     core_high_ps = int'(period_ns * 1000.0) / 2;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     set_ev_period(2000);
+    ring_half_ps = 5000;
 
     // the generators start only now, because a gate-level run fills unset variables with random values
     fork
@@ -193,7 +195,7 @@ module llanidloes_rld_tb;
       end
       begin
         #3.3;
-        forever #5.0 ring_clk = ~ring_clk;
+        forever #(ring_half_ps / 1000.0) ring_clk = ~ring_clk;
       end
 
       // each link clock runs a few ps off nominal and at its own phase
@@ -485,6 +487,8 @@ module llanidloes_rld_tb;
   logic [31:0] ring_rx_packet;
   logic [31:0] ring_rx_log [0:3];
   real ring_request_time;
+  real ring_first_time;
+  int ring_latency;
   bit ring_abort;
   bit ring_check_latency;
 
@@ -500,6 +504,8 @@ module llanidloes_rld_tb;
     ring_rx_shift = 32'd0;
     ring_rx_packet = 32'd0;
     ring_request_time = 0.0;
+    ring_first_time = 0.0;
+    ring_latency = 0;
     ring_abort = 1'b0;
     ring_check_latency = 1'b1;
   end
@@ -531,6 +537,8 @@ module llanidloes_rld_tb;
   task automatic ring_send_nibbles(input logic [31:0] packet, input int nibbles);
     for (int i = 7; i >= 8 - nibbles; i--) begin
       @(posedge ring_clk);
+      if (i == 7)
+        ring_first_time = $realtime;
       #1.0;
       if (i == 7)
         ring_first_edge = ring_edges;
@@ -572,6 +580,7 @@ module llanidloes_rld_tb;
 
     // latency from pin to pin, 52 cycles plus 4 or 5 where a node executes the request
     latency = ring_rx_first_edge - ring_first_edge - 1;
+    ring_latency = latency;
     executed = (request[27:24] == OP_WRITE || request[27:24] == OP_READ) && request[31:28] <= 4'd4;
     if (ring_check_latency && !executed && latency != 52)
       fail($sformatf("packet %08h passed the ring in %0d cycles, not 52", request, latency));
@@ -1509,6 +1518,111 @@ module llanidloes_rld_tb;
     expect_idle_status();
   endtask
 
+  // expected latency of a ring read
+  // The node raises its request 11 ring cycles after the first nibble, 10
+  // more for each node ahead of it, and its core side sees the request
+  // on the second core edge after that. Acknowledge follows 7 cycles later in
+  // an awake region, 8 in a sleeping partition and 9 in the sleeping top. The
+  // response leaves after 55 ring cycles plus one for each ring edge up to the
+  // first that finds acknowledge high. Where a core edge and a ring edge meet,
+  // the order of the two is up to the simulator and either answer is taken.
+  function automatic int access_latency(input int node, input bit asleep, input bit late);
+    longint core_ps;
+    longint ring_ps;
+    longint request_ps;
+    longint sampled_ps;
+    longint acknowledge_ps;
+    int wake_cycles;
+    core_ps = longint'(core_high_ps + core_low_ps);
+    ring_ps = longint'(2 * ring_half_ps);
+    request_ps = longint'(ring_first_time * 1000.0 + 0.5) + longint'(11 + 10 * node) * ring_ps;
+    sampled_ps = request_ps + ((longint'(core_low_ps) - request_ps) % core_ps + core_ps) % core_ps;
+    if (late && sampled_ps == request_ps)
+      sampled_ps = sampled_ps + core_ps;
+    wake_cycles = !asleep ? 0 : (node == 0 ? 2 : 1);
+    acknowledge_ps = sampled_ps + longint'(8 + wake_cycles) * core_ps - request_ps;
+    if (!late)
+      acknowledge_ps = acknowledge_ps - 1;
+    return 56 + int'(acknowledge_ps / ring_ps);
+  endfunction
+
+  int top_woken_later;
+  int partition_woken_later;
+
+  task automatic wake_probe(input int node, input bit asleep, input logic [15:0] status, input int count);
+    logic [15:0] value;
+    int earliest;
+    int latest;
+    for (int i = 0; i < count; i++) begin
+      repeat ((3 * i) % 8) @(posedge ring_clk);
+      ring_read(node, node == 0 ? TOP_STATUS : CH_STATUS, value);
+      if (value !== status)
+        fail($sformatf("node %0d status %04h, expected %04h", node, value, status));
+      earliest = access_latency(node, asleep, 1'b0);
+      latest = access_latency(node, asleep, 1'b1);
+      if (ring_latency < earliest || ring_latency > latest)
+        fail($sformatf("node %0d %s answered in %0d cycles of a %0d ps ring clock, expected %0d", node,
+                       asleep ? "asleep" : "awake", ring_latency, 2 * ring_half_ps, latest));
+      if (asleep && earliest > access_latency(node, 1'b0, 1'b1)) begin
+        if (node == 0)
+          top_woken_later = top_woken_later + 1;
+        else
+          partition_woken_later = partition_woken_later + 1;
+      end
+    end
+  endtask
+
+  task automatic set_ring_period(input int period_ps);
+    ring_half_ps = period_ps / 2;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // each partition asleep, then held awake by its link reset, and the top
+  // asleep; at 10 ns a ring edge falls inside the top's two wake cycles at
+  // some phases, and at 9 ns inside a partition's one
+  task automatic wake_sweep();
+    for (int q = 0; q < QUADRANTS; q++) begin
+      wake_probe(q + 1, 1'b1, values[4 + q][15:0], 8);
+      set_ev_reset(q, 1'b0);
+      repeat (20) ev_clock_edge(q);
+      wake_probe(q + 1, 1'b0, values[4 + q][15:0], 8);
+      set_ev_reset(q, 1'b1);
+      wait_credits(20000.0);
+    end
+    wake_probe(0, 1'b1, 16'h0000, 8);
+  endtask
+
+  task automatic run_wake();
+    real command_time;
+    load_scripts("lowflux");
+    load_values("lowflux");
+    load_expected(0, {CASES, "lowflux_f0.hex"});
+    startup(1'b0);
+    apply_config("lowflux");
+    go_all();
+    settle();
+    check_reject_counts(0);
+    top_woken_later = 0;
+    partition_woken_later = 0;
+    wake_sweep();
+    set_ring_period(9000);
+    wake_sweep();
+
+    // the top stays awake through a read-out
+    expect_readout(0);
+    frame_end(command_time);
+    wake_probe(0, 1'b0, 16'h0001, 8);
+    set_ring_period(10000);
+    wake_probe(0, 1'b0, 16'h0001, 8);
+    $display("requests answered a ring cycle later for waking the region: %0d to the top, %0d to partitions",
+             top_woken_later, partition_woken_later);
+    if (top_woken_later == 0 || partition_woken_later == 0)
+      fail("no request met a sleeping region at a phase where its wake costs a ring cycle");
+    wait_readout(0, 200000.0);
+    check_frame(0);
+    expect_idle_status();
+  endtask
+
   // final checks of every run
   task automatic finish_run();
     core_wait(500);
@@ -1558,6 +1672,8 @@ module llanidloes_rld_tb;
       run_stalls();
     else if (test_name == "ring")
       run_ring();
+    else if (test_name == "wake")
+      run_wake();
     else
       fail({"unknown test ", test_name});
     finish_run();
