@@ -43,4 +43,5 @@ clean:
 -include flow/llanidloes_rld.mk
 -include flow/llanidloes_rld_back.mk
 -include flow/scan_shift.mk
+-include flow/reports.mk
 -include model/murphi/model.mk
