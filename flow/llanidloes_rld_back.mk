@@ -8,6 +8,7 @@ TOP_BUILD ?= build/llanidloes_rld
 TOP_FLOW := flow/llanidloes_rld
 TOP_COMMON := flow/common.tcl $(TOP_FLOW)/settings.tcl
 TOP_FUNC_SDC := constraints/llanidloes_rld.func.sdc
+TOP_SHIFT_SDC := constraints/llanidloes_rld.shift.sdc
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # The back end times and streams the partition as routed, so it reads the
@@ -30,7 +31,7 @@ top-back-inputs:
 
 define top_back_openroad
 	@mkdir -p $(TOP_BUILD)/logs
-	BUILD_DIR=$(TOP_BUILD) CHANNEL_BUILD=$(CHANNEL_BUILD) CHANNEL_LEF=$(TOP_ROUTED_LEF) THREADS=$(3) \
+	$(4) BUILD_DIR=$(TOP_BUILD) CHANNEL_BUILD=$(CHANNEL_BUILD) CHANNEL_LEF=$(TOP_ROUTED_LEF) THREADS=$(3) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(3) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
@@ -52,12 +53,35 @@ $(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_cts.odb top-back-inputs
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 	$(call top_back_openroad,route,5_2_route,$(ROUTE_THREADS))
 
-# fill, final database, extraction
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb top-back-inputs
+# fill and extraction of the routed top
+$(TOP_BUILD)/5_3_fill.stamp: $(TOP_BUILD)/5_2_route.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_3_fill.stamp
+	$(call top_back_openroad,finish,5_3_fill,$(THREADS),FINISH_SOURCE=5_2_route.odb FINISH_TARGET=5_3_fill)
+
+# hold repair on the extracted top, functional then shift mode, each with
+# an incremental route
+$(TOP_BUILD)/6_1_eco_func.stamp: $(TOP_BUILD)/5_3_fill.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/5_3_fill.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/6_1_eco_func.odb: $(TOP_BUILD)/6_1_eco_func.stamp
+	$(call top_back_openroad,eco,6_1_eco_func,$(ROUTE_THREADS),MODE=func ECO_SOURCE=$(TOP_BUILD)/5_3_fill.odb ECO_TARGET=$@)
+
+$(TOP_BUILD)/6_2_eco_shift.stamp: $(TOP_BUILD)/6_1_eco_func.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_1_eco_func.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/6_2_eco_shift.odb: $(TOP_BUILD)/6_2_eco_shift.stamp
+	$(call top_back_openroad,eco,6_2_eco_shift,$(ROUTE_THREADS),MODE=shift ECO_SOURCE=$(TOP_BUILD)/6_1_eco_func.odb ECO_TARGET=$@)
+
+# final database, netlist, parasitics and reports
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	$(call top_back_openroad,finish,6_final,$(THREADS))
+	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_2_eco_shift.odb FINISH_TARGET=6_final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

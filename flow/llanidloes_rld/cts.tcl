@@ -113,28 +113,96 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# regional gates, each at its registers' centroid with the enable register
-# in the row below
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [string match */u_icg [$inst getName]]} {
     lappend gates $inst
   }
 }
+
+# remote units on a gate
+# A unit whose registers stand away from the rest of its gate's region,
+# such as the ring master's core side on the sequencer's gate or a scan
+# lockup latch beside another unit, gets a buffer of its own at its
+# centroid, fed by a second one beside the gate. The tree builder would put
+# the feed on a macro tree of its own and a buffer ahead of the region's
+# registers, so the feed is joined to the gate only after the trees are
+# built, and its branch is then padded to the region's latency.
+set remote_taps {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+      regsub {/.*} [$inst getName] {} unit
+      dict lappend groups $unit $iterm
+    }
+  }
+  set main ""
+  dict for {unit iterms} $groups {
+    if {$main eq "" || [llength $iterms] > [llength [dict get $groups $main]]} {
+      set main $unit
+    }
+  }
+  lassign [centroid [lmap iterm [dict get $groups $main] {$iterm getInst}]] main_x main_y
+  dict for {unit iterms} $groups {
+    lassign [centroid [lmap iterm $iterms {$iterm getInst}]] x y
+    if {$unit eq $main || abs($x - $main_x) + abs($y - $main_y) < 60 * $dbu} {
+      continue
+    }
+    set tap [new_buffer [$net getName]_tap_$unit BUFx12_ASAP7_75t_L $x $y]
+    set tap_net [clock_net [$tap getName]_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    [$tap findITerm Y] connect $tap_net
+    set feed [new_buffer [$net getName]_feed_$unit BUFx12_ASAP7_75t_L $main_x $main_y]
+    set feed_net [clock_net [$feed getName]_net]
+    [$feed findITerm Y] connect $feed_net
+    [$tap findITerm A] connect $feed_net
+    lappend remote_taps [list $gate $tap $feed]
+    puts [format "%s: %d registers of %s on a branch of their own" [$gate getName] [llength $iterms] $unit]
+  }
+}
+
+# regional gates, each at the centroid of the registers left on its output,
+# with the enable register in the row below and the cell between them beside it
 set gate_enables {}
 foreach gate $gates {
   set prefix [string range [$gate getName] 0 end-6]
   set enable [lindex [lmap inst [$block getInsts] {
     expr {[string first $prefix/enable_q [$inst getName]] == 0 ? $inst : [continue]}
   }] 0]
-  lassign [centroid [lindex [clock_branch [[$gate findITerm GCLK] getNet]] 0]] x y
-  $gate setLocation [expr {round($x)}] [expr {round($y / $row) * $row}]
+  set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] ? [$iterm getInst] : [continue]}
+  }]
+  lassign [centroid $registers] x y
+  set y [expr {round($y / $row) * $row}]
+  $gate setLocation [expr {round($x)}] $y
   $gate setPlacementStatus PLACED
-  $enable setLocation [expr {round($x)}] [expr {round($y / $row) * $row - $row}]
+  $enable setLocation [expr {round($x)}] [expr {$y - $row}]
   $enable setPlacementStatus PLACED
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [$driver getInst] ne $enable} {
+    [$driver getInst] setLocation [expr {round($x)}] [expr {$y + $row}]
+    [$driver getInst] setPlacementStatus PLACED
+  }
   dict set gate_enables [$gate getName] $enable
 }
 puts "[llength $gates] regional gates"
+foreach item $remote_taps {
+  lassign $item gate tap feed
+  lassign [$gate getLocation] x y
+  $feed setLocation $x [expr {$y + 2 * $row}]
+}
+detailed_placement
+foreach item $remote_taps {
+  foreach inst [lrange $item 1 2] {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # root mux under the core_clk pin, at the top of the strip
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -363,6 +431,48 @@ foreach item $sram_clocks {
 }
 estimate_parasitics -placement
 
+# remote branches joined to their gates
+foreach item $remote_taps {
+  lassign $item gate tap feed
+  [$feed findITerm A] connect [[$gate findITerm GCLK] getNet]
+}
+estimate_parasitics -placement
+
+# regions padded to the latest
+# The trees below the gates differ in depth and spread, so each gate's
+# output takes as many RVT buffers as fit in its region's lead on the
+# latest region's mean leaf latency. The partitions' flops keep the latency
+# that their pins' trunk arrival gives them.
+proc delay_after {iterm name master} {
+  set net [$iterm getNet]
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  lassign [pin_location $iterm] x y
+  set buffer [new_buffer $name $master $x $y]
+  set output [clock_net ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+set region_latency {}
+foreach gate $gates {
+  dict set region_latency [$gate getName] [late_latency [lindex [clock_branch [[$gate findITerm GCLK] getNet]] 0]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $region_latency]]
+foreach gate $gates {
+  set lead [expr {$latest - [dict get $region_latency [$gate getName]]}]
+  puts [format "region below %-36s %.1f ps, %d delay buffers" [$gate getName] [dict get $region_latency [$gate getName]] [expr {round($lead / 26.0)}]]
+  for {set index 0} {$index < round($lead / 26.0)} {incr index} {
+    delay_after [$gate findITerm GCLK] pad_delay_$count $coarse_delay
+    incr count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # enable registers and the ungated branch, padded to their region's leaves
 set pads {}
 set all_gated {}
@@ -373,10 +483,21 @@ foreach gate $gates {
   lappend pads [list [$enable findITerm CLK] $registers [list $enable]]
 }
 lappend pads [list [$ungated_tap findITerm A] $all_gated [lindex [clock_branch $ungated_net] 0]]
+foreach item $remote_taps {
+  lassign $item gate tap feed
+  set registers [lindex [clock_branch [[$gate findITerm GCLK] getNet]] 0]
+  lappend pads [list [$feed findITerm A] $registers [lindex [clock_branch [[$feed findITerm Y] getNet]] 0]]
+}
 
 # Each branch takes as many RVT buffers, some 26 ps each at SS in a chain,
 # as fit in the lead of its region's mean leaf latency on its own.
-unset_dont_touch [get_cells [$ungated_tap getName]]
+set padded_taps [list $ungated_tap]
+foreach item $remote_taps {
+  lappend padded_taps {*}[lrange $item 1 2]
+}
+foreach tap $padded_taps {
+  unset_dont_touch [get_cells [$tap getName]]
+}
 foreach item $pads {
   lassign $item iterm registers branch
   set lead [expr {[late_latency $registers] - [late_latency $branch]}]
@@ -385,7 +506,10 @@ foreach item $pads {
     incr count
   }
 }
-set_dont_touch [get_cells [$ungated_tap getName]]
+global_connect
+foreach tap $padded_taps {
+  set_dont_touch [get_cells [$tap getName]]
+}
 detailed_placement
 estimate_parasitics -placement
 foreach item $pads {

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
+# once on the routed database and once more after the hold repairs
 set ::clock_tree_built 1
-read_placed [file join $build_dir 5_2_route.odb] {slow fast} $func_sdc
+set target [file join $build_dir $::env(FINISH_TARGET)]
+read_placed [file join $build_dir $::env(FINISH_SOURCE)] {slow fast} $func_sdc
 set block [ord::get_db_block]
 
 # fill
@@ -21,21 +23,21 @@ check_placement -verbose
 check_supplies
 
 # final database, written ahead of extraction, which drops the router's patches
-write_db [file join $build_dir 6_final.odb]
-write_def [file join $build_dir 6_final.def]
-write_verilog [file join $build_dir 6_final.v]
+write_db $target.odb
+write_def $target.def
+write_verilog $target.v
 
 # parasitics
 # The kit has one extraction rule set. Its SPEF is read for each corner so
 # that the fast corner is timed on its own annotation.
-set spef [file join $build_dir 6_final.spef]
+set spef $target.spef
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 # reports
-set prefix [file join $report_dir 6_final]
+set prefix [file join $report_dir [file tail $target]]
 set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 1 -group_path_count 10 -sort_by_slack}
 report_checks -path_delay max -scenes slow {*}$path_options > ${prefix}_setup_slow.rpt
 report_checks -path_delay min -scenes slow {*}$path_options > ${prefix}_hold_slow.rpt

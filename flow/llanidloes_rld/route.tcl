@@ -19,12 +19,13 @@ report_checks -path_delay max -scenes slow -format end
 report_checks -path_delay min -scenes {slow fast} -format end
 
 # repair on global-route parasitics
-# Setup repair is held to the worst paths, as after the tree.
-set hold_margin 10
+# Setup repair is held to the worst paths, as after the tree. Hold waits
+# for the extracted parasitics of the routed top (eco.tcl), since each
+# buffer here reroutes its nets at once, and a first pass over 1,769
+# endpoints had not ended after an hour.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 0 -max_passes 4 -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
 estimate_parasitics -global_routing
