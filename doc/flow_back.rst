@@ -221,3 +221,27 @@ centre of its fence, are needed before the tree can meet its targets.
 
 Of the 29,381 ``core_clk`` flops of the whole design (the top and four
 partitions), 29,277 (99.65%) stand behind a regional gate.
+
+Project checks
+--------------
+
+The figures that sign-off does not measure come from the project's own
+scripts. Each was seen to fail on a bad input.
+
+========================== =========================================== =============================================
+script                     holds                                       seen to fail on
+========================== =========================================== =============================================
+``check_floorplan.py``     utilization, outline, pins, macros,         the top's placed chains of 3,365 flops against
+                           channels, grid, scan chains                 1,750 (``make check-top``)
+``x_check.sh``             no control output unknown after reset       its own second run with ``core_rst_n`` unknown
+``clock_report.py``        trunk arrivals, insertion, skew by region   a placed top without a trunk
+``flat_timing.py``         flat timing against the views, both modes   a missing SPEF; the partition's SPEF read as
+                           at SS and FF                                the top's; a loaded net without parasitics
+``level_metrics.py``       utilization, SLVT share, routing layers     a top layer of M5 for the partition; a copy
+                                                                       with every third cell swapped to SLVT
+``scan_shift.py``          a pattern through every chain to scan_out   a copy of a netlist with one chain net cut
+========================== =========================================== =============================================
+
+``make flat-timing`` and ``make level-metrics`` (``flow/reports.mk``) run the
+two timing and metric scripts on the final databases of both levels, with
+``TOP_BUILD`` for another top build folder.

@@ -300,3 +300,12 @@ legalizes. The grid runs to M6 in
 the partition, whose M6 straps are its supply pins, and to M9 in the top,
 which joins the partitions from M7. Static drop is budgeted at 0.5% in the
 partition and 2.5% in the top, with 1.4 mW per SRAM macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 835e2f8, the last change to ``rtl/``. The
+netlists of the routed partition and of the routed top were synthesized
+from it. From here on, every change to ``rtl/`` names in its commit message
+the report, review finding or failing test that calls for it, and the
+partition and top are taken through the flow and sign-off again.

@@ -56,6 +56,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
 # crossings
 [[crossing]]
 scheme = "reset"
