@@ -17,9 +17,9 @@ stage            script               writes                             does
 clock tree       ``cts.tcl``          ``5_1_cts.odb``                    trunk, local trees, SRAM clock pins,
                                                                          region and branch padding, setup and
                                                                          hold repair
-routing          ``route.tcl``        ``5_2_global_route.odb``,          global route, slew and setup repair on
-                                      ``5_2_route.odb``                  its parasitics, detailed route on 8
-                                                                         threads
+global route     ``global_route.tcl`` ``5_2_global_route.odb``          global route, slew and setup repair on
+                                                                         its parasitics
+detailed route   ``detail_route.tcl`` ``5_2_route.odb``                  detailed route on 12 threads
 fill             ``finish.tcl``       ``5_3_fill.odb``, ``.spef``        fill, extraction, timing reports
 hold ECO         ``eco.tcl``          ``6_1_eco_func.odb``,              hold repair on the extracted top, one
                                       ``6_2_eco_shift.odb``              session for each mode, incremental route,
@@ -30,7 +30,7 @@ stream-out       ``gds.py``           ``6_final.gds``                    DEF to 
                                                                          partition's GDS
 ================ ==================== ================================== ==========================================
 
-``ROUTE_THREADS`` (default 8) sets the routing stage's threads and is
+``ROUTE_THREADS`` (default 12) sets the detailed router's threads and is
 recorded in its stamp. The other stages use ``THREADS`` (default 4).
 
 Clock trunk

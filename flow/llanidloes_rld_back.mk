@@ -2,7 +2,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),/opt/eda/bin/python3)
 OPENROAD ?= openroad
 THREADS ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 TOP_BUILD ?= build/llanidloes_rld
 TOP_FLOW := flow/llanidloes_rld
@@ -43,15 +43,22 @@ $(TOP_BUILD)/5_1_cts.stamp: $(TOP_BUILD)/4_place.odb top-back-inputs
 $(TOP_BUILD)/5_1_cts.odb: $(TOP_BUILD)/5_1_cts.stamp
 	$(call top_back_openroad,cts,5_1_cts,$(THREADS))
 
-# global and detailed routing
+# global route with its repair
+$(TOP_BUILD)/5_2_global_route.stamp: $(TOP_BUILD)/5_1_cts.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/global_route.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
+
+$(TOP_BUILD)/5_2_global_route.odb: $(TOP_BUILD)/5_2_global_route.stamp
+	$(call top_back_openroad,global_route,5_2_global_route,$(THREADS))
+
+# detailed route
 # The detailed router's result depends on its thread count, so the stamp
 # records it.
-$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_cts.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/route.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_2_global_route.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/detail_route.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
-	$(call top_back_openroad,route,5_2_route,$(ROUTE_THREADS))
+	$(call top_back_openroad,detail_route,5_2_route,$(ROUTE_THREADS))
 
 # fill and extraction of the routed top
 $(TOP_BUILD)/5_3_fill.stamp: $(TOP_BUILD)/5_2_route.odb top-back-inputs

@@ -39,18 +39,3 @@ write_db [file join $build_dir 5_2_global_route.odb]
 
 # antennas
 check_antennas -report_file ${prefix}_antenna_global.rpt
-
-# detailed route
-detailed_route \
-  -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file ${prefix}_antenna.rpt
-
-set handle [open ${prefix}_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "detailed route: $markers violations"
-if {$markers} {
-  error "$markers routing violations left, see ${prefix}_drc.rpt"
-}
-
-write_db [file join $build_dir 5_2_route.odb]
