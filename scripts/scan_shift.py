@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a placed netlist and check it at scan_out."""
+"""Shift a pattern through every scan chain of a placed or routed netlist and check it at scan_out."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -23,6 +24,8 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL)")
 LATCH = re.compile(r"^(DLL|DHL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+TIMING_GATES = re.compile(r"// Additional timing gates.*?(?=\bspecify\b|\bendmodule\b)", re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 
 
@@ -38,7 +41,9 @@ class Module:
         self.ranges = {}
         self.instances = []
         self.aliases = {}
+        self.sources = {}
         self.sinks = {}
+        self.drivers = {}
 
 
 class Instance:
@@ -201,6 +206,40 @@ def follow(module, net, modules):
     return stops
 
 
+def clock_domain(module, instance, modules):
+    """Start of the net on a clock pin, through buffers, inverters and open clock gates, and the parity of the path."""
+    net = (instance.pins.get("CLK") or [("const", "?")])[0]
+    parity = 0
+    visited = set()
+    while net not in visited:
+        visited.add(net)
+        if module.directions.get(net[0]) == "input":
+            return net_name(net), parity
+        if net in module.sources:
+            net = module.sources[net][0]
+            continue
+        if net not in module.drivers:
+            return f"undriven {net_name(net)}", parity
+        driver, pin, _ = module.drivers[net]
+        base = cell_base(driver.master)
+        if driver.master in modules:
+            return f"{plain_name(driver.name)} {pin}", parity
+        if BUFFER.match(base):
+            net = driver.pins["A"][0]
+        elif INVERTER.match(base):
+            net = driver.pins["A"][0]
+            parity ^= 1
+        elif CLOCK_GATE.match(base):
+            net = driver.pins["CLK"][0]
+        else:
+            return plain_name(driver.name), parity
+    return f"loop at {net_name(net)}", parity
+
+
+def domain_name(domain):
+    return domain[0] + (" inverted" if domain[1] else "")
+
+
 def trace(module_name, bit, modules, traces):
     """Follow one chain from scan_in[bit] to a scan_out port of its module."""
     key = (module_name, bit)
@@ -208,8 +247,12 @@ def trace(module_name, bit, modules, traces):
         return traces[key]
     module = modules[module_name]
     net = ("scan_in", bit)
-    chain = {"flops": 0, "latches": 0, "inversions": 0, "members": [], "own": [], "end": None, "error": None}
+    chain = {"flops": 0, "latches": 0, "inversions": 0, "members": [], "own": [], "end": None, "error": None,
+             "domains": set(), "hazards": []}
     seen = set()
+    # launching domain of the last flop, and of a lockup latch after it
+    launch = None
+    lockup = None
     try:
         if module.directions.get("scan_in") != "input":
             raise TraceError(f"{module_name} has no scan_in port")
@@ -235,8 +278,23 @@ def trace(module_name, bit, modules, traces):
                 for count in ("flops", "latches", "inversions"):
                     chain[count] += inner[count]
                 chain["members"] += [f"{instance.name}/{member}" for member in inner["members"]]
+                prefix = plain_name(instance.name)
+                chain["domains"] |= {(f"{prefix}/{name}", parity) for name, parity in inner["domains"]}
+                chain["hazards"] += [f"{prefix}: {hazard}" for hazard in inner["hazards"]]
                 net = pin_bits(instance, "scan_out", modules).get(inner["end"])
+                launch = None
+                lockup = None
             elif kind == "flop":
+                domain = clock_domain(module, instance, modules)
+                chain["domains"].add(domain)
+                if launch is not None and domain != launch and lockup is None:
+                    chain["hazards"].append(f"{plain_name(instance.name)} on {domain_name(domain)} follows "
+                                            f"{domain_name(launch)} with no lockup latch")
+                if launch is not None and lockup is not None and lockup != launch:
+                    chain["hazards"].append(f"lockup before {plain_name(instance.name)} is on {domain_name(lockup)}, "
+                                            f"not on the launching {domain_name(launch)}")
+                launch = domain
+                lockup = None
                 chain["flops"] += 1
                 chain["members"].append(instance.name)
                 chain["own"].append(instance.name)
@@ -246,6 +304,7 @@ def trace(module_name, bit, modules, traces):
                 else:
                     net = (instance.pins.get("Q") or [None])[0]
             else:
+                lockup = clock_domain(module, instance, modules)
                 chain["latches"] += 1
                 chain["members"].append(instance.name)
                 chain["own"].append(instance.name)
@@ -289,54 +348,81 @@ def model_name(master):
     return f"{cell_base(master)}_ASAP7_75t_R" if "_ASAP7_75t_" in master else master
 
 
-def scan_cone(module_name, modules, models, cones):
-    """Instances in the fan-in of the scan, clock and test pins, and the input ports they need."""
-    if module_name in cones:
-        return cones[module_name]
-    module = modules[module_name]
-    drivers = {}
-    for instance in module.instances:
-        if instance.master in modules:
-            outputs = {pin for pin in instance.pins if modules[instance.master].directions.get(pin) == "output"}
-        else:
-            outputs = models[model_name(instance.master)][1]
-        for pin in outputs:
-            for net in instance.pins.get(pin, []):
-                drivers[net] = instance
-    sources = {}
-    for source, targets in module.aliases.items():
-        for target in targets:
-            sources.setdefault(target, []).append(source)
+def port_nets(block, pin):
+    """Nets of a block's port, in the order of an instance's connection to it."""
+    if pin not in block.ranges:
+        return [(pin, None)]
+    high, low = block.ranges[pin]
+    step = -1 if high >= low else 1
+    return [(pin, index) for index in range(high, low + step, step)]
 
+
+def scan_cone(module_name, outputs, modules, models, cones):
+    """Instances in the fan-in of some outputs of a module, with the inputs and the block outputs they need."""
+    key = (module_name, outputs)
+    if key in cones:
+        return cones[key]
+    module = modules[module_name]
     kept = set()
+    blocks = {}
     visited = set()
-    queue = [instance for instance in module.instances if instance.master in modules or "SI" in instance.pins
-             or re.match(r"^(DLL|DHL|ICG)", cell_base(instance.master))]
-    pending = expand(["scan_out"], module) if "scan_out" in module.directions else []
-    while queue or pending:
-        while queue:
-            instance = queue.pop()
-            if instance.name in kept:
-                continue
+    pending = list(outputs)
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        pending += module.sources.get(net, [])
+        if net not in module.drivers:
+            continue
+        instance, pin, position = module.drivers[net]
+        if instance.master in modules:
             kept.add(instance.name)
-            if instance.master in modules:
-                pins = scan_cone(instance.master, modules, models, cones)[1]
-            else:
-                outputs = models[model_name(instance.master)][1]
-                pins = [pin for pin in instance.pins if pin not in outputs and not (pin == "D" and "SI" in instance.pins)]
-            for pin in pins:
-                pending += instance.pins.get(pin, [])
-        while pending:
-            net = pending.pop()
-            if net in visited:
+            inner = port_nets(modules[instance.master], pin)[position]
+            wanted = blocks.setdefault(instance.name, set())
+            if inner in wanted:
                 continue
-            visited.add(net)
-            pending += sources.get(net, [])
-            if net in drivers:
-                queue.append(drivers[net])
-    needed = {net[0] for net in visited if module.directions.get(net[0]) == "input"}
-    cones[module_name] = (kept, needed)
-    return cones[module_name]
+            wanted.add(inner)
+            for inner_input in scan_cone(instance.master, frozenset([inner]), modules, models, cones)[1]:
+                index = port_nets(modules[instance.master], inner_input[0]).index(inner_input)
+                connected = instance.pins.get(inner_input[0], [])
+                if index < len(connected):
+                    pending.append(connected[index])
+        elif instance.name not in kept:
+            kept.add(instance.name)
+            base = cell_base(instance.master)
+            outputs_of_cell = models[model_name(instance.master)][1]
+            for cell_pin, nets in instance.pins.items():
+                if cell_pin in outputs_of_cell:
+                    continue
+                if cell_pin == "D" and "SI" in instance.pins:
+                    continue
+                if cell_pin == "ENA" and CLOCK_GATE.match(base):
+                    continue
+                pending += nets
+    inputs = {net for net in visited if module.directions.get(net[0]) == "input"}
+    cones[key] = (kept, inputs, {name: frozenset(bits) for name, bits in blocks.items()})
+    return cones[key]
+
+
+def emit(module_name, outputs, modules, models, cones, variants, lines, level):
+    """Write the cone of some outputs of a module, and of its blocks, as simulation modules; returns its name."""
+    key = (module_name, outputs)
+    if key in variants:
+        return variants[key][0]
+    kept, _, blocks = scan_cone(module_name, outputs, modules, models, cones)
+    count = sum(1 for other in variants if other[0] == module_name)
+    name = module_name if module_name == level else f"{module_name}_cone{count}"
+    module = modules[module_name]
+    instances = [instance for instance in module.instances if instance.name in kept]
+    variants[key] = (name, len(instances), len(module.instances))
+    masters = {}
+    for instance in instances:
+        if instance.master in modules:
+            masters[instance.name] = emit(instance.master, blocks[instance.name], modules, models, cones, variants,
+                                          lines, level)
+    lines += write_module(module, instances, name, masters)
+    return name
 
 
 def render(net):
@@ -353,9 +439,9 @@ def connection(nets):
     return "{" + ", ".join(map(render, nets)) + "}" if nets else ""
 
 
-def write_module(module, instances):
+def write_module(module, instances, name, masters):
     """A module's ports, nets, assignments and the given instances, on the simulation cells."""
-    lines = [f"module {module.name} ({', '.join(render((port, None)) for port in module.ports)});"]
+    lines = [f"module {name} ({', '.join(render((port, None)) for port in module.ports)});"]
     for port in module.ports:
         width = "[{}:{}] ".format(*module.ranges[port]) if port in module.ranges else ""
         lines.append(f"  {module.directions.get(port, 'inout')} {width}{render((port, None))};")
@@ -367,7 +453,7 @@ def write_module(module, instances):
     for source, targets in module.aliases.items():
         lines += [f"  assign {render(target)} = {render(source)};" for target in targets]
     for instance in instances:
-        master = instance.master
+        master = masters.get(instance.name, instance.master)
         if "_ASAP7_75t_" in master:
             base = cell_base(master)
             master = f"{base}_shift" if SEQUENTIAL.match(base) else f"{base}_ASAP7_75t_R"
@@ -385,6 +471,51 @@ def plain_name(name):
     return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
 
 
+def kit_models(kit, folder):
+    """The kit's cell models without the gates that only feed their timing checks."""
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = []
+    for source in sorted(path for path in kit.glob("*.v") if path.name != "dff.v"):
+        text = source.read_text()
+        for body in re.findall(r"\bmodule\b.*?\bendmodule\b", text, re.S):
+            gates = TIMING_GATES.search(body)
+            if gates is None:
+                continue
+            driven = set(re.findall(r"\(\s*(\w+)\s*,", gates.group()))
+            rest = body.replace(gates.group(), "")
+            rest = re.sub(r"\bspecify\b.*?\bendspecify\b|\bwire\b[^;]*;", "", rest, flags=re.S)
+            used = driven & set(re.findall(r"\w+", rest))
+            if used:
+                module_name = re.search(r"module\s+(\w+)", body)
+                raise ValueError(f"{source}: {module_name.group(1) if module_name else 'a module'} uses "
+                                 f"{', '.join(sorted(used))} outside its timing checks")
+        target = folder / source.name
+        target.write_text(TIMING_GATES.sub("", text))
+        paths.append(target)
+    return paths
+
+
+def simulate(folder, sources, timeout):
+    """Compile and run one group's testbench; returns a failure or None."""
+    steps = [
+        (["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", "scan_shift.vvp", *map(str, sources)], "compile.log"),
+        (["vvp", "-n", "scan_shift.vvp"], "simulate.log"),
+    ]
+    for command, log in steps:
+        try:
+            result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"{command[0]} ran past {timeout} s in {folder}"
+        except FileNotFoundError:
+            return f"{command[0]} not found"
+        (folder / log).write_text(result.stdout + result.stderr)
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if re.search(r"\berror\b", line, re.I)]
+        if result.returncode or errors:
+            shown = errors[:10] or (result.stdout + result.stderr).splitlines()[-10:]
+            return "\n".join([f"{command[0]} exited with {result.returncode}, see {folder / log}", *shown])
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(SHIFT_CLOCKS))
@@ -392,7 +523,8 @@ def main():
     parser.add_argument("--report", action="append", default=[], metavar="MODULE=PATH",
                         help="chain report of a module to compare with the netlist")
     parser.add_argument("--build", type=Path, help="work folder, build/scan_shift/<level> by default")
-    parser.add_argument("--timeout", type=int, default=900, help="simulation limit in seconds")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations run at once, one group of chains each")
+    parser.add_argument("--timeout", type=int, default=900, help="limit of each compile and simulation in seconds")
     args = parser.parse_args()
     start = time.time()
     build = (args.build or ROOT / "build" / "scan_shift" / args.level).resolve()
@@ -429,11 +561,31 @@ def main():
     if args.level not in modules:
         print(f"FAIL no module {args.level} in {', '.join(map(str, args.netlists))}")
         sys.exit(1)
+
+    # cells
+    kit_files = sorted(path for path in kit.glob("*.v") if path.name != "dff.v")
+    models = read_models([*kit_files, fakeram])
+    unknown = sorted({instance.master for module in modules.values() for instance in module.instances
+                      if instance.master not in modules and model_name(instance.master) not in models})
+    if unknown:
+        print(f"FAIL no simulation model of {', '.join(unknown[:5])}")
+        sys.exit(1)
+
+    # connectivity
     for module in modules.values():
+        for source, targets in module.aliases.items():
+            for target in targets:
+                module.sources.setdefault(target, []).append(source)
         for instance in module.instances:
+            if instance.master in modules:
+                outputs = {pin for pin in instance.pins if modules[instance.master].directions.get(pin) == "output"}
+            else:
+                outputs = models[model_name(instance.master)][1]
             for pin, nets in instance.pins.items():
                 for position, net in enumerate(nets):
                     module.sinks.setdefault(net, []).append((instance, pin, position))
+                    if pin in outputs:
+                        module.drivers[net] = (instance, pin, position)
 
     # chains
     top = modules[args.level]
@@ -491,30 +643,46 @@ def main():
         pattern += [generator.getrandbits(1) for _ in range(cycles - len(pattern))]
         patterns.append("".join(map(str, pattern)))
 
-    # simulation netlist
-    # Only cells that can reach a scan, clock or test pin are simulated. This
-    # changes nothing at scan_out, and a flop whose SE is not held in shift
-    # captures its undriven D and shows X there.
-    kit_files = sorted(path for path in kit.glob("*.v") if path.name != "dff.v")
-    models = read_models([*kit_files, fakeram])
-    unknown = sorted({instance.master for module in modules.values() for instance in module.instances
-                      if instance.master not in modules and model_name(instance.master) not in models})
-    if unknown:
-        print(f"FAIL no simulation model of {', '.join(unknown[:5])}")
+    # groups of chains, each simulated on its own
+    # The longest chains are dealt out first, each to the group with the
+    # fewest flops so far, so the groups take about the same time.
+    groups = [[] for _ in range(max(1, min(args.jobs, len(ports))))]
+    for index in sorted(range(len(ports)), key=lambda index: -chains[index]["flops"]):
+        group = min(groups, key=lambda group: sum(chains[other]["flops"] for other in group))
+        group.append(index)
+
+    # simulation netlists
+    # Only the fan-in of a group's scan_out bits is simulated, and it stops at
+    # the D pin of a scan flop and at the enable of a clock gate, which shift
+    # ignores. A flop whose SE or a gate whose test enable is not held in shift
+    # therefore sees an undriven pin and shows X at scan_out.
+    build.mkdir(parents=True, exist_ok=True)
+    # The sequential models lose the gates that feed only their timing checks,
+    # which halves the run time, and a model in which such a gate reaches the
+    # function is refused.
+    try:
+        cell_files = kit_models(kit, build / "cells")
+    except ValueError as error:
+        print(f"FAIL {error}")
         sys.exit(1)
     cones = {}
-    scan_cone(args.level, modules, models, cones)
-    build.mkdir(parents=True, exist_ok=True)
-    netlist = ["`timescale 1ns/10ps"]
     sequential = set()
-    for name, (kept, _) in cones.items():
-        module = modules[name]
-        instances = [instance for instance in module.instances if instance.name in kept]
-        sequential.update(cell_base(instance.master) for instance in instances
-                          if "_ASAP7_75t_" in instance.master and SEQUENTIAL.match(cell_base(instance.master)))
-        netlist += write_module(module, instances)
-    (build / "netlist.v").write_text("\n".join(netlist) + "\n")
-    simulated = ", ".join(f"{name} {len(kept)} of {len(modules[name].instances)}" for name, (kept, _) in cones.items())
+    simulated = []
+    for number, group in enumerate(groups):
+        outputs = frozenset(("scan_out", ports[index]) for index in group)
+        variants = {}
+        lines = ["`timescale 1ns/10ps"]
+        emit(args.level, outputs, modules, models, cones, variants, lines, args.level)
+        for (module_name, part), _ in variants.items():
+            kept = scan_cone(module_name, part, modules, models, cones)[0]
+            sequential.update(cell_base(instance.master) for instance in modules[module_name].instances
+                              if instance.name in kept and "_ASAP7_75t_" in instance.master
+                              and SEQUENTIAL.match(cell_base(instance.master)))
+        folder = build / f"group{number}"
+        folder.mkdir(exist_ok=True)
+        (folder / "netlist.v").write_text("\n".join(lines) + "\n")
+        cells = ", ".join(f"{name} {count} of {total}" for name, count, total in variants.values())
+        simulated.append(f"group {number}: scan_in {','.join(str(ports[index]) for index in group)}; {cells}")
 
     # Flops and latches are wrapped with a 20 ps output delay, because the
     # gated and muxed clocks arrive some delta cycles later than the plain
@@ -536,7 +704,6 @@ def main():
     # testbench
     width = len(ports)
     rows = ["".join(patterns[index][cycle] for index in reversed(range(width))) for cycle in range(cycles)]
-    (build / "pattern.mem").write_text("\n".join(rows) + "\n")
     connections = []
     for port in top.ports:
         if port in ("scan_in", "scan_out"):
@@ -579,43 +746,45 @@ module scan_shift_tb;
 
 endmodule
 """
-    (build / "scan_shift_tb.sv").write_text(testbench)
+    for number in range(len(groups)):
+        folder = build / f"group{number}"
+        (folder / "pattern.mem").write_text("\n".join(rows) + "\n")
+        (folder / "scan_shift_tb.sv").write_text(testbench)
+        (folder / "observed.txt").unlink(missing_ok=True)
 
-    # simulation
-    sources_list = [*kit_files, build / "shift_cells.v", fakeram, build / "netlist.v", build / "scan_shift_tb.sv"]
-    observed_file = build / "observed.txt"
-    observed_file.unlink(missing_ok=True)
-    steps = [
-        (["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", "scan_shift.vvp", *map(str, sources_list)], "compile.log"),
-        (["vvp", "-n", "scan_shift.vvp"], "simulate.log"),
-    ]
-    for command, log in steps:
-        try:
-            result = subprocess.run(command, cwd=build, capture_output=True, text=True, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            print(f"FAIL {command[0]} ran past {args.timeout} s")
-            sys.exit(1)
-        except FileNotFoundError:
-            print(f"FAIL {command[0]} not found")
-            sys.exit(1)
-        (build / log).write_text(result.stdout + result.stderr)
-        errors = [line for line in (result.stdout + result.stderr).splitlines() if re.search(r"\berror\b", line, re.I)]
-        if result.returncode or errors:
-            print(f"FAIL {command[0]} exited with {result.returncode}, see {build / log}")
-            print("\n".join(errors[:10] or (result.stdout + result.stderr).splitlines()[-10:]))
-            sys.exit(1)
-    lines = observed_file.read_text().split() if observed_file.exists() else []
-    if len(lines) != cycles or any(len(line) != width for line in lines):
-        print(f"FAIL {observed_file} has {len(lines)} of {cycles} cycles")
+    # simulation, one process a group
+    sources_list = [*cell_files, build / "shift_cells.v", fakeram]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(groups)) as pool:
+        results = list(pool.map(lambda number: simulate(
+            build / f"group{number}",
+            [*sources_list, build / f"group{number}" / "netlist.v", build / f"group{number}" / "scan_shift_tb.sv"],
+            args.timeout), range(len(groups))))
+    problems = [result for result in results if result]
+    if problems:
+        for problem in problems:
+            print(f"FAIL {problem}")
         sys.exit(1)
+    columns = {}
+    for number, group in enumerate(groups):
+        observed_file = build / f"group{number}" / "observed.txt"
+        lines = observed_file.read_text().split() if observed_file.exists() else []
+        if len(lines) != cycles or any(len(line) != width for line in lines):
+            print(f"FAIL {observed_file} has {len(lines)} of {cycles} cycles")
+            sys.exit(1)
+        for index in group:
+            columns[index] = "".join(line[width - 1 - index] for line in lines)
 
     # delay and polarity at every scan_out
-    print(f"{args.level}: {width} chains, {cycles} shift cycles, cells simulated {simulated}")
-    print(f"{'chain':>5}  {'flops':>6}  {'latches':>7}  {'inverted':>8}  {'observed':>16}  result")
+    runs = f"{len(groups)} simulation{'s' if len(groups) > 1 else ''}"
+    print(f"{args.level}: {width} chains, {cycles} shift cycles in {runs}")
+    for line in simulated:
+        print(f"  {line}")
+    print(f"{'scan_in':>7}  {'scan_out':>8}  {'flops':>6}  {'lockups':>7}  {'clocks':>6}  {'inverted':>8}  "
+          f"{'observed':>16}  result")
     passed = 0
     for index, port in enumerate(ports):
         chain = chains[index]
-        column = "".join(line[width - 1 - index] for line in lines)
+        column = columns[index]
         found = find_delay(column, patterns[index])
         observed = "none" if found is None else f"{found[0]}{' inverted' if found[1] else ''}"
         notes = []
@@ -625,6 +794,9 @@ endmodule
             notes.append(f"ends at scan_out[{chain['end']}]")
         elif found != (chain["flops"], chain["inversions"] % 2 == 1):
             notes.append(f"expected {chain['flops']}{' inverted' if chain['inversions'] % 2 else ''}")
+        notes += chain["hazards"][:3]
+        if len(chain["hazards"]) > 3:
+            notes.append(f"{len(chain['hazards']) - 3} more clock hazards")
         settled = 0 if chain["error"] else chain["flops"]
         unknown = column.count("x", settled) + column.count("z", settled)
         if found is None and unknown:
@@ -635,10 +807,19 @@ endmodule
                     notes.append(f"carries scan_in[{ports[other]}] after {elsewhere[0]}")
         result = "FAIL" if notes else "PASS"
         passed += not notes
-        flops = "-" if chain["error"] else chain["flops"]
-        latches = "-" if chain["error"] else chain["latches"]
-        inverted = "-" if chain["error"] else ("yes" if chain["inversions"] % 2 else "no")
-        print(f"{port:>5}  {flops:>6}  {latches:>7}  {inverted:>8}  {observed:>16}  {result}  {'; '.join(notes)}".rstrip())
+        known = not chain["error"]
+        end = chain["end"] if known else "-"
+        flops = chain["flops"] if known else "-"
+        latches = chain["latches"] if known else "-"
+        clocks = len(chain["domains"]) if known else "-"
+        inverted = ("yes" if chain["inversions"] % 2 else "no") if known else "-"
+        print(f"{port:>7}  {end:>8}  {flops:>6}  {latches:>7}  {clocks:>6}  {inverted:>8}  {observed:>16}  "
+              f"{result}  {'; '.join(notes)}".rstrip())
+
+    # clock roots seen on the chains
+    domains = sorted({domain for chain in chains for domain in chain["domains"]})
+    if domains:
+        print("clock roots: " + ", ".join(map(domain_name, domains)))
 
     for failure in failures:
         print(f"FAIL {failure}")
