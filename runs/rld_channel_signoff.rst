@@ -33,3 +33,9 @@ mutants all / control              93.3% / 100%
 The figures were recorded in ``runs/signoff.csv``. Not judged here: the
 flat timing across the hierarchy and the per-region clock report, which need
 the routed top.
+
+The whole sign-off was run again at commit 0d311ee, with the bench's new
+``wake`` run, on the same routed partition: ``SIGNOFF PASS rld_channel``,
+27 checks passed and seven were not applicable, with the same timing,
+drop, power and coverage figures (99.1% lines, 98.0% branches) and the
+partition's mutant score at 100% of 30 (93.3% before).

@@ -48,9 +48,9 @@ def main():
         layout.read(name)
     kit_cells = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
 
-    # Each block's tree is copied in under its own name. Its standard cells
-    # map onto the kit's, and its other cells (vias of its own DEF) get the
-    # block's name as a prefix, so that none merges with a top cell.
+    # Each block's tree is copied in whole under its own name. Its cells
+    # come in as new cells, with a $ suffix where a name is taken, so the
+    # block keeps exactly the layout of its own GDS.
     for item in args.block:
         name, _, path = item.partition("=")
         target = layout.cell(name)
@@ -61,14 +61,11 @@ def main():
         source = block.cell(name)
         if source is None:
             sys.exit(f"gds: no cell {name} in {path}")
-        for cell in block.each_cell():
-            if cell.cell_index() != source.cell_index() and cell.name not in kit_cells:
-                cell.name = f"{name}_{cell.name}"
-        mapping = db.CellMapping()
-        mapping.from_names_full(layout, target.cell_index(), block, source.cell_index())
-        layout.copy_tree_shapes(block, mapping)
-        if target.is_empty():
-            sys.exit(f"gds: {name} is still empty after {path}")
+        if block.dbu != layout.dbu:
+            sys.exit(f"gds: {path} has a unit of {block.dbu} um, the top {layout.dbu} um")
+        target.copy_tree(source)
+        if target.child_instances() != source.child_instances():
+            sys.exit(f"gds: {name} holds {target.child_instances()} instances, its GDS {source.child_instances()}")
 
     result = db.Layout()
     result.dbu = layout.dbu

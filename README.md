@@ -10,43 +10,40 @@ photon count. It is built in the ASAP7 kit at a core clock of 1.0625 GHz
 the channel partition `rld_channel` and the top `llanidloes_rld` with 16 SRAM
 macros in eight accumulator banks.
 
-![placed top: partitions abreast on the south edge, SRAM pairs in the north band, bank logic in the channels and the strip, solver in the south-east corner](runs/llanidloes_rld_place.png)
+![placed top: partitions abreast on the south edge, SRAM pairs in the north band with each bank's logic in its channel and the strip below, the sequencer in the central gap, the solver in the south-east corner](runs/llanidloes_rld_place.png)
 
-**Status: not signed off.** The channel partition passes the whole sign-off
-(`SIGNOFF PASS rld_channel`, runs/rld_channel_signoff.rst, commit 1c44539).
-The top is placed and meets setup at the slow corner with ideal clocks; it
-has a clock trunk and local trees that miss their insertion and skew targets,
-and a global route without overflow, but no detailed route, GDS or sign-off
-run. The top is about five times
-its planned size, which fails the size check and the plan's scan chain
-length. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 835e2f8. The channel
+partition passes the whole sign-off (`SIGNOFF PASS rld_channel`, 27 checks,
+runs/rld_channel_signoff.rst). @@TOPSTATUS@@ Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 26 checks | runs/rld_channel_signoff.rst, 1c44539 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks | runs/rld_channel_signoff.rst, 0d311ee (first at 1c44539) |
 | partition setup at SS, routed, func | >= 0 | +82.9 ps | same |
 | partition hold at SS / TT / FF, func and shift | >= 0 | +24.8 / +16.7 / +8.9 ps (shift, worst) | same |
 | partition core_clk insertion from its pin, SS | part of 595 ps | 192 ps | same |
-| partition utilization (signoff's count) | 58% | 57.7% | same |
-| partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | same |
+| partition utilization (plan's count) | 58% | 57.7% | `make level-metrics`, 588bb07 |
+| partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | runs/rld_channel_signoff.rst |
 | partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
-| top setup at SS, placed, ideal clocks | WNS >= -47 ps | +0.6 ps with placed-partition views; -76.4 ps with routed-partition views | runs/llanidloes_rld_place.rst, d23e239; runs/llanidloes_rld_cts.rst, 1363c52 |
-| top utilization | 52% | 52.0% placed | same |
 | top cells | 36,000 planned, at most 54,000 | 84,260 logic | `signoff run --only size` on `make synth-top`, 11e0459; pending `llanidloes_rld:size:cells` |
-| top scan chains | 1,400 to 1,750 flops | about 3,365 | `make check-top`, runs/llanidloes_rld_place.rst, d23e239; pending `top_scan_chain_flops` |
-| top mutants | 85% of 30 | 83% (25 of 30) | `.ci/run` top function step, acec91c; pending `llanidloes_rld:mutants:all` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst, 1c44539 |
+| top utilization | 52% | 52.7% placed | runs/llanidloes_rld_regions.rst, fa96126 |
+| top outline | 2:1 | 439.344 x 220.320 um (1.99:1) | same |
+| top setup at SS, placed, ideal clocks | WNS >= -47 ps | -0.6 ps (placed-partition views) | same |
+| top scan chains | 1,400 to 1,750 flops | 3,362 to 3,365 | `make check-top`, fa96126; pending `top_scan_chain_flops` |
+| top mutants | 85% of 30 | 90% (27 of 30) | `signoff run --only mutants`, 343f229 |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
-| SLVT share, each level | <= 25% | 0% (LVT and RVT only) | `flow/synth_report.py` Vt mix of `make synth-channel` and `make synth-top`, acec91c |
-| top trunk spread at the 14 gates, SS | within 20 ps | 23.1 ps | runs/llanidloes_rld_cts.rst, 1363c52 |
-| top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 891 ps; 464 ps | same |
-| skew within the top; top to partitions, SS | 80 ps; 100 ps | 466 ps; 243 ps | same |
+| SLVT share, each level | <= 25% | partition 0%; top @@SLVT@@ | `make level-metrics` |
+| top trunk spread at the 14 gates, SS | within 20 ps | 17.5 ps | runs/llanidloes_rld_cts_regions.rst, 0d311ee |
+| top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 562 ps; 482 ps | same; pending `top_clock_insertion` |
+| skew within the top; top to partitions, SS | 80 ps; 100 ps | 102 ps; 36 ps | same; pending `top_clock_skew` |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
-| top setup at SS after the clock tree | >= 0 | -312.8 ps | same |
-| top static drop | <= 2.5% | 1.94% VDD at placement, default activity; 3.49% VSS in a later report run | runs/llanidloes_rld_place.rst, d23e239; pending `top_ir_drop_placed` |
+| top setup at SS after the clock tree | >= 0 | -16.4 ps | same |
+@@TOPROWS@@
 
 ## Use
 
