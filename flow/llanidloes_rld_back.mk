@@ -83,12 +83,20 @@ $(TOP_BUILD)/6_2_eco_shift.stamp: $(TOP_BUILD)/6_1_eco_func.odb top-back-inputs
 $(TOP_BUILD)/6_2_eco_shift.odb: $(TOP_BUILD)/6_2_eco_shift.stamp
 	$(call top_back_openroad,eco,6_2_eco_shift,$(ROUTE_THREADS),MODE=shift ECO_SOURCE=$(TOP_BUILD)/6_1_eco_func.odb ECO_TARGET=$@)
 
+# slew repair with the scan nets free
+$(TOP_BUILD)/6_3_eco_electrical.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_2_eco_shift.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_electrical.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp
+	$(call top_back_openroad,eco_electrical,6_3_eco_electrical,$(ROUTE_THREADS),ECO_SOURCE=$(TOP_BUILD)/6_2_eco_shift.odb ECO_TARGET=$@)
+
 # final database, netlist, parasitics and reports
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-inputs
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_2_eco_shift.odb FINISH_TARGET=6_final)
+	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_3_eco_electrical.odb FINISH_TARGET=6_final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

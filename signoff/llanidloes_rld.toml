@@ -71,8 +71,8 @@ reason = "core reset pin, released through a synchronizer in core_clk"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring.u_ring_reset_sync.stage1_q", "u_ring.u_ring_reset_sync.stage2_q"]
-reason = "ring reset pin, released through a synchronizer in ring_clk"
+to = ["u_ring.u_ring_reset_sync.stage1_q", "u_ring.u_ring_reset_sync.stage2_q", "u_channel*.ring_rst_n"]
+reason = "ring reset pin, released through a synchronizer in ring_clk in the top and in each partition, whose own sign-off lists its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# slew repair on the routed top
+# The nets that case analysis holds in both modes (scan_en, scan_mode) are
+# skipped by the flow's slew repair, and after the tree the regional gates
+# stand far from where the placer left their test enables. This session
+# repairs slew and capacitance on the extracted top with those nets free.
+set source_db $::env(ECO_SOURCE)
+set source_spef [file rootname $source_db].spef
+set ::clock_tree_built 1
+read_libraries slow
+read_db $source_db
+read_spef $source_spef
+# the override warns (STA-1521), which read_constraints would take for an SDC fault
+suppress_message STA 1521
+read_constraints $func_sdc
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set mode electrical
+set prefix [file join $report_dir 6_3_eco_electrical]
+report_check_types -max_slew -max_capacitance -violators > ${prefix}_before.rpt
+
+set old_status [dict create]
+set old_master [dict create]
+foreach inst [$block getInsts] {
+  dict set old_status [$inst getName] [$inst getPlacementStatus]
+  dict set old_master [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -start_incremental
+repair_with_scan_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+report_check_types -max_slew -max_capacitance -violators > ${prefix}_after.rpt
+
+# legalize the new cells only
+set new_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_status $name] || [dict get $old_master $name] ne [[$inst getMaster] getName]} {
+    lappend new_insts $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco $mode: [llength $new_insts] new cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_status $name]} {
+    $inst setPlacementStatus [dict get $old_status $name]
+  }
+}
+check_placement -verbose
+
+# reroute the touched nets
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco $mode: [llength $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
+
+set handle [open ${prefix}_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco $mode detailed route: $markers violations"
+if {$markers} {
+  error "$markers routing violations left, see ${prefix}_drc.rpt"
+}
+
+# filled and extracted again for the next session
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+set target $::env(ECO_TARGET)
+write_db $target
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file rootname $target].spef
