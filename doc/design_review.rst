@@ -10,45 +10,45 @@ testbench are named by their ``+test=`` argument.
 finding failing case                                     severity fix                                              covered by
 ======= ================================================ ======== ================================================ ==================================
 R1      entry 0 is reallocated to pixel 200 in the       serious  the lookup compares against the tags as they     ``collisions`` (victim hit in the
-        update stage while an event to its old pixel             will be after the update stage's write; no       next cycle, hit during a flush)
-        100 is in the lookup stage and then adds into            event adds into an entry reallocated or
-        entry 0                                                  flushed after its lookup
+        update stage while an event to its old pixel              will be after the update stage's write; no       next cycle, hit during a flush)
+        100 is in the lookup stage and then adds into             event adds into an entry reallocated or
+        entry 0                                                   flushed after its lookup
 R2      valid and data from flops with ready seen only   serious  data flops load only while res_valid is low;     ``stalls`` (random res_ready,
-        by a flop: a stall duplicates, drops or                  res_ready drives one gate into the res_valid     every result once and in order);
-        reorders a result                                        flop                                             res_ready input path in timing
+        by a flop: a stall duplicates, drops or                   res_ready drives one gate into the res_valid     every result once and in order);
+        reorders a result                                         flop                                             res_ready input path in timing
 R3      at 0.94 events per cycle the queues are never    serious  the flush ends with a frame-end token in each    ``workload`` (frame end under
-        all empty, so a read-out waiting for empty               queue; the sweep starts when all eight banks     full traffic, FIGURE readout_ns,
-        queues never starts                                      have applied theirs; membership is per word      two frames add up per pixel)
+        all empty, so a read-out waiting for empty                queue; the sweep starts when all eight banks     full traffic, FIGURE readout_ns,
+        queues never starts                                       have applied theirs; membership is per word      two frames add up per pixel)
 R4      a partition sleeps while its bank still returns  serious  a region stays awake while it owes or is owed    ``lowflux``; the message model
-        credits; a record reaches a sleeping bank                a credit or has a record in flight; banks wake   with gating
-                                                                 on the partition's request
+        credits; a record reaches a sleeping bank                 a credit or has a record in flight; banks wake   with gating
+                                                                  on the partition's request
 R5      a gated quadrant keeps its combining entries     serious  every gate enable resets to 1 and stays 1 until  ``reset_core`` (idle quadrants
-        through a core reset and reports them later              every bank has cleared its memories              holding entries); gate-level runs
+        through a core reset and reports them later               every bank has cleared its memories              holding entries); gate-level runs
 R6      a core reset alone resets the FIFO read pointer  serious  only the ev reset clears the FIFO pointers and   ``reset_core``, ``reset_ev`` with
-        and recounts old words; an ev reset alone                credits, and clears the read side through a      a sender model that fails above
-        leaves the sender with 14 credits for 8 slots            synchronizer; credits held during a core reset   8 credits
+        and recounts old words; an ev reset alone                 credits, and clears the read side through a      a sender model that fails above
+        leaves the sender with 14 credits for 8 slots             synchronizer; credits held during a core reset   8 credits
 R7      65,000 events saturate gate A alone and the RLD  serious  whole-record saturation; reserved code 0xFFFF    ``saturation`` against the
-        lifetime comes out 28% long; A = B and dark              for saturated, empty and undefined cases         reference model
+        lifetime comes out 28% long; A = B and dark               for saturated, empty and undefined cases         reference model
         pixels divide by zero
-R8      a 50 x 100 um partition at 58% cannot hold its   serious  outline derived from the first synthesis        first synthesis and the
-        flops                                                                                                     utilization script, runs/
-R9      the top outline and a turned macro stack miss    serious  upright macro pairs facing vertical bank        utilization script on the placed
-        52% and do not fit                                       channels in one band, top about 406 x 203 um     top, runs/
+R8      a 50 x 100 um partition at 58% cannot hold its   serious  outline derived from the first synthesis         first synthesis and the
+        flops                                                                                                      utilization script, runs/
+R9      the top outline and a turned macro stack miss    serious  upright macro pairs facing vertical bank         utilization script on the placed
+        52% and do not fit                                        channels in one band, top about 406 x 203 um     top, runs/
 R10     one gate for sequencer, solver and result spans  serious  14 gates, with separate sequencer and solver     per-region clock report
-        the die and its leaf tree misses 350 ps                  gates
-R11     enable registers on the trunk see 130 to 170 ps  serious  enable registers beside their gates on short    per-region clock report; gating
-        of skew from leaf flops                                  branches balanced to the region's leaf latency   checks at SS
+        the die and its leaf tree misses 350 ps                   gates
+R11     enable registers on the trunk see 130 to 170 ps  serious  enable registers beside their gates on short     per-region clock report; gating
+        of skew from leaf flops                                   branches balanced to the region's leaf latency   checks at SS
 R12     the IR split does not match the expected drops   minor    0.5% partition, 2.5% top                         signoff ir at both levels
-S1      an ev reset of a sleeping quadrant leaves the    serious  the synchronized ev reset is a wake request     ``reset_ev`` (sleeping quadrant)
-        read pointer on a gated clock at its old value           that holds the gate open until the read side
-                                                                 is clear
-S2      light on columns 0 and 4 of a quadrant sends     serious  bank = column[0] XOR row[0], macro = column[1]  ``capacity`` (striped and single
-        every record to one macro and halves                     XOR row[1]                                       column patterns)
+S1      an ev reset of a sleeping quadrant leaves the    serious  the synchronized ev reset is a wake request      ``reset_ev`` (sleeping quadrant)
+        read pointer on a gated clock at its old value            that holds the gate open until the read side
+                                                                  is clear
+S2      light on columns 0 and 4 of a quadrant sends     serious  bank = column[0] XOR row[0], macro = column[1]   ``capacity`` (striped and single
+        every record to one macro and halves                      XOR row[1]                                       column patterns)
         throughput
 S3      the asynchronous edge of a reset reaches the D   serious  two plain flops after each reset synchronizer    structure of rld_reset_sync;
-        input of synchronous-reset flops near a clock                                                            ``reset_ring`` in mid-access
+        input of synchronous-reset flops near a clock                                                              ``reset_ring`` in mid-access
         edge and can corrupt a ring write
 S4      a corrected mean above half the window, A = B    serious  0xFFFF for RLD when A' <= B', for CoM when the   ``saturation`` (mean at and above
-        and A < B give no valid lifetime but a number            mean is <= 0 or >= T/2, and for any result       half the window, A = B, A < B)
-                                                                 beyond 16 bits
+        and A < B give no valid lifetime but a number             mean is <= 0 or >= T/2, and for any result       half the window, A = B, A < B)
+                                                                  beyond 16 bits
 ======= ================================================ ======== ================================================ ==================================

@@ -11,24 +11,26 @@ described in ``doc/flow.rst``.
 Stages
 ------
 
-================ ==================== ================================== ==========================================
-stage            script               writes                             does
-================ ==================== ================================== ==========================================
-clock tree       ``cts.tcl``          ``5_1_cts.odb``                    trunk, local trees, SRAM clock pins,
-                                                                         region and branch padding, setup and
-                                                                         hold repair
-global route     ``global_route.tcl`` ``5_2_global_route.odb``          global route, slew and setup repair on
-                                                                         its parasitics
-detailed route   ``detail_route.tcl`` ``5_2_route.odb``                  detailed route on 12 threads
-fill             ``finish.tcl``       ``5_3_fill.odb``, ``.spef``        fill, extraction, timing reports
-hold ECO         ``eco.tcl``          ``6_1_eco_func.odb``,              hold repair on the extracted top, one
-                                      ``6_2_eco_shift.odb``              session for each mode, incremental route,
-                                                                         fill and extraction again
-final            ``finish.tcl``       ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
-                                      ``.spef``                          reports
-stream-out       ``gds.py``           ``6_final.gds``                    DEF to GDS with the kit's cells and the
-                                                                         partition's GDS
-================ ==================== ================================== ==========================================
+================ ======================== ================================== ==========================================
+stage            script                   writes                             does
+================ ======================== ================================== ==========================================
+clock tree       ``cts.tcl``              ``5_1_cts.odb``                    trunk, local trees, SRAM clock pins,
+                                                                             region and branch padding, setup and
+                                                                             hold repair
+global route     ``global_route.tcl``     ``5_2_global_route.odb``           global route, slew and setup repair on
+                                                                             its parasitics
+detailed route   ``detail_route.tcl``     ``5_2_route.odb``                  detailed route on 12 threads
+fill             ``finish.tcl``           ``5_3_fill.odb``, ``.spef``        fill, extraction, timing reports
+hold ECO         ``eco.tcl``              ``6_1_eco_func.odb``,              hold repair on the extracted top, one
+                                          ``6_2_eco_shift.odb``              session for each mode, incremental route,
+                                                                             fill and extraction again
+slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         slew repair with the scan nets free,
+                                                                             incremental route, fill and extraction
+final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
+                                          ``.spef``                          reports
+stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the
+                                                                             partition's GDS
+================ ======================== ================================== ==========================================
 
 ``ROUTE_THREADS`` (default 12) sets the detailed router's threads and is
 recorded in its stamp. The other stages use ``THREADS`` (default 4).
@@ -171,56 +173,17 @@ cannot be produced, for example on a database without a trunk.
 Results
 -------
 
-The figures below come from the run on the placed top of 92,335 cells,
-whose setup at SS with ideal clocks was -76.4 ps (at
-``u_bank6/request_tag[2]``), on four threads for the tree and eight for
-routing. Slack is in ps, with placement parasitics after
-the tree and global-route parasitics after global routing.
-
-=============== ========== ========== ========== ================================
-stage           setup SS   hold SS    hold FF    other
-=============== ========== ========== ========== ================================
-clock tree      -312.8     -5.0       -6.9       115 trunk and branch delay
-                                                 buffers, 10,926 hold buffers,
-                                                 63,281 um2, 15.1 min
-global route    -785.4     -86.6                 no overflow, 19.7% of the
-                                                 derated tracks, 1,055.8 mm,
-                                                 8.2 min, before its repair
-=============== ========== ========== ========== ================================
-
-The global route's worst setup path ends at ``u_solver/reg_rdata[5]``.
-The repair on global-route parasitics was stopped after 12 minutes
-still inside ``repair_design``, and the detailed route and the final stage
-did not run, so ``5_2_route.odb``,
-``6_final.*`` and the top's GDS are not yet made. The stream-out was
-checked on the placed top's DEF, which it merged with the partition's GDS
-into 138 cells.
-
-``scripts/clock_report.py`` on ``5_1_cts.odb`` (placement parasitics):
-
-============================== ========= ========= =========
-figure                         SS        TT        FF
-============================== ========= ========= =========
-trunk spread at the 14 gates   23.1      16.6      11.8
-top insertion, latest          890.7     693.4     583.3
-top skew                       466.2     382.3     335.8
-partition flops, latest        464.4     346.8     281.4
-top to partition skew, worst   242.7     177.1     143.5
-============================== ========= ========= =========
-
-The trunk delivers ``core_clk`` to the gate inputs between 261 and 285 ps
-at SS. The local trees below the gates take 160 to 630 ps more, and that
-is where the targets of 350 ps insertion and 80 ps skew are missed. The
-placer spread each region over much of the die. The sequencer's 832
-registers have an average sink wire of 349 um and a skew of 282 ps within
-the region, and the banks' trees 63 to 142 ps. The setup misses after the
-tree (worst at ``u_bank7/request_tag[2]``, captured at 460 ps from the
-sequencer at up to 890 ps) follow from this spread and not from the
-trunk. Regions held together by placement fences, with each gate at the
-centre of its fence, are needed before the tree can meet its targets.
-
-Of the 29,381 ``core_clk`` flops of the whole design (the top and four
-partitions), 29,277 (99.65%) stand behind a regional gate.
+The region-guided top (runs/llanidloes_rld_regions.rst) came out of the
+clock tree at -16.4 ps of setup at SS with hold met at both corners and
+3,980 hold buffers (runs/llanidloes_rld_cts_regions.rst). Its global route
+had no overflow and 809 mm of wire, and the detailed route left no
+violation after seven iterations, 37 minutes on 12 threads
+(runs/llanidloes_rld_route.rst). Extracted before any ECO, it reads -29.0
+ps of setup at SS and -1.9 ps of hold at FF. The clock report of the routed
+top gives a trunk spread of 19.6 ps at SS, 530 ps of insertion at the
+latest top register, 92 ps of skew within the top and at most 40 ps between
+top and partitions, and 99.65% of the ``core_clk`` flops behind a regional
+gate. Its first whole sign-off is recorded in runs/llanidloes_rld_signoff.rst.
 
 Project checks
 --------------

@@ -71,8 +71,14 @@ reason = "core reset pin, released through a synchronizer in core_clk"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring.u_ring_reset_sync.stage1_q", "u_ring.u_ring_reset_sync.stage2_q", "u_channel*.ring_rst_n"]
-reason = "ring reset pin, released through a synchronizer in ring_clk in the top and in each partition, whose own sign-off lists its synchronizer"
+to = ["u_ring.u_ring_reset_sync.stage1_q", "u_ring.u_ring_reset_sync.stage2_q"]
+reason = "ring reset pin, released through a synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_channel*.ring_rst_n"]
+reason = "ring reset pin into each partition, which releases it through its own synchronizer in ring_clk, listed and checked at the partition's level"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -10,11 +10,11 @@ photon count. It is built in the ASAP7 kit at a core clock of 1.0625 GHz
 the channel partition `rld_channel` and the top `llanidloes_rld` with 16 SRAM
 macros in eight accumulator banks.
 
-![placed top: partitions abreast on the south edge, SRAM pairs in the north band with each bank's logic in its channel and the strip below, the sequencer in the central gap, the solver in the south-east corner](runs/llanidloes_rld_place.png)
+![routed top: partitions abreast on the south edge, SRAM pairs in the north band with each bank's logic in its channel and the strip below, the sequencer in the central gap, the solver in the south-east corner, fill in the free rows](runs/llanidloes_rld_route.png)
 
 **Status: not signed off.** The RTL is frozen at commit 835e2f8. The channel
 partition passes the whole sign-off (`SIGNOFF PASS rld_channel`, 27 checks,
-runs/rld_channel_signoff.rst). @@TOPSTATUS@@ Every open item stands in
+runs/rld_channel_signoff.rst). The top is routed to GDS with no routing violation and has had its first whole sign-off run, which fails (runs/llanidloes_rld_signoff.rst): setup misses by 29 ps at SS on the ring master's register bus, hold in the shift mode on the ring input, and slew on the regional gates' test enables. The hold and slew ECO stages that answer these are in the flow but did not run before the sign-off run. The top is about five times its planned size, which fails the size check and the plan's scan chain length. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets
@@ -37,13 +37,21 @@ runs/rld_channel_signoff.rst). @@TOPSTATUS@@ Every open item stands in
 | top mutants | 85% of 30 | 90% (27 of 30) | `signoff run --only mutants`, 343f229 |
 | throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
-| SLVT share, each level | <= 25% | partition 0%; top @@SLVT@@ | `make level-metrics` |
+| SLVT share, each level | <= 25% | partition 0%; top 0% | `make level-metrics`, c974c2a |
 | top trunk spread at the 14 gates, SS | within 20 ps | 17.5 ps | runs/llanidloes_rld_cts_regions.rst, 0d311ee |
 | top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 562 ps; 482 ps | same; pending `top_clock_insertion` |
 | skew within the top; top to partitions, SS | 80 ps; 100 ps | 102 ps; 36 ps | same; pending `top_clock_skew` |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
 | top setup at SS after the clock tree | >= 0 | -16.4 ps | same |
-@@TOPROWS@@
+| top routed, SS setup / SS hold / FF hold, func | >= 0 | -29.0 / +3.1 / -1.9 ps | `5_3_fill` of runs/llanidloes_rld_route.rst, c974c2a; sign-off run |
+| top hold in shift, SS / FF | >= 0 | -21.6 / -38.3 ps (ring input pins) | sign-off run, runs/llanidloes_rld_signoff.rst |
+| top routing | no violation | 0 violations, 0 overflow, 646.6 mm | runs/llanidloes_rld_route.rst |
+| top utilization, routed (plan's count) | 52% | 53.6% | `make level-metrics`, c974c2a |
+| top routing layers; SLVT share | M1-M7; <= 25% | M1-M7; 0% | same |
+| top clock, routed at SS: trunk spread; insertion top / partition; skew top / to partitions | 20; 350 / 595; 80 / 100 ps | 19.6; 530 / 472; 92 / 40 ps | `scripts/clock_report.py` with SPEF, runs/llanidloes_rld_signoff.rst |
+| scan shift, routed netlists | every chain | 20 of 20 chains | `make scan-shift-top`, runs/llanidloes_rld_signoff.rst |
+| flat timing against the views, func SS setup / FF hold | equal | -29.0 / -1.9 ps both | `make flat-timing`, runs/llanidloes_rld_signoff.rst |
+| flat timing, shift hold SS / FF | >= 0 | -190.3 / -125.3 ps inside the partitions (hier: +35.5 / -1.4) | same; pending `flat_shift_hold` |
 
 ## Use
 
@@ -57,7 +65,8 @@ for `make model` only.
 |---|---|
 | `.ci/run` | the test command: function sign-off with mutants at both levels, the partition flow through placement, early sign-off of both levels, the floorplan and scan target check, the four-state reset check |
 | `make place-channel`, `make place-top` | each level through placement, in `build/` |
-| `make scan-shift-channel` | the scan shift simulation of every partition chain |
+| `make scan-shift-channel`, `make scan-shift-top` | the scan shift simulation of every chain of the routed netlists |
+| `make flat-timing`, `make level-metrics` | flat timing of the top against its views, and utilization, Vt shares and routing layers of both levels |
 | `make model` | the two Murphi models of the update protocol |
 | `make cases` | regenerate the testbench vectors from the reference model |
 | `make signoff` | every level to GDS and the whole sign-off |
