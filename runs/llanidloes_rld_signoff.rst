@@ -8,7 +8,25 @@ the flow of commit c974c2a), before any ECO. The folder holds links to
 ``5_3_fill.def`` by ``flow/llanidloes_rld/gds.py``. The partitions are
 timed by their views, regenerated from the partition's final database.
 
-@@VERDICT@@
+The verdict::
+
+   SIGNOFF FAIL llanidloes_rld (not signed off): 24 passed; failed: crossings,
+   slack, clocks, electrical, record; open: size; not applicable: frozen,
+   antenna, rebuilt, faults
+
+Among the checks that passed: lvs (7 items), drc (no violation beyond the
+127,637 markers of rules that stock blocks break, on 203 of the die's 1,012
+windows), routing, grid, placement, macros, static drop (1.43% of the
+supply at 105.95 mW, limit 2.5%), power, parasitics, corners, sdc,
+constrained, exceptions, equiv, rtl, structure, gatesim (24 items), bench,
+coverage (99.1% lines, 98.0% branches), mutants (90% of 30, 100% of the
+control set, survivors 17, 21 and 22), levels and goals.
+
+The crossings check of this run read the ring reset into the partitions as
+a reset crossing, whose pins are no flip-flops at this level. The entry is
+now one of scheme ``other`` with its reason, and ``signoff run --only
+crossings`` on the same database passes it (8 of 8 items). The record check
+failed because ``runs/signoff.csv`` had no row for the top yet.
 
 Two results of a first attempt changed the flow before this run. Its lvs
 failed with ``rld_channel is not drawn as in its library``: the stream-out
