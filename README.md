@@ -37,7 +37,7 @@ open item stands in `signoff/pending` with its figure.
 | partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | runs/rld_channel_signoff.rst |
 | partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
-| top cells | 36,000 planned, at most 54,000 | 84,260 logic | `signoff run --only size` on `make synth-top`, 11e0459; pending `llanidloes_rld:size:cells` |
+| top cells | 36,000 planned, at most 54,000 | 83,931 logic | runs/llanidloes_rld_signoff.rst, c974c2a; pending `llanidloes_rld:size:cells` |
 | top utilization | 52% | 52.7% placed | runs/llanidloes_rld_regions.rst, fa96126 |
 | top outline | 2:1 | 439.344 x 220.320 um (1.99:1) | same |
 | top setup at SS, placed, ideal clocks | WNS >= -47 ps | -0.6 ps (placed-partition views) | same |
