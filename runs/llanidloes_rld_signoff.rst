@@ -22,7 +22,17 @@ constrained, exceptions, equiv, rtl, structure, gatesim (24 items), bench,
 coverage (99.1% lines, 98.0% branches), mutants (90% of 30, 100% of the
 control set, survivors 17, 21 and 22), levels and goals.
 
-The crossings check of this run read the ring reset into the partitions as
+The run was made again with the mended crossing entry, the pending rows of
+this record and ``--record``, which wrote the top's 16 main figures to
+``runs/signoff.csv``::
+
+   SIGNOFF OPEN llanidloes_rld (not signed off): 25 passed; open: size, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's. Each open check is a row of
+``signoff/pending``.
+
+The crossings check of the first run read the ring reset into the partitions as
 a reset crossing, whose pins are no flip-flops at this level. The entry is
 now one of scheme ``other`` with its reason, and ``signoff run --only
 crossings`` on the same database passes it (8 of 8 items). The record check

@@ -22,7 +22,7 @@ llanidloes_rld_regions.rst     top        fa96126   placement -0.6   -0.1       
 llanidloes_rld_cts_regions.rst top        0d311ee   clock     -16.4  -16.4         +18.1/+7.2 .     .            .
 llanidloes_rld_cts_regions.rst top        0d311ee   glob. rt. -31.4  -252.6        +11.6/-1.5 0     .            .
 llanidloes_rld_route.rst       top        85514d4   routed    -29.0  -372.7        +3.1/-1.9  0     0            .
-llanidloes_rld_signoff.rst     top        c974c2a   sign-off  -29.0  -372.7        +3.1/-1.9  0     .            .
+llanidloes_rld_signoff.rst     top        c974c2a   sign-off  -29.0  -372.7        +3.1/-1.9  0     0            12,860
 ============================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build

@@ -15,15 +15,15 @@ macros in eight accumulator banks.
 **Status: not signed off.** The RTL is frozen at commit 835e2f8. The channel
 partition passes the whole sign-off (`SIGNOFF PASS rld_channel`, 27 checks,
 runs/rld_channel_signoff.rst). The top is routed to GDS with no routing
-violation and has had its first whole sign-off run, which fails
-(runs/llanidloes_rld_signoff.rst): setup misses by 29 ps at SS on the ring
-master's register bus, hold in the shift mode on the ring input, slew on the
-regional gates' test enables and on the ring master's clock pins. DRC, LVS,
-routing, static drop (1.43%), equivalence, gate-level simulation and mutants
-pass. The hold and slew ECO stages that answer these are in the flow but did
-not run before the sign-off run. The top is about five times its planned
-size, which fails the size check and the plan's scan chain length. Every
-open item stands in `signoff/pending` with its figure.
+violation. Its whole sign-off ends `SIGNOFF OPEN`, with every failing check
+on the pending list (runs/llanidloes_rld_signoff.rst): setup misses by 29 ps
+at SS on the ring master's register bus, hold in the shift mode on the ring
+input, slew on the regional gates' test enables and on the ring master's
+clock pins. DRC, LVS, routing, static drop (1.43%), equivalence, gate-level
+simulation and mutants pass. The hold and slew ECO stages that answer these
+are in the flow but did not run before the sign-off run. The top is about
+five times its planned size, which fails the size check and the plan's scan
+chain length. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -51,7 +51,7 @@ open item stands in `signoff/pending` with its figure.
 | skew within the top; top to partitions, SS | 80 ps; 100 ps | 102 ps; 36 ps | same; pending `top_clock_skew` |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
 | top setup at SS after the clock tree | >= 0 | -16.4 ps | same |
-| top sign-off | SIGNOFF PASS | FAIL: 24 passed; failed crossings (entry since mended), slack, clocks, electrical, record; open size | runs/llanidloes_rld_signoff.rst, c974c2a |
+| top sign-off | SIGNOFF PASS | OPEN: 25 passed; open size, slack, clocks, electrical (all pending) | runs/llanidloes_rld_signoff.rst, c1271c0 (first run FAIL at c974c2a) |
 | top DRC; LVS | no violation; pass | 0 beyond stock markers; pass | same |
 | top static drop | <= 2.5% | 1.43% at 105.95 mW | same |
 | top routed, SS setup / SS hold / FF hold, func | >= 0 | -29.0 / +3.1 / -1.9 ps | `5_3_fill` of runs/llanidloes_rld_route.rst, c974c2a; sign-off run |
