@@ -34,7 +34,7 @@ chain length. Every open item stands in `signoff/pending` with its figure.
 | partition hold at SS / TT / FF, func and shift | >= 0 | +24.8 / +16.7 / +8.9 ps (shift, worst) | same |
 | partition core_clk insertion from its pin, SS | part of 595 ps | 192 ps | same |
 | partition utilization (plan's count) | 58% | 57.7% | `make level-metrics`, 588bb07 |
-| partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | runs/rld_channel_signoff.rst |
+| partition outline | 1:2, about 58 x 116 um | 58.428 x 115.020 um | runs/rld_channel_signoff.rst, 0d311ee |
 | partition static drop | <= 0.5% | 0.16% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same, runs/synth_entries.rst |
 | top cells | 36,000 planned, at most 54,000 | 83,931 logic | runs/llanidloes_rld_signoff.rst, c974c2a; pending `llanidloes_rld:size:cells` |
@@ -43,25 +43,26 @@ chain length. Every open item stands in `signoff/pending` with its figure.
 | top setup at SS, placed, ideal clocks | WNS >= -47 ps | -0.6 ps (placed-partition views) | same |
 | top scan chains | 1,400 to 1,750 flops | 3,362 to 3,365 | `make check-top`, fa96126; pending `top_scan_chain_flops` |
 | top mutants | 85% of 30 | 90% (27 of 30) | `signoff run --only mutants`, 343f229 |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of runs/rld_channel_signoff.rst, 0d311ee; top run, c1271c0 |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
 | SLVT share, each level | <= 25% | partition 0%; top 0% | `make level-metrics`, c974c2a |
 | top trunk spread at the 14 gates, SS | within 20 ps | 17.5 ps | runs/llanidloes_rld_cts_regions.rst, 0d311ee |
-| top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 562 ps; 482 ps | same; pending `top_clock_insertion` |
-| skew within the top; top to partitions, SS | 80 ps; 100 ps | 102 ps; 36 ps | same; pending `top_clock_skew` |
+| top insertion after the tree, SS (top flops; partition flops) | 350 ps; 595 ps | 562 ps; 482 ps | same; routed figure below |
+| skew after the tree within the top; top to partitions, SS | 80 ps; 100 ps | 102 ps; 36 ps | same; routed figure below |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
 | top setup at SS after the clock tree | >= 0 | -16.4 ps | same |
 | top sign-off | SIGNOFF PASS | OPEN: 25 passed; open size, slack, clocks, electrical (all pending) | runs/llanidloes_rld_signoff.rst, c1271c0 (first run FAIL at c974c2a) |
+| top clock-pin slew at TT; signal slew | 60 ps; 320 ps | 86.5 ps on 95 pins; up to 580 ps | same; pending `llanidloes_rld:clocks:slew/*/TT`, `llanidloes_rld:electrical:slew/*` |
 | top DRC; LVS | no violation; pass | 0 beyond stock markers; pass | same |
 | top static drop | <= 2.5% | 1.43% at 105.95 mW | same |
-| top routed, SS setup / SS hold / FF hold, func | >= 0 | -29.0 / +3.1 / -1.9 ps | `5_3_fill` of runs/llanidloes_rld_route.rst, c974c2a; sign-off run |
-| top hold in shift, SS / FF | >= 0 | -21.6 / -38.3 ps (ring input pins) | sign-off run, runs/llanidloes_rld_signoff.rst |
-| top routing | no violation | 0 violations, 0 overflow, 646.6 mm | runs/llanidloes_rld_route.rst |
+| top routed, SS setup / SS hold / FF hold, func | >= 0 | -29.0 / +3.1 / -1.9 ps | runs/llanidloes_rld_signoff.rst, c1271c0 (`5_3_fill` of runs/llanidloes_rld_route.rst, 85514d4); pending `llanidloes_rld:slack:setup/func/SS`, `llanidloes_rld:slack:hold/func/FF` |
+| top hold in shift, SS / FF | >= 0 | -21.6 / -38.3 ps (ring input pins) | runs/llanidloes_rld_signoff.rst, c1271c0; pending `llanidloes_rld:slack:hold/shift/*` |
+| top routing | no violation | 0 violations, 0 overflow, 646.6 mm | runs/llanidloes_rld_route.rst, 85514d4 |
 | top utilization, routed (plan's count) | 52% | 53.6% | `make level-metrics`, c974c2a |
 | top routing layers; SLVT share | M1-M7; <= 25% | M1-M7; 0% | same |
-| top clock, routed at SS: trunk spread; insertion top / partition; skew top / to partitions | 20; 350 / 595; 80 / 100 ps | 19.6; 530 / 472; 92 / 40 ps | `scripts/clock_report.py` with SPEF, runs/llanidloes_rld_signoff.rst |
-| scan shift, routed netlists | every chain | 20 of 20 chains | `make scan-shift-top`, runs/llanidloes_rld_signoff.rst |
-| flat timing against the views, func SS setup / FF hold | equal | -29.0 / -1.9 ps both | `make flat-timing`, runs/llanidloes_rld_signoff.rst |
+| top clock, routed at SS: trunk spread; insertion top / partition; skew top / to partitions | 20; 350 / 595; 80 / 100 ps | 19.6; 530 / 472; 92 / 40 ps | `scripts/clock_report.py` with SPEF, runs/llanidloes_rld_signoff.rst, c974c2a; pending `top_clock_insertion`, `top_clock_skew` |
+| scan shift, routed netlists | every chain | 20 of 20 chains | `make scan-shift-top`, runs/llanidloes_rld_signoff.rst, d63ed9b |
+| flat timing against the views, func SS setup / FF hold | equal | -29.0 / -1.9 ps both | `make flat-timing`, runs/llanidloes_rld_signoff.rst, c974c2a |
 | flat timing, shift hold SS / FF | >= 0 | -190.3 / -125.3 ps inside the partitions (hier: +35.5 / -1.4) | same; pending `flat_shift_hold` |
 
 ## Use
