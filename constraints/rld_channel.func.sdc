@@ -13,11 +13,15 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk ev_clk ring_clk}]
 
 # mode
 # Scan is off in the functional mode, which opens the gate only through its
-# enable and passes ev_clk through u_ev_clk_mux.
+# enable and passes ev_clk and ring_clk through u_ev_clk_mux and
+# u_ring_clk_mux.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-# scan_clk is idle while scan is off
-set_case_analysis 0 [get_ports scan_clk]
+# The muxes' scan inputs hang on the core_clk pin. scan_mode holds them off,
+# but OpenSTA's clock network passes core_clk through them regardless, which
+# would put core_clk on every ev_clk and ring_clk register as a second
+# clock. The scan arc of each mux is therefore disabled in this mode.
+set_disable_timing -from B1 -to Y [get_cells {u_ev_clk_mux/u_mux u_ring_clk_mux/u_mux}]
 
 # environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,20 +1,22 @@
 set scan_period 10000
 
 # clocks
-# In shift, scan_clk reaches the partition on all three clock pins, since
-# the top muxes it onto core_clk and ring_clk and u_ev_clk_mux takes it from
-# the scan_clk pin in place of ev_clk.
-create_clock -name scan_clk -period $scan_period [get_ports {scan_clk core_clk ring_clk}]
+# In shift, scan_clk reaches the partition through its core_clk pin alone:
+# the top muxes it onto core_clk, and u_ev_clk_mux and u_ring_clk_mux take
+# it from that pin in place of ev_clk and ring_clk, so the ev and ring trees
+# hang below the core_clk pin in this mode.
+create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # mode
 # Shift holds scan_mode and scan_en high, which opens u_core_gate through its
-# test enable and selects scan_clk in u_ev_clk_mux.
+# test enable and selects the core_clk pin in u_ev_clk_mux and u_ring_clk_mux.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
-# ev_clk is idle and deselected during shift
+# ev_clk and ring_clk are idle and deselected during shift
 set_case_analysis 0 [get_ports ev_clk]
+set_case_analysis 0 [get_ports ring_clk]
 # the raw resets are held inactive during shift
 set_case_analysis 1 [get_ports ev_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]

@@ -30,11 +30,6 @@
       "port": "ring_clk",
       "period_ns": 10.0,
       "target_ns": 10.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {

@@ -188,7 +188,7 @@ proc check_timing_setup {report} {
 # hides their nets from buffer_ports and repair_design, so the commands
 # given here run with them free.
 proc repair_with_scan_free {commands} {
-  set ports [get_ports {scan_en scan_mode scan_clk}]
+  set ports [get_ports -quiet {scan_en scan_mode scan_clk}]
   unset_case_analysis $ports
   uplevel 1 $commands
   set_case_analysis 0 $ports

@@ -4,8 +4,8 @@ module llanidloes_rld (
   input  logic        scan_clk,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out,
+  input  logic [23:0] scan_in,
+  output logic [23:0] scan_out,
 
   input  logic        ev_clk0,
   input  logic        ev_rst_n0,
@@ -132,7 +132,6 @@ module llanidloes_rld (
     .ctl_flush(ctl_flush[0]),
     .ctl_flushed(ctl_flushed[0]),
     .ctl_wake(ctl_wake[0]),
-    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[3:0]),
@@ -164,7 +163,6 @@ module llanidloes_rld (
     .ctl_flush(ctl_flush[1]),
     .ctl_flushed(ctl_flushed[1]),
     .ctl_wake(ctl_wake[1]),
-    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[7:4]),
@@ -196,7 +194,6 @@ module llanidloes_rld (
     .ctl_flush(ctl_flush[2]),
     .ctl_flushed(ctl_flushed[2]),
     .ctl_wake(ctl_wake[2]),
-    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[11:8]),
@@ -228,7 +225,6 @@ module llanidloes_rld (
     .ctl_flush(ctl_flush[3]),
     .ctl_flushed(ctl_flushed[3]),
     .ctl_wake(ctl_wake[3]),
-    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[15:12]),
@@ -242,7 +238,7 @@ module llanidloes_rld (
   );
 
   // top scan chains are stitched after placement
-  assign scan_out[19:16] = 4'b0000;
+  assign scan_out[23:16] = 8'b00000000;
 
   // regional gates of the top
   logic [BANKS-1:0] bank_enable;

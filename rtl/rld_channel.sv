@@ -23,7 +23,6 @@ module rld_channel #(
   output logic        ctl_flushed,
   output logic        ctl_wake,
 
-  input  logic        scan_clk,
   input  logic        scan_en,
   input  logic        scan_mode,
   // verilator lint_off UNUSEDSIGNAL
@@ -45,15 +44,27 @@ module rld_channel #(
   assign scan_out = 4'b0000;
 
   // clocks
+  // In shift, scan_clk reaches the partition through its core_clk pin alone,
+  // and these muxes feed the ev_clk and ring_clk trees from that pin, so the
+  // skew between the three trees in shift lies inside the partition's own
+  // timing (doc/plan.rst, Clocks resets and modes).
   logic ev_clk_root;
+  logic ring_clk_root;
   logic core_gated_clk;
   logic wake_request;
 
   rld_clock_mux u_ev_clk_mux (
     .functional_clk(ev_clk),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .select_scan(scan_mode),
     .clk_out(ev_clk_root)
+  );
+
+  rld_clock_mux u_ring_clk_mux (
+    .functional_clk(ring_clk),
+    .scan_clk(core_clk),
+    .select_scan(scan_mode),
+    .clk_out(ring_clk_root)
   );
 
   // resets
@@ -85,7 +96,7 @@ module rld_channel #(
   );
 
   rld_reset_sync u_ring_reset_sync (
-    .clk(ring_clk),
+    .clk(ring_clk_root),
     .async_rst_n(ring_rst_n),
     .test_mode(scan_mode),
     .rst_n(ring_rst_sync_n)
@@ -148,7 +159,7 @@ module rld_channel #(
   rld_ring_node #(
     .MASTER(1'b0)
   ) u_ring_node (
-    .ring_clk(ring_clk),
+    .ring_clk(ring_clk_root),
     .ring_rst_n(ring_rst_sync_n),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),

@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 CHANNEL_PINS = {
-    "north": r"core_clk|core_rst_n|evict[01]_(valid|addr|data|credit)|ctl_(flush|flushed|wake)|scan_(clk|en|mode|in|out)",
+    "north": r"core_clk|core_rst_n|evict[01]_(valid|addr|data|credit)|ctl_(flush|flushed|wake)|scan_(en|mode|in|out)",
     "south": r"ev_(clk|rst_n|data|valid|credit)",
     "west": r"ring_(clk|rst_n)|ring_in_(valid|data)",
     "east": r"ring_out_(valid|data)",
@@ -46,7 +46,7 @@ LEVELS = {
         "pin_layers": {"M4", "M5", "M6", "M7"},
         "supply_pin_layers": {"M9"},
         "top_supply_layer": "M9",
-        "chains": [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(16, 20)],
+        "chains": [(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(16, 24)],
         "chain_length": 1750,
         "macros": {"fakeram_256x128": 16, "rld_channel": 4},
         "channel_max": 12.0,

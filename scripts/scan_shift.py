@@ -13,9 +13,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# clocks that scan_clk replaces outside the level, so the testbench drives them with it
+# ports that carry scan_clk in shift, so the testbench drives them with it: the
+# partition takes it on its core_clk pin alone and muxes it onto its ev and
+# ring trees, while its ev_clk and ring_clk pins are held at 0
 SHIFT_CLOCKS = {
-    "rld_channel": {"scan_clk", "core_clk", "ring_clk"},
+    "rld_channel": {"core_clk"},
     "llanidloes_rld": {"scan_clk"},
 }
 

@@ -96,15 +96,16 @@ set band_width [expr {8 * $pair_width + 6 * $pair_gap + $trunk_gap}]
 set partition_row [expr {4 * $partition_width + 3 * $partition_channel}]
 
 # core and die
-# The core takes the area at the target utilization and the die the 2:1
-# outline. The height is a multiple of 2.16 um, so that rows (0.27 um) fill
-# it and macros flush with its top stay on the M4 tracks (0.048 um).
 set used_area [expr {$top_area + 16 * [area_of $sram_cell] + 4 * $channel_cell_area}]
-set core_area [expr {$used_area / $target_utilization}]
-set margins [expr {2 * $core_margin * ($aspect_width - 1)}]
-set core_height [expr {(sqrt($margins * $margins + 4 * $aspect_width * $core_area) - $margins) / 2 / $aspect_width}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set core_width [grid_up [expr {max($core_area / $core_height, $band_width)}] 0.432]
+# The outline is fixed from the RTL freeze on (doc/plan.rst, Outlines): the
+# die of the first full pass, 439.344 x 220.320 um. The height is a multiple
+# of 2.16 um, so that rows (0.27 um) fill it and macros flush with its top
+# stay on the M4 tracks (0.048 um).
+set core_width 435.024
+set core_height 216.000
+if {$core_width < $band_width} {
+  error [format "the macro band (%.3f um) is wider than the core" $band_width]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -217,11 +218,11 @@ foreach item $partitions {
   pin_range top $west $east [get_ports $scan_pins]
 }
 
-# the top's own chains run in four stripes, west to east
-set quarter [expr {$die_width / 4}]
+# the top's own chains run in stripes, west to east
+set stripe [expr {$die_width / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [expr {$scan_first_port + $chain}]
-  pin_range top [expr {$chain * $quarter}] [expr {($chain + 1) * $quarter}] [get_ports [list scan_in\[$port\] scan_out\[$port\]]]
+  pin_range top [expr {$chain * $stripe}] [expr {($chain + 1) * $stripe}] [get_ports [list scan_in\[$port\] scan_out\[$port\]]]
 }
 
 set die_centre [expr {$die_width / 2}]

@@ -61,14 +61,58 @@ proc macro_box {name} {
 # the zones beside the band as well. Its macros join its group, since the
 # placer sees no fixed cell inside a region that is not a member. The
 # sequencer and gate control take the trunk gap between banks 3 and 4 and
-# the centre of the strip below it. The solver and the ring master keep the
-# south corners beside their pins.
+# the centre of the strip below it. The solver and the ring master's ring_clk
+# side keep the south corners beside their pins.
 set band_bottom [lindex [macro_box u_bank0/u_sram0/u_macro] 1]
 set strip_bottom [expr {$partition_top + $macro_halo}]
 
+# ring master, split by clock
+# Its core side (the register bus on the sequencer's clock and the request
+# synchronizer) joins the sequencer, since the bus reaches every unit, and
+# its ring_clk side stays at the west pins. A register belongs to the core
+# side unless it hangs on the ring clock mux, and logic goes with the core
+# side where it feeds a core-side register.
+set ring_core {}
+set visited [dict create]
+set stack {}
+foreach inst [members {^u_ring/}] {
+  set clock [$inst findITerm CLK]
+  if {![[$inst getMaster] isSequential] || $clock eq "NULL"} {
+    continue
+  }
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match u_ring_clk_mux/* [[$driver getInst] getName]]} {
+    continue
+  }
+  dict set visited [$inst getName] 1
+  lappend stack $inst
+}
+while {[llength $stack]} {
+  set inst [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  lappend ring_core $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[dict exists $visited [$source getName]] || ![string match u_ring/* [$source getName]] || [[$source getMaster] isSequential]} {
+      continue
+    }
+    dict set visited [$source getName] 1
+    lappend stack $source
+  }
+}
+set ring_side [lmap inst [members {^u_ring/}] {expr {[dict exists $visited [$inst getName]] ? [continue] : $inst}}]
+puts [format "ring master: %d cells on the core side, %d on the ring side" [llength $ring_core] [llength $ring_side]]
+
 set sequencer_west [expr {[lindex [macro_box u_bank3/u_sram1/u_macro] 2] + $pair_gap / 2}]
 set sequencer_east [expr {[lindex [macro_box u_bank4/u_sram0/u_macro] 0] - $pair_gap / 2}]
-guide sequencer [members {^u_(sequencer|gate_ctrl)/}] [list $sequencer_west $strip_bottom $sequencer_east $core_north]
+guide sequencer [concat [members {^u_(sequencer|gate_ctrl)/}] $ring_core] [list $sequencer_west $strip_bottom $sequencer_east $core_north]
 
 for {set bank 0} {$bank < 8} {incr bank} {
   set west_macro [$block findInst u_bank$bank/u_sram0/u_macro]
@@ -79,7 +123,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 guide solver_corner [members {^u_(solver|result)/}] [list [expr {$east + $macro_halo}] $core_south $core_east $partition_top]
-guide ring_corner [members {^u_ring/}] [list $core_west $core_south [expr {$west - $macro_halo}] $partition_top]
+guide ring_corner $ring_side [list $core_west $core_south [expr {$west - $macro_halo}] $partition_top]
 
 # The placer counts every placement blockage as fixed area inside each
 # region, which leaves a small region with none and makes it diverge

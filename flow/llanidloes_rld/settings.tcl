@@ -62,8 +62,8 @@ set rail_width 0.018
 set strap_pitch 5.4
 set bump_pitch 50.0
 
-# scan, the top's four chains on scan_in[19:16] and scan_out[19:16]
-set scan_chains 4
+# scan, the top's eight chains on scan_in[23:16] and scan_out[23:16]
+set scan_chains 8
 set scan_first_port 16
 set scan_clocks {core_clk ring_clk}
 

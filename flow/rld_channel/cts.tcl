@@ -130,8 +130,9 @@ foreach buffer $branch_buffers {
 }
 
 # ring_clk
-# In shift mode scan_clk enters on every clock pin, so the ring tree is
-# padded at its root until it is no earlier than either core_clk branch.
+# In shift mode scan_clk enters on the core_clk pin and reaches the ring tree
+# through u_ring_clk_mux, so the ring tree is padded at its root until it is
+# no earlier than either core_clk branch.
 # The ring-to-core synchronizers sit on the ungated branch, and a ring tree
 # that ended a few ps early of it missed hold there in shift.
 set ring_net [$block findNet ring_clk]

@@ -40,13 +40,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps [expr {round($rows * (2 + $core_width / $tap_distance / 2))}]
   set core_area [expr {($cell_area + $scan_area + $taps * $tap_area) / $target_utilization}]
 }
-set core_width [expr {ceil(sqrt($core_area / $aspect_height) / $site_width / 2) * 2 * $site_width}]
-set rows [expr {int(ceil($core_width * $aspect_height / $row_height / 2)) * 2}]
-set core_height [expr {$rows * $row_height}]
+# The outline is fixed from the RTL freeze on (doc/plan.rst, Outlines): the
+# estimate above is printed against it and is no longer used to size it.
+set estimated_width [expr {ceil(sqrt($core_area / $aspect_height) / $site_width / 2) * 2 * $site_width}]
+set core_width 56.268
+set core_height 112.860
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: cells %.1f um2, scan swap %+.1f um2, taps about %d, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $scan_area $taps $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, scan swap %+.1f um2, taps about %d, estimated core width %.3f um; fixed core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% of the core before taps" \
+  $cell_area $scan_area $taps $estimated_width $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $scan_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -89,7 +92,7 @@ proc bus {name width {descending 0}} {
 set evict0 [concat [bus evict0_data 64 1] [bus evict0_addr 10 1] evict0_valid evict0_credit]
 set evict1 [concat evict1_credit evict1_valid [bus evict1_addr 10] [bus evict1_data 64]]
 set middle_west [concat ctl_wake ctl_flushed ctl_flush core_rst_n [bus scan_in 4]]
-set middle_east [concat [bus scan_out 4] scan_clk scan_en scan_mode]
+set middle_east [concat [bus scan_out 4] scan_en scan_mode]
 set centre [expr {0.5 * $die_width}]
 place_side north $evict0 0.5 [expr {0.4 * $die_width}]
 place_side north $middle_west [expr {0.4 * $die_width}] [expr {$centre - 0.5}]

@@ -24,11 +24,12 @@ repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # ring crossings in shift
-# In shift mode scan_clk drives both the core_clk and ring_clk pins, so the
-# paths between the two domains, false for hold in the functional SDC, are
-# hold checks of one clock. For their repair the hold exceptions give way to
-# a minimum delay of 0, which times them as shift does on the same trees,
-# and are put back after.
+# In shift mode scan_clk drives the core tree and, through u_ring_clk_mux,
+# the ring tree, so the paths between the two domains, false for hold in the
+# functional SDC, are hold checks of one clock. For a first repair the hold
+# exceptions give way to a minimum delay of 0, which times them on the same
+# trees from the two pins, and are put back after; the shift-mode ECO
+# (eco.tcl) then times them as shift does, from the core_clk pin.
 set crossings {core_clk ring_clk ring_clk core_clk}
 foreach {from to} $crossings {
   unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]

@@ -13,15 +13,19 @@ read_db [file join $build_dir 6_final.odb]
 # constraints for the views
 # The port's driving cell would be counted into every arc of the model,
 # 25 ps on the clock pins, which hides hold at the top. The copy of the
-# functional SDC for the views leaves it out, and leaves scan_en and
-# scan_mode free so that the scan ports keep their arcs for shift at the top.
+# functional SDC for the views leaves it out, and leaves scan_en free so that
+# the scan ports keep their arcs for shift at the top. scan_mode stays at 0:
+# free, it would pass the core_clk pin through u_ev_clk_mux and
+# u_ring_clk_mux, and the model would time the event and ring ports against
+# core_clk as well, a relation that exists only in shift and would stand as
+# false ev_clk and ring_clk crossings at the top in the functional mode.
 set handle [open $func_sdc]
 set lines [split [read $handle] \n]
 close $handle
 set view_sdc [file join $view_dir $design.views.sdc]
 set handle [open $view_sdc w]
 foreach line $lines {
-  if {[regexp {^\s*set_driving_cell\s} $line] || [regexp {^\s*set_case_analysis\s.*scan_(en|mode)\]} $line]} {
+  if {[regexp {^\s*set_driving_cell\s} $line] || [regexp {^\s*set_case_analysis\s.*scan_en\]} $line]} {
     continue
   }
   puts $handle $line
