@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that was shown with a failing case, the
-change made to the plan, and the test or run that covers it. Runs of the
-testbench are named by their ``+test=`` argument.
+change made to the plan, and the test or run that covers it. Rows C1 to C5
+come from a second round, which worked the corrections made after the first
+full pass against the budgets. Runs of the testbench are named by their
+``+test=`` argument.
 
 ======= ================================================ ======== ================================================ ==================================
 finding failing case                                     severity fix                                              covered by
@@ -30,10 +32,13 @@ R6      a core reset alone resets the FIFO read pointer  serious  only the ev re
 R7      65,000 events saturate gate A alone and the RLD  serious  whole-record saturation; reserved code 0xFFFF    ``saturation`` against the
         lifetime comes out 28% long; A = B and dark               for saturated, empty and undefined cases         reference model
         pixels divide by zero
-R8      a 50 x 100 um partition at 58% cannot hold its   serious  outline derived from the first synthesis         first synthesis and the
-        flops                                                                                                      utilization script, runs/
+R8      a 50 x 100 um partition at 58% cannot hold its   serious  outline derived once from the first synthesis,   first synthesis and the
+        flops                                                     fixed since the RTL freeze                       utilization script, runs/;
+                                                                                                                   sign-off's goals check
+                                                                                                                   (die_area_um2, 6,790 um2)
 R9      the top outline and a turned macro stack miss    serious  upright macro pairs facing vertical bank         utilization script on the placed
-        52% and do not fit                                        channels in one band, top about 406 x 203 um     top, runs/
+        52% and do not fit                                        channels in one band; the outline as             top, runs/; sign-off's goals
+                                                                  corrected by C2                                  check (die_area_um2, 98,000 um2)
 R10     one gate for sequencer, solver and result spans  serious  14 gates, with separate sequencer and solver     per-region clock report
         the die and its leaf tree misses 350 ps                   gates
 R11     enable registers on the trunk see 130 to 170 ps  serious  enable registers beside their gates on short     per-region clock report; gating
@@ -51,4 +56,26 @@ S3      the asynchronous edge of a reset reaches the D   serious  two plain flop
 S4      a corrected mean above half the window, A = B    serious  0xFFFF for RLD when A' <= B', for CoM when the   ``saturation`` (mean at and above
         and A < B give no valid lifetime but a number             mean is <= 0 or >= T/2, and for any result       half the window, A = B, A < B)
                                                                   beyond 16 bits
+C1      in shift a partition's core_clk pin gets         serious  scan_clk enters through the core_clk pin alone,  ``make flat-timing`` in shift at
+        scan_clk through the top's trunk, its ring_clk            with clock muxes inside the partition for its    SS and FF, passing and agreeing
+        pin through the ring tree and its scan_clk pin            ev_clk and ring_clk trees; the scan_clk pin is   with the partition's own figures;
+        from the port, all at 0 ps in its shift SDC;              removed and the shift SDC defines scan_clk on    scan shift of every chain
+        flat shift hold reads -190.3 ps at SS                     core_clk only                                    (scripts/scan_shift.py)
+C2      a core of about 402 x 199 um holds the placed    moderate the plan states the die of the first full pass   floorplan target check on the
+        area at 62%, not 52%; an 8 um bank channel                (439.3 x 220.3 um), 11.9 um bank channels and    placed top
+        fails legalization (DPL-0036 on 334 cells); the           the central column for the sequencer, gate       (scripts/check_floorplan.py)
+        sequencer does not fit the strip under the                control and the ring master's core side
+        trunk gap alone
+C3      171 um of free row width against three channels  moderate channels stay at 10 to 12 um; the area west of   the same check (channel widths)
+        that may grow by 6 um in all; moving the                  the partitions holds the ring_clk side and room
+        partitions west takes partition 3 away from               for repair and hold buffers
+        banks 6 and 7
+C4      a trial netlist's outline, derived from its own  moderate outlines are fixed numbers in the floorplan      sign-off's goals check at both
+        synthesis, is 441.9 x 222.5 um (98,322 um2),              scripts from the RTL freeze on; the top's goal   levels (die_area_um2)
+        over a goal of 97,800 um2                                 is 98,000 um2
+C5      170 ps of trunk and 40 ps from pin to gate put   low      trunk at most 190 ps to every gate input, top    per-region clock report at every
+        the partition gates 40 ps after the top's; the            gate and region tree at most 150 ps, the         corner, judged by ``make signoff``
+        partition's gate stands under its pin and its             partition's own 192 ps after its pin             (scripts/clock_report.py)
+        tree is 192 ps, and top trees cut to 130 ps
+        raise top-to-partition skew to about 90 ps
 ======= ================================================ ======== ================================================ ==================================

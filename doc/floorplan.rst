@@ -7,16 +7,19 @@ placed as hard blocks. The partitions stand abreast on the south edge, each
 over its event pins. The macros stand upright in one band along the north
 edge, two to a bank, so that each quadrant's banks stand above its partition
 and the eviction wires run north. The strip between the partition row and
-the macro band holds the sequencer and gate control at its centre and, below
-each pair, the bank logic that does not fit into the bank channel. The solver and the result
-stream sit in the south-east corner beside the result pins, and the ring
-master in the south-west corner beside the ring pins.
+the macro band holds, below each pair, the bank logic that does not fit into
+the bank channel. The sequencer, the gate control and the ring master's core
+side stand in the central column, the trunk gap between the middle pairs and
+the strip below it. The solver and the result stream sit in the south-east
+corner beside the result pins, and the ring master's ``ring_clk`` side west
+of the partitions beside the ring pins.
 
-Every size below is computed by ``flow/llanidloes_rld/floorplan.tcl`` from
-the synthesized netlist, the partition's placed database and the settings
-in ``flow/llanidloes_rld/settings.tcl``, and written to
-``reports/2_floorplan_outline.txt``. The figures quoted are those of the
-current netlist and partition.
+The outline has been fixed in ``flow/llanidloes_rld/floorplan.tcl`` since
+the RTL freeze. Every other size below is computed by that script from the
+synthesized netlist, the partition's placed database and the settings in
+``flow/llanidloes_rld/settings.tcl``, and written with the planned
+utilization to ``reports/2_floorplan_outline.txt``. The figures quoted are
+those of the first full pass (runs/llanidloes_rld_signoff.rst).
 
 Blocks
 ------
@@ -52,16 +55,18 @@ pair gap               1.08       backs of neighbouring pairs, below two halos,
                                   so no row remains there
 trunk gap              13.00      between banks 3 and 4, the column of the
                                   ``core_clk`` trunk and of the sequencer
-band                   381.20     8 x 45.34 + 6 x 1.08 + 13.00
+band                   382.20     8 x 45.34 + 6 x 1.08 + 13.00
 ====================== ========== ==============================================
 
 A bank's logic (954 um2 placed, about 1,050 um2 after repair and the clock
 tree) takes its channel and the strip below its pair, 832 + 46.4 x 15.1 =
 1,533 um2 of rows, at about 0.69. With the planned channel of 8 um those
 rows were 1,141 um2, and legalization failed on 334 cells of the inner
-banks. The wider channel stays within the 12 um of a plain channel. The
-trunk gap holds the sequencer and gate control (612 um2) in 11 x 84 um of
-rows and the strip below it, at about 0.55.
+banks (runs/llanidloes_rld_regions.rst). The wider channel stays within the
+12 um of a plain channel. The trunk gap holds the sequencer and gate control
+(612 um2) in 11 x 84 um of rows and the centre of the strip below it, at
+about 0.55. The ring master's core side joins them there, and the whole ring
+master is only 77 um2.
 
 The band is centred on the core, so that the trunk gap lies under the
 ``core_clk`` pin.
@@ -70,53 +75,68 @@ Partition row
 ~~~~~~~~~~~~~
 
 The four partitions stand in quadrant order from west to east with plain
-channels of 10.00 um between them, which carry only the ring and scan wires.
-The row is 4 x 58.428 + 3 x 10.00 = 263.712 um and is centred under the
-band. The band is wider than the row, so the outer pairs reach past the
-row's ends, and each pair stands within one partition width of its own
-partition. A soft placement
-blockage covers each channel between partitions. It keeps the placer out and
-still lets legalization put a repair buffer there.
+channels between them, which carry only the ring and scan wires. The plan
+allows 10 to 12 um, and the settings use 10.00 um. The row is
+4 x 58.428 + 3 x 10.00 = 263.712 um and is centred under the band. The band
+is wider than the row, so the outer pairs reach past the row's ends, and
+each pair stands within one partition width of its own partition. A soft
+placement blockage covers each channel between partitions. It keeps the
+placer out and still lets legalization put a repair buffer there.
+
+The row leaves 171.3 um of the core's width free, 85.7 um on each side. The
+channels do not take a share of it, because three channels could grow by
+only 6 um in all before they pass 12 um, and moving the row west would take
+partition 3 away from banks 6 and 7. The west side holds the ring master's
+``ring_clk`` side and keeps room for repair and hold buffers. The east side
+holds the solver and result stream.
 
 Core and die
 ~~~~~~~~~~~~
 
-The core is sized for 52% utilization, counted as the cell area of the top
-(with the scan swap), the macros and the cells inside the four partitions,
-over the core area. The die keeps the plan's 2:1 outline with a margin of
-2.16 um between die and core on every side.
+The core was sized once, from the first full pass, and has been fixed in
+``floorplan.tcl`` since the RTL freeze, so that a new synthesis no longer
+moves it. It was sized for 52% utilization, counted as the cell area of the
+top (with the scan swap), the macros and the cells inside the four
+partitions, over the core area. The die keeps the plan's 2:1 outline with a
+margin of 2.16 um between die and core on every side.
 
 ==================== ============ =================================================
 item                 area (um2)   source
 ==================== ============ =================================================
-top cells            12,118.8     netlist, with 981.0 for the scan swap
+top cells            12,080.3     netlist, with 981.0 for the scan swap
 macros               22,471.7     16 x 16.72 x 84.00
-partition cells      15,054.0     4 x 3,763.5 from the partition's database
-used area            49,644.5
-core area            95,470       used area / 0.52
+partition cells      14,276.0     4 x 3,569.0 from the partition's database
+used area            48,828.0
+core area            93,900       used area / 0.52
 ==================== ============ =================================================
 
 With a die of twice the height in width, the core height h solves
-2 h^2 + 4.32 h = 95,470, which gives h = 217.4 um. The height is rounded to a
+2 h^2 + 4.32 h = 93,900, which gives h = 215.6 um. The height is rounded to a
 multiple of 2.16 um, the common multiple of the row height (0.27 um) and the
 M4 track pitch (0.048 um), so rows fill the core and the macros flush with
-its top stay on their tracks. That gives a core of 437.616 x 218.160 um and a
-die of 441.936 x 222.480 um (1.99:1), at 52.0%.
+its top stay on their tracks. The width is rounded up to 0.432 um. That gives
+a core of 435.024 x 216.000 um and a die of 439.344 x 220.320 um (1.99:1), at
+52.0%. The script now reports the used area of each netlist against this
+core, and it stops if the macro band is wider than the core.
+
+The top's die-area goal at sign-off is 98,000 um2, about 1.2% above this
+die. A trial netlist whose outline was derived again from its own synthesis
+came to 441.936 x 222.480 um (98,322 um2), which would have missed it.
 
 The strip between partition row and macro band is what the height leaves:
-218.160 - 115.020 - 84.000 = 19.14 um. Its own logic (sequencer, gate
+216.000 - 115.020 - 84.000 = 16.98 um. Its own logic (sequencer, gate
 control, reset and clock root cells) is 629 um2. The banks' logic is
-7,631 um2, of which the channels hold 8 x 504 x 0.62 = 2,500 um2 at the
+7,631 um2, of which the channels hold 8 x 832 x 0.62 = 4,127 um2 at the
 placement density. The rest spills into the strip below each pair and into
-the rows beside the band, so the floorplan checks the whole north zone: its
-19,279 um2 of rows hold 8,260 um2 of logic at a density of 0.43, below the
+the rows beside the band, so the floorplan checks the whole north zone. Its
+17,439 um2 of rows hold 8,260 um2 of logic at a density of 0.47, below the
 placement density of 0.62. The south-east corner beside the partition row is
-86.9 um wide and holds the solver and result stream (3,782 um2) at about
+85.7 um wide and holds the solver and result stream (3,743 um2) at about
 0.38.
 
-Note that the plan counted some 18,000 cells in the top. The current
-netlist has 89,803 (the solver 28,265 and each bank 7,006), which is why the
-strip and the corners are as large as they are.
+The strip and the corners are this large because the top holds about
+89,000 cells of its own (the solver 27,929 and each bank 7,006), as given in
+the plan, section Floorplan and sizes.
 
 Pins
 ----
@@ -135,8 +155,8 @@ north    ``core_clk``                                      the middle of the edg
 north    ``core_rst_n``, ``scan_clk``, ``scan_en``,        the middle 40 um
          ``scan_mode``
 north    ``scan_in`` and ``scan_out`` bits 4q to 4q + 3    over partition ``u_channel<q>``
-north    ``scan_in`` and ``scan_out`` bit 16 + k           the k-th quarter of the edge, over
-                                                           the top's k-th chain
+north    ``scan_in`` and ``scan_out`` bit 16 + k           the k-th eighth of the edge, over
+                                                           the top's k-th chain (k = 0 to 7)
 east     ``res_valid``, ``res_ready``, ``res_data``,       beside the partition row
          ``res_frame``, ``res_line``
 west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      beside the partition row
@@ -149,7 +169,7 @@ Rows, halos and taps
 Rows fill the core and are cut 1.00 um away from every block. The halo
 leaves room for M4 access to the SRAM pins and to the partitions' side
 pins. ``tapcell`` puts ``TAPCELL_ASAP7_75t_L`` at both ends of every row
-segment and every 25 um along it. Rows in the bank channels (6.00 um) and
+segment and every 25 um along it. Rows in the bank channels (9.90 um) and
 in the trunk gap (11.00 um) are shorter than a tap distance, so their end
 caps, which are well taps, serve every cell in them. No row remains in the
 pair gaps.
@@ -232,10 +252,12 @@ region              members                       box
                     macros (954 um2 of cells)     the core's north edge, 46.4 x 100 um; banks
                                                   0 and 7 also take the zone beside the band
 ``sequencer``       ``u_sequencer``,              the trunk gap between banks 3 and 4 from the
-                    ``u_gate_ctrl`` (612 um2)     strip's foot to the core's north edge
+                    ``u_gate_ctrl``, the ring     strip's foot to the core's north edge
+                    master's core side
 ``solver_corner``   ``u_solver``, ``u_result``    the corner east of ``u_channel3``, from the
                     (3,743 um2)                   core's south edge to the partitions' top
-``ring_corner``     ``u_ring`` (77 um2)           the corner west of ``u_channel0``
+``ring_corner``     the ring master's             the corner west of ``u_channel0``
+                    ``ring_clk`` side
 =================== ============================= ============================================
 
 The placer sees no fixed cell inside a region unless it belongs to the
@@ -281,13 +303,13 @@ floorplan         ``floorplan.tcl``          ``2_floorplan.odb``             ``f
 power grid        ``pdn.tcl``                ``3_pdn.odb``                   ``floorplan-top``    the grid to M9 and the bump list
 scan swap         ``scan_swap.tcl``          ``4_1_scan_swap.odb``           ``place-top``        every flop to its scan twin
 global placement  ``global_place.tcl``       ``4_2_global_place.odb``        ``place-top``        regions, timing-driven placement
-scan stitch       ``scan_stitch.tcl``        ``4_3_scan_stitch.odb``         ``place-top``        four chains on ``scan_in[19:16]``
+scan stitch       ``scan_stitch.tcl``        ``4_3_scan_stitch.odb``         ``place-top``        eight chains on ``scan_in[23:16]``
 placement         ``place.tcl``              ``4_place.odb``, ``.v``         ``place-top``        repair, legal placement, checks
 reports           ``report.tcl``, ``ir.tcl`` ``reports/4_place_*``           ``place-top``        timing at SS, drop at TT, figures
 ================= ========================== =============================== ==================== =========================================
 
 The scan swap and stitch are the partition's own scripts, run with the top's
-settings (``FLOW_SETTINGS``): four chains, the first on ``scan_in[16]``,
+settings (``FLOW_SETTINGS``): eight chains, the first on ``scan_in[16]``,
 with ``core_clk`` as the main clock and ``ring_clk`` joining through lockup
 latches. The floorplan marks the SRAM and partition masters as not
 sequential in its database, because the swap takes every sequential master

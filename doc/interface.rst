@@ -18,8 +18,9 @@ core_rst_n         in    1      async     core reset, active low
 scan_clk           in    1      .         scan shift clock, 10 ns
 scan_en            in    1      static    scan shift enable
 scan_mode          in    1      static    scan mode, forces every regional gate open
-scan_in            in    20     scan_clk  chain inputs (4 per partition, then 4 for the top)
-scan_out           out   20     scan_clk  chain outputs
+scan_in            in    24     scan_clk  chain inputs, bits 4q + 3 to 4q for u_channel<q>,
+                                          bits 23 to 16 for the top's own chains
+scan_out           out   24     scan_clk  chain outputs, numbered as scan_in
 ev_clk<q>          in    1      .         quadrant q event clock, 2.0 ns
 ev_rst_n<q>        in    1      async     quadrant q link reset, active low
 ev_data<q>         in    64     ev_clk<q> two events, event 0 in bits 31:0
@@ -185,12 +186,13 @@ Partition ports
 ================ ===== ====== ========= ========== ===========================================
 port             dir   width  clock     edge       function
 ================ ===== ====== ========= ========== ===========================================
-ev_clk           in    1      .         south      event clock
+ev_clk           in    1      .         south      event clock, deselected in shift mode
 ev_rst_n         in    1      async     south      link reset
 ev_data          in    64     ev_clk    south      event word
 ev_valid         in    1      ev_clk    south      word valid
 ev_credit        out   1      ev_clk    south      credit pulse
-core_clk         in    1      .         north      core clock (muxed at the top's root)
+core_clk         in    1      .         north      core clock, and scan_clk in shift mode
+                                                   (muxed at the top's root)
 core_rst_n       in    1      core_clk  north      synchronized core reset, first distribution stage
 evict0_valid     out   1      core_clk  north      record for the quadrant's first bank
 evict0_addr      out   10     core_clk  north      record address
@@ -200,12 +202,11 @@ evict1_*         .     .      core_clk  north      the same for the second bank
 ctl_flush        in    1      core_clk  north      flush request, held until ctl_flushed
 ctl_flushed      out   1      core_clk  north      flush done, held while ctl_flush
 ctl_wake         out   1      core_clk  north      the partition's wake request, registered
-scan_clk         in    1      .         north      scan clock (muxes ev_clk in shift mode)
 scan_en          in    1      static    north      scan shift enable
 scan_mode        in    1      static    north      scan mode
 scan_in          in    4      scan_clk  north      chain inputs
 scan_out         out   4      scan_clk  north      chain outputs
-ring_clk         in    1      .         west       ring clock (muxed at the top's root)
+ring_clk         in    1      .         west       ring clock, deselected in shift mode
 ring_rst_n       in    1      async     west       ring reset
 ring_in_valid    in    1      ring_clk  west       ring link in
 ring_in_data     in    4      ring_clk  west       ring link in
@@ -215,3 +216,10 @@ ring_out_data    out   4      ring_clk  east       ring link out
 
 Every core_clk and ring_clk signal leaves and enters the partition through a
 register, so each side of the boundary has 40% of the period.
+
+The partition has no scan clock pin. In shift mode the top drives
+``scan_clk`` onto every partition's ``core_clk`` pin through its root mux and
+trunk, and the partition's muxes ``u_ev_clk_mux`` and ``u_ring_clk_mux`` feed
+its ``ev_clk`` and ``ring_clk`` trees from that pin. The scan pins are timed
+on that clock, which the partition's shift SDC defines as ``scan_clk`` on
+``core_clk``.

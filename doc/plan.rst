@@ -113,9 +113,24 @@ scan_clk  north           10.0 ns   every scan flop, shift mode only
 
 The functional clocks are asynchronous to each other. In the ``func`` mode
 ``scan_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1, every
-regional gate is open through its test enable, ``core_clk`` and ``ring_clk``
-are replaced by ``scan_clk`` at the top's clock muxes and ``ev_clk`` inside
-each partition, and every reset is held inactive at its synchronizer.
+regional gate is open through its test enable, and every reset is held
+inactive at its synchronizer. At the top, ``scan_clk`` replaces ``core_clk``
+and ``ring_clk`` in the root muxes ``u_core_clk_mux`` and ``u_ring_clk_mux``.
+
+A partition has no ``scan_clk`` pin and takes the scan clock through its
+``core_clk`` pin alone. In shift its muxes ``u_ev_clk_mux`` and
+``u_ring_clk_mux`` feed its ``ev_clk`` and ``ring_clk`` trees from that pin,
+and its shift SDC defines ``scan_clk`` on ``core_clk`` only. The skew between
+its ev, ring and core trees in shift therefore lies inside the partition's
+own timing, and flat and hierarchical timing of the shift mode must agree.
+
+Every clock mux (``rld_clock_mux``) is built of two named kit cells, an
+``INVx2`` on the select and one ``AO22x2`` on the clock path (``u_mux``), so
+that the functional SDC can disable the scan arc of ``u_mux`` by name. This
+is needed in the partition, where the scan input hangs on the ``core_clk``
+pin. OpenSTA's clock network otherwise passes ``core_clk`` through both muxes
+to 541 ev and ring register pins as a second clock, although ``scan_mode``
+holds the select at 0 (the partition's floorplan ``check_setup`` report).
 
 Each domain has one active-low reset, asserted asynchronously and released
 through ``rld_reset_sync`` in its domain. That synchronizer has two
@@ -257,55 +272,239 @@ Clock structure
 
 ``core_clk`` enters at the middle of the north edge, passes the scan clock
 mux ``u_core_clk_mux`` and drives a trunk of placed buffers that ends at 14
-regional gates: one inside each partition next to its ``core_clk`` pin, one
-per bank, one for the sequencer and the ring master's core side at the
-centre, and one for the solver and result stream in the south-east corner.
-Each gate is an ``rld_clock_gate``, an ``ICGx2_ASAP7_75t_R`` with its enable
-register beside it on a short ungated branch. Below each gate the flow builds
-a local tree. Ungated core_clk flops are limited to the enable registers, the
-synchronizers, the reset distribution and the gate control.
+regional gates: one inside each partition under its ``core_clk`` pin, one
+per bank, one for the sequencer and the ring master's core side in the
+central column, and one for the solver and result stream in the south-east
+corner. Each gate is an ``rld_clock_gate``, an ``ICGx2_ASAP7_75t_R`` with its
+enable register beside it on a short ungated branch. Below each gate the flow
+builds a local tree. Ungated core_clk flops are limited to the enable
+registers, the synchronizers, the reset distribution and the gate control.
 
-================================================ ============ ===========================
+Budget
+~~~~~~
+
+The insertion limit of the top sets the trunk. The trunk may take at most
+190 ps to every gate input, and 10 ps are kept as margin, which leaves 150 ps
+for a top gate and the tree below it, 350 ps in all. A partition's gate stands
+under its ``core_clk`` pin, so the trunk is balanced to the partition pins as
+to the top's gates, and the hardened partition adds its own 192 ps after the
+pin. Its flops are then reached at about 382 ps, against the limit of 595 ps.
+
+Between top and partition flops the two tree depths differ by about 40 ps
+(about 190 ps in a partition against about 150 ps in the top), which leaves
+some 60 ps of the 100 ps limit for the trunk spread and the spread inside
+each region. Top trees are therefore not cut below 150 ps, since trees of
+130 ps would raise that skew to about 90 ps (design review, C5).
+
+================================================ ============ ==============================
 figure                                           limit        plan
-================================================ ============ ===========================
-trunk arrival at the 14 gate inputs              within 20 ps balanced by hand, allowing for
-                                                              the partition's pin to gate
-insertion at top flops and macro clock pins      350 ps       170 ps trunk, 130 ps below
-insertion at partition flops                     595 ps       170 ps trunk, 40 ps pin to
-                                                              gate, 170 ps leaf tree
-skew within the top                              80 ps        .
-skew between top and partition flops             100 ps       leaf latencies matched
-core_clk flops behind a regional gate            95% or more  .
-================================================ ============ ===========================
+================================================ ============ ==============================
+trunk arrival at the 14 gate inputs              within 20 ps balanced by hand to the top's
+                                                              gates and the partition pins
+trunk, root to every gate input                  .            190 ps or less
+insertion at top flops and macro clock pins      350 ps       190 ps trunk, 150 ps gate and
+                                                              region tree, 10 ps margin
+insertion at partition flops                     595 ps       190 ps trunk, 192 ps in the
+                                                              partition
+skew within the top                              80 ps        regions of similar depth, no
+                                                              remote branches
+skew between top and partition flops             100 ps       about 40 ps between the tree
+                                                              depths, the rest for spreads
+core_clk flops behind a regional gate            95% or more  ungated flops as listed above
+================================================ ============ ==============================
 
-The routed partition measures 192 ps of insertion from its ``core_clk`` pin at
-SS, its registers between 184 and 217 ps (run record rld_channel_route in
-runs/).
+The routed partition measures 192 ps of insertion from its ``core_clk`` pin
+at SS, its registers between 184 and 217 ps (runs/rld_channel_route.rst).
+The project's clock report (``scripts/clock_report.py``) gives, per region
+and at every corner, the trunk arrival at the gate, the insertion and the
+skew, and ``make signoff`` judges them against this table.
+
+First routed top
+~~~~~~~~~~~~~~~~
+
+The first routed top missed the budget. Its trunk reached the gates at 269
+to 288 ps at SS, and the region trees took about 180 ps more. The trunk's
+wires had been estimated on M5 and left to the router, its clock cells were
+LVT and RVT only, and the regions were padded to the slowest one. The ring
+master's 31 core-side registers stood in the south-west corner on a remote
+branch of the sequencer's gate, which set the top's skew. The figures are
+those of the clock report with the routed SPEF
+(runs/llanidloes_rld_signoff.rst).
+
+====================================== ============ ==================
+figure at SS                           limit        first routed top
+====================================== ============ ==================
+trunk arrival at the gates             190 ps       268.8 to 288.3 ps
+trunk spread at the 14 gates           20 ps        19.6 ps
+insertion at the latest top flop       350 ps       530.0 ps
+skew within the top                    80 ps        92.2 ps
+insertion at the latest partition flop 595 ps       472.2 ps
+skew between top and partition flops   100 ps       39.9 ps
+====================================== ============ ==================
+
+The budget stands. The tree is built to it as follows:
+
+* The trunk is routed as planned wires on M6 and M7 under a non-default
+  rule of wider, spaced wires.
+* The trunk repeaters are sized and spaced to the distances they drive.
+* Clock cells may be SLVT, within the level's 25% share of SLVT cells.
+* Each region is placed compactly around its gate, so that its tree stays
+  shallow.
+* No register stands on a remote branch of another region's gate. The ring
+  master's core side therefore sits in the central column beside the
+  sequencer and gate control, since its register bus reaches every unit,
+  while its ``ring_clk`` side stays at the west pins.
 
 Floorplan and sizes
 -------------------
 
-The partition outline is derived from its synthesized cell area at 58%
-utilization and a 1:2 outline, which gives 58.428 x 115.020 um at
-``COMBINE_ENTRIES`` = 16 (the flow document, section Floorplan). The top
-stands the four partitions abreast on the south edge with 10 um channels,
-the 16 macros upright in one band along the north edge in pairs at MY and R0
-around bank channels of 11.9 um, and sizes its core at 52% of the cell area of
-the whole design. That gives 439.344 x 220.320 um with the synthesized top of
-about 90,000 cells, against the estimate of 406 x 203 um for 18,000 (the
-floorplan document, sections Blocks and Core and die). The bank channels are
-wider than the 8 um first planned, because each bank's logic is about 950 um2
-and its column of channel and strip must hold it at a density that
-legalizes. The grid runs to M6 in
-the partition, whose M6 straps are its supply pins, and to M9 in the top,
-which joins the partitions from M7. Static drop is budgeted at 0.5% in the
-partition and 2.5% in the top, with 1.4 mW per SRAM macro.
+Sizes
+~~~~~
+
+============================ ============= ============ ============ ===============
+level                        planned cells synthesized  at sign-off  planned use
+============================ ============= ============ ============ ===============
+``rld_channel`` (4 copies)   23,000        26,471       23,406       58%
+``llanidloes_rld``           90,000        89,451       83,931       52%
+============================ ============= ============ ============ ===============
+
+The partition's counts come from its first synthesis at
+``COMBINE_ENTRIES`` = 16 (runs/synth_entries.rst) and its sign-off
+(runs/rld_channel_signoff.rst). The top's come from the synthesis report of
+the netlist that was signed off (``reports/1_synth_units.txt``, without the
+16 macros) and from sign-off's size check on it, which counts logic cells
+(runs/llanidloes_rld_signoff.rst). The top's counts leave out the
+partitions.
+
+The top is planned at 90,000 cells of its own besides the 16 macros. The
+requirements estimated 18,000, and the first limits file held 36,000. The
+top's own syntheses gave about 89,000, and the top has no sizing parameter,
+since ``COMBINE_ENTRIES`` sizes the partition alone. The eight banks take
+about 7,000 cells each, for an eight-record input buffer and a
+read-modify-write pipeline per macro with forwarding. The solver takes about
+28,000 for its four shared multipliers, the reciprocal, log2 and exponential
+units and its result queue. Two attempts to cut them without cutting
+function missed, so the plan follows the netlist.
+
+==================================== ========= ======== ======= ==========
+unit                                 instances cells    flops   area (um2)
+==================================== ========= ======== ======= ==========
+``u_bank0`` to ``u_bank7``, each     8         7,006    1,107   3,625.1
+``u_solver``                         1         27,929   3,621   3,439.2
+``u_sequencer``                      1         4,485    801     544.3
+``u_ring``                           1         547      102     69.3
+``u_result``                         1         271      51      36.4
+``u_gate_ctrl``                      1         56       14      8.6
+gates, muxes, reset synchronizer     13        68       14      10.6
+top-level cells                      .         63       2       5.8
+total                                .         89,467   13,461  33,114.4
+==================================== ========= ======== ======= ==========
+
+A bank's cells and area include its two macros (2 x 1,404.5 um2), so the
+total holds 89,451 cells and the 16 macros.
+
+Outlines
+~~~~~~~~
+
+Each outline was derived once, and from the RTL freeze on it is a fixed
+number in the level's floorplan script, which a new synthesis no longer
+moves. A goal on ``die_area_um2`` in each level's limits holds the level to
+it.
+
+=========== ================== ================== ============= ================
+level       core (um)          die (um)           die (um2)     die-area goal
+=========== ================== ================== ============= ================
+partition   56.268 x 112.860   58.428 x 115.020   6,720.4       6,790 or less
+top         435.024 x 216.000  439.344 x 220.320  96,796.3      98,000 or less
+=========== ================== ================== ============= ================
+
+The partition's outline was derived from its first synthesis (3,302.6 um2 of
+cells at ``COMBINE_ENTRIES`` = 16), with the scan swap and taps, at 58% and
+1:2 (the flow document, section Partition outline). The signed-off partition
+fills 57.7% of its core (runs/rld_channel_signoff.rst). Its goal lies about
+1% above its die.
+
+The top's outline was derived from the first full pass, whose floorplan
+counted 48,828 um2 of used area: 12,080.3 um2 of top cells with the scan
+swap, 22,471.7 um2 of macros and 4 x 3,569.0 um2 of partition cells. At 52%
+and a 2:1 die with margins of 2.16 um this gives the core above (the
+floorplan document, section Core and die). The placed top filled 52.7% of it
+(runs/llanidloes_rld_regions.rst), and its goal is the die that holds that
+placed area at 52%, some 1.2% above the fixed die. A netlist whose outline
+was derived again from its own synthesis came to 441.9 x 222.5 um
+(98,322 um2) and would have missed it (design review, C4).
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps the die of the first full pass (see Outlines). The four
+partitions stand abreast on the south edge, each over its event pins,
+with plain channels of 10 to 12 um between them that carry only the ring and
+scan wires. The 16 macros stand upright in one band along the north edge, in
+pairs at MY and R0 whose pin edges face a bank channel of 11.9 um. Each bank's
+pipeline sits in its channel and spills into the strip below its pair. With
+the planned 8 um channel, legalization failed on 334 cells of the inner banks
+(DPL-0036, runs/llanidloes_rld_regions.rst).
+
+The sequencer, the gate control and the ring master's core side sit in the
+central column, which is the trunk gap between banks 3 and 4 and the strip
+below it, under the ``core_clk`` pin. The solver and result stream take the
+south-east corner beside the result pins. The area west of the partition row
+holds the ring master's ``ring_clk`` side beside the ring pins and leaves room
+for repair and hold buffers, so the channels between partitions need not grow.
+The floorplan document gives the derivation.
+
+The grid runs to M6 in the partition, whose M6 straps are its supply pins,
+and to M9 in the top, which joins the partitions from M7. Static drop is
+budgeted at 0.5% in the partition and 2.5% in the top, with 1.4 mW per SRAM
+macro.
+
+Scan
+----
+
+Every flop but the asynchronous stages of the reset synchronizers is swapped
+to its ``SDFHx`` twin after the floorplan and stitched by location after
+global placement. A chain keeps to one clock domain or passes through a
+lockup latch where it changes domain, and it never ends on a synchronizer's
+first stage.
+
+================== ======== ================ ==========================================
+level              chains   flops per chain  pins
+================== ======== ================ ==========================================
+``rld_channel``    4        about 1,130      ``scan_in[3:0]``, ``scan_out[3:0]``
+``llanidloes_rld`` 8        about 1,680      ``scan_in[23:16]``, ``scan_out[23:16]``
+================== ======== ================ ==========================================
+
+The top holds 13,461 flops of its own, so it takes eight chains. At the block
+pins there are 24 chains, with bits 4q + 3 to 4q on partition ``u_channel<q>``
+and bits 23 to 16 on the top's own chains. No chain may be longer than 1,750
+flops. In shift, ``scan_clk`` reaches the top's flops through the root muxes
+and a partition's flops through its ``core_clk`` pin, as given in section
+Clocks, resets and modes.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 835e2f8, the last change to ``rtl/``. The
-netlists of the routed partition and of the routed top were synthesized
-from it. From here on, every change to ``rtl/`` names in its commit message
-the report, review finding or failing test that calls for it, and the
-partition and top are taken through the flow and sign-off again.
+The RTL was frozen at commit 835e2f8. The netlists of the routed partition and of the routed top
+were synthesized from it. From then on, every change to ``rtl/`` names in its
+commit message the report, review finding or failing test that calls for it,
+and the partition and top are taken through the flow and sign-off again.
+
+The first full pass called for three changes, and the freeze otherwise
+stands.
+
+#. The partition takes the scan clock through its ``core_clk`` pin. Its
+   ``scan_clk`` pin is removed, and ``u_ev_clk_mux`` and a new
+   ``u_ring_clk_mux`` take their scan input from the ``core_clk`` pin.
+   Flat timing of the routed top in shift had missed hold by 190.3 ps at SS
+   and 125.3 ps at FF inside the partitions, because the ``scan_clk`` pin,
+   fed from the port, led the ``core_clk`` pin by some 300 ps
+   (runs/llanidloes_rld_signoff.rst, design review, C1).
+#. The clock mux is built of named kit cells, an ``INVx2`` and the
+   ``AO22x2`` ``u_mux``. Once the muxes' scan inputs hung on ``core_clk``,
+   the partition's floorplan ``check_setup`` warned of a second clock on 541
+   register pins, and the functional SDC needs the cell's name to disable
+   that arc.
+#. The top has 24 scan ports (``scan_in[23:0]``, ``scan_out[23:0]``). With
+   four of the 20 ports, the top's chains held up to 3,365 flops against
+   1,750 (runs/llanidloes_rld_signoff.rst).

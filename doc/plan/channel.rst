@@ -214,14 +214,17 @@ single-cycle timing and is constrained as an asynchronous crossing.
 Clocks, resets and wake
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``ev_clk`` passes through ``u_ev_clk_mux`` before use. The regional gate
-``u_core_gate`` sits next to the ``core_clk`` pin, and its test enable is
-``scan_mode | scan_en``. The following flops run on the ungated clock: the
-core reset register, the ev reset synchronizer of the read side, the write
-pointer synchronizer, the first ``ctl_flush`` register, the ``ctl_wake``
-register, the gate's enable register and the ring node's request
-synchronizer. These are 18 flops. The gate's reset is the partition's
-registered core reset, so the enable is 1 throughout a core reset.
+``ev_clk`` and ``ring_clk`` pass through ``u_ev_clk_mux`` and
+``u_ring_clk_mux`` before use. In the shift mode both muxes take the
+``core_clk`` pin, which then carries ``scan_clk``, so the partition has no
+scan clock pin of its own. The regional gate ``u_core_gate`` sits under the
+``core_clk`` pin, and its test enable is ``scan_mode | scan_en``. The
+following flops run on the ungated clock: the core reset register, the ev
+reset synchronizer of the read side, the write pointer synchronizer, the
+first ``ctl_flush`` register, the ``ctl_wake`` register, the gate's enable
+register and the ring node's request synchronizer. These are 18 flops. The
+gate's reset is the partition's registered core reset, so the enable is 1
+throughout a core reset.
 
 The wake request is an OR of flop outputs and one pointer compare.
 ``ctl_wake`` is the same request, registered.

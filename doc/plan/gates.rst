@@ -9,17 +9,21 @@ mode every gate is open through its test enable (``scan_mode | scan_en``).
 ======================= ====== ============================ ==========================================
 gate                    count  placement                    clocks
 ======================= ====== ============================ ==========================================
-``u_core_gate``         4      in each partition, next to   the partition's core_clk logic, including
+``u_core_gate``         4      in each partition, under     the partition's core_clk logic, including
                                its ``core_clk`` pin         the core side of its ring node
 ``g_bank_gate[b]``      8      beside bank b                ``u_bank<b>``
-``u_sequencer_gate``    1      centre                       the sequencer and the core side of the
-                                                            top ring node
+``u_sequencer_gate``    1      central column, in the       the sequencer and the core side of the
+                               trunk gap                    top ring node (``u_ring``)
 ``u_solver_gate``       1      south-east corner            the solver and the result stream
 ======================= ====== ============================ ==========================================
 
 A partition opens its own gate from its wake request, which includes the
 wake output of its ring node. The ten gates of the top take their enables
 from ``rld_gate_ctrl``.
+
+Every register on a gate stands in that gate's region. The core side of the
+top ring node is therefore placed in the central column beside the sequencer
+and gate control, and only its ``ring_clk`` side stays at the west pins.
 
 Enable terms
 ^^^^^^^^^^^^
