@@ -54,8 +54,8 @@ module llanidloes_rld_tb;
   logic scan_clk;
   logic scan_en;
   logic scan_mode;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
 
   logic [63:0] ev_data0;
   logic [63:0] ev_data1;
@@ -174,7 +174,7 @@ module llanidloes_rld_tb;
     scan_clk = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = 20'd0;
+    scan_in = 24'd0;
     core_cycles = 0;
     period_ns = 0.941;
     if (!$value$plusargs("period_ns=%f", period_ns))
