@@ -3,7 +3,8 @@ set quadrants {0 1 2 3}
 
 # clocks
 # In shift, scan_clk replaces core_clk and ring_clk at u_core_clk_mux and
-# u_ring_clk_mux, and ev_clk inside each partition.
+# u_ring_clk_mux, and reaches each partition on its core_clk pin, where it
+# replaces ev_clk and ring_clk as well.
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
@@ -18,6 +19,12 @@ set_case_analysis 0 [get_ports core_clk]
 set_case_analysis 0 [get_ports ring_clk]
 foreach quadrant $quadrants {
   set_case_analysis 0 [get_ports ev_clk$quadrant]
+}
+# The event ports are held idle during shift. Inside each partition they
+# reach only scan flops, whose scan input scan_en selects, and the
+# partitions' views time them against the ev_clk pin alone, which is idle.
+foreach quadrant $quadrants {
+  set_case_analysis 0 [get_ports "ev_valid$quadrant ev_data${quadrant}[*]"]
 }
 # the raw resets are held inactive during shift
 set_case_analysis 1 [get_ports core_rst_n]

@@ -108,9 +108,9 @@ $(TOP_BUILD)/6_final.gds.stamp: $(TOP_BUILD)/6_final.def $(TOP_ROUTED_GDS) top-b
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.stamp
 	$(KLAYOUT_PYTHON) $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_final.def $@ --top llanidloes_rld \
-	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	    $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_ROUTED_LEF) \
-	  --cells $(foreach flavour,L R,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --cells $(foreach flavour,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --block rld_channel=$(TOP_ROUTED_GDS) --allow-empty 'fakeram.*' \
 	  > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }

@@ -29,14 +29,16 @@ if {$view eq "lef"} {
 # timing view of one corner
 # Only this corner is loaded: with several, every view would get the slow
 # clock-to-output. The driving cells are left out of the constraints, since
-# write_timing_model would fold the port buffer's delay into every arc, and
-# scan_en and scan_mode stay free so that the scan pins keep their arcs for
-# the shift mode at the top.
+# write_timing_model would fold the port buffer's delay into every arc.
+# scan_en stays free so that the scan pins keep their arcs for the shift
+# mode at the top, and scan_mode stays at 0, so that the event and ring
+# ports are timed against their own clocks and not through the clock muxes
+# against core_clk as well.
 set handle [open $channel_sdc]
 set text [string map [list "\\\n" " "] [read $handle]]
 close $handle
 set kept [lmap line [split $text \n] {
-  if {[regexp {^\s*set_driving_cell\M} $line] || [regexp {^\s*set_case_analysis\s.*scan_(en|mode)\]} $line]} {
+  if {[regexp {^\s*set_driving_cell\M} $line] || [regexp {^\s*set_case_analysis\s.*scan_en\]} $line]} {
     continue
   }
   set line

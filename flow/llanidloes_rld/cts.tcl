@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 read_placed [file join $build_dir 4_place.odb] {slow fast} $func_sdc
-set_wire_rc -clock -layer M5
+# The trunk is routed on M6 and M7 at twice the width (global_route.tcl), so
+# clock wires are estimated at half of M6's resistance per micron. The
+# trees below the gates are short, so the same figures serve for them.
+set_wire_rc -clock -resistance 0.0062 -capacitance 0.19
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -169,8 +172,12 @@ foreach gate $gates {
 
 # regional gates, each at the centroid of the registers left on its output,
 # with the enable register in the row below and the cell between them beside it
+# The RTL's ICGx2 gives the region's tree a slow first stage, so each gate
+# takes the kit's LVT ICGx5 of the same function.
+set gate_master ICGx5_ASAP7_75t_L
 set gate_enables {}
 foreach gate $gates {
+  $gate swapMaster [$db findMaster $gate_master]
   set prefix [string range [$gate getName] 0 end-6]
   set enable [lindex [lmap inst [$block getInsts] {
     expr {[string first $prefix/enable_q [$inst getName]] == 0 ? $inst : [continue]}
@@ -192,6 +199,12 @@ foreach gate $gates {
   dict set gate_enables [$gate getName] $enable
 }
 puts "[llength $gates] regional gates"
+
+# the ring clock mux's select inverter beside its clock cell
+set ring_mux [$block findInst u_ring_clk_mux/u_mux]
+lassign [$ring_mux getLocation] x y
+[$block findInst u_ring_clk_mux/u_select_inv] setLocation $x $y
+[$block findInst u_ring_clk_mux/u_select_inv] setPlacementStatus PLACED
 foreach item $remote_taps {
   lassign $item gate tap feed
   lassign [$gate getLocation] x y
@@ -204,71 +217,79 @@ foreach item $remote_taps {
   }
 }
 
-# root mux under the core_clk pin, at the top of the strip
+# root mux and root buffer under the core_clk pin
+# The mux's clock cell takes the LVT variant of the RTL's RVT AO22x2.
+[$block findInst u_core_clk_mux/u_mux] swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [lindex [box_centre $pin_box] 0]
+set core_north [$core yMax]
 foreach inst [$block getInsts] {
   if {[string match u_core_clk_mux/* [$inst getName]]} {
-    $inst setLocation [lindex [box_centre $pin_box] 0] [expr {$band_bottom - 2 * $row}]
+    $inst setLocation $pin_x [expr {$core_north - $row}]
     $inst setPlacementStatus PLACED
   }
 }
 
 # trunk
-# A root buffer at the centre drives one buffer at each quarter point of
-# the core, and each of those one at each eighth point. The gates hang on
-# the eighth points and the partitions' pins on the quarter points, which
-# stand close to them.
-set root_buffer BUFx16f_ASAP7_75t_L
-set trunk_buffer BUFx12_ASAP7_75t_L
-set tap_buffer BUFx4_ASAP7_75t_L
+# A spine runs down the trunk gap from the root buffer under the pin to a
+# driver at the centre of the strip. That driver feeds one branch buffer for
+# each gate and partition pin, all at the centre, and each branch drives a
+# single wire to its endpoint. Every path then passes the same buffers, the
+# branches differ only in wire, and the balance below evens them out with
+# delay cells at the near endpoints. The sequencer's gate, which stands in
+# the trunk gap, hangs on the spine. The trunk nets are the only nets routed
+# as clocks, on M6 and M7 at twice the width and spacing (global_route.tcl).
+set root_buffer BUFx16f_ASAP7_75t_$clock_flavour
+set trunk_buffer BUFx16f_ASAP7_75t_$clock_flavour
+set tap_buffer BUFx12f_ASAP7_75t_$clock_flavour
+set long_branch 150.0
+set long_branch_buffer BUFx24_ASAP7_75t_$clock_flavour
 set root_net [$block findNet core_clk_root]
 set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach iterm $loads {
   $iterm disconnect
 }
-set root [new_buffer trunk_root $root_buffer $centre_x $strip_y]
+set root [new_buffer trunk_root $root_buffer $pin_x [expr {$core_north - 3 * $row}]]
 [$root findITerm A] connect $root_net
-[$root findITerm Y] connect [clock_net trunk_root_net]
-set trunk [list $root]
-set levels [list [list [list $root $centre_x]]]
-foreach level {1 2} master [list $root_buffer $trunk_buffer] {
-  set next {}
-  set offset [expr {$core_width / pow(2, $level + 1)}]
-  foreach item [lindex $levels end] {
-    lassign $item parent parent_x
-    foreach side {-1 1} {
-      set x [expr {$parent_x + $side * $offset}]
-      set buffer [new_buffer trunk_${level}_[llength $next] $master $x $strip_y]
-      [$buffer findITerm A] connect [[$parent findITerm Y] getNet]
-      [$buffer findITerm Y] connect [clock_net [$buffer getName]_net]
-      lappend trunk $buffer
-      lappend next [list $buffer $x]
-    }
-  }
-  lappend levels $next
-}
-
-proc nearest_net {level x} {
-  set best ""
-  foreach item [lindex $::levels $level] {
-    lassign $item buffer buffer_x
-    if {$best eq "" || abs($buffer_x - $x) < $best_distance} {
-      set best $buffer
-      set best_distance [expr {abs($buffer_x - $x)}]
-    }
-  }
-  return [[$best findITerm Y] getNet]
-}
+set spine_net [clock_net trunk_spine]
+[$root findITerm Y] connect $spine_net
+set centre [new_buffer trunk_centre $trunk_buffer $pin_x $strip_y]
+[$centre findITerm A] connect $spine_net
+set centre_net [clock_net trunk_centre_net]
+[$centre findITerm Y] connect $centre_net
+set trunk [list $root $centre]
 
 set endpoints {}
 set ungated {}
+set sequencer_gate [$block findInst u_sequencer_gate/u_icg]
 foreach iterm $loads {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    $iterm connect [nearest_net 1 [lindex [pin_location $iterm] 0]]
+  if {$inst eq $sequencer_gate} {
+    $iterm connect $spine_net
     lappend endpoints $iterm
-  } elseif {$inst in $gates} {
-    $iterm connect [nearest_net 2 [lindex [pin_location $iterm] 0]]
+  } elseif {[[$inst getMaster] isBlock] || $inst in $gates} {
+    set index [llength $endpoints]
+    lassign [pin_location $iterm] x y
+    set master [expr {abs($x - $pin_x) + abs($y - $strip_y) > $long_branch * $dbu ? $long_branch_buffer : $trunk_buffer}]
+    set branch [new_buffer trunk_branch_$index $master $pin_x $strip_y]
+    [$branch findITerm A] connect $centre_net
+    set branch_net [clock_net trunk_branch_${index}_net]
+    [$branch findITerm Y] connect $branch_net
+    lappend trunk $branch
+    if {[[$inst getMaster] isBlock]} {
+      # The timer estimates a net into a partition's pin as a signal wire,
+      # five times the trunk's resistance per micron, so the branch ends in
+      # a buffer at the pin and only its last micron is estimated that way.
+      lassign [pin_location $iterm] x y
+      set tap [new_buffer trunk_tap_$index $tap_buffer $x $y]
+      [$tap findITerm A] connect $branch_net
+      set tap_net [clock_net trunk_tap_${index}_net]
+      [$tap findITerm Y] connect $tap_net
+      $iterm connect $tap_net
+      lappend trunk $tap
+    } else {
+      $iterm connect $branch_net
+    }
     lappend endpoints $iterm
   } elseif {$inst ni [dict values $gate_enables]} {
     lappend ungated $iterm
@@ -277,8 +298,8 @@ foreach iterm $loads {
 
 # ungated registers (reset synchronizers, gate control) on a net of their own
 lassign [centroid [lmap iterm $ungated {$iterm getInst}]] x y
-set ungated_tap [new_buffer trunk_tap_ungated $tap_buffer $x $y]
-[$ungated_tap findITerm A] connect [nearest_net 2 $x]
+set ungated_tap [new_buffer trunk_tap_ungated BUFx4_ASAP7_75t_L $x $y]
+[$ungated_tap findITerm A] connect $centre_net
 set ungated_net [clock_net core_clk_ungated]
 [$ungated_tap findITerm Y] connect $ungated_net
 foreach iterm $ungated {
@@ -301,12 +322,15 @@ estimate_parasitics -placement
 # Timing the whole design takes most of a minute, so the delay buffers go
 # in by count: first as many LVT buffers as fit in each endpoint's lead on
 # the latest, by a first guess of their delay, then in rounds one more or
-# one fewer by the delay measured on them, and an RVT one (some 12 ps
-# slower) in place of the last LVT one where 6 ps or more are missing.
-# Every round is legalized before it is timed, since stacked buffers move.
+# one fewer by the delay measured on them, and then the last one moved a
+# step along SLVT, LVT and RVT (some 6 to 12 ps apart) where 6 ps or more
+# are missing or to spare. Every round is legalized before it is timed,
+# since stacked buffers move.
 set partition_gate_delay 4.0
+set fast_delay BUFx2_ASAP7_75t_$clock_flavour
 set fine_delay BUFx2_ASAP7_75t_L
 set coarse_delay BUFx2_ASAP7_75t_R
+set delay_ladder [list $fast_delay $fine_delay $coarse_delay]
 proc gate_arrival {iterm} {
   set inst [$iterm getInst]
   set value [arrival [$inst getName]/[[$iterm getMTerm] getName]]
@@ -338,7 +362,7 @@ foreach iterm $endpoints value $values {
   }
   lappend padding $buffers
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set values [arrivals $endpoints]
@@ -363,11 +387,11 @@ for {set round 0} {$round < 4} {incr round} {
       odb::dbNet_destroy $output
       set buffers [lrange $buffers 0 end-1]
       incr changed
-    } elseif {$early > 6 && $kind eq $fine_delay} {
-      $last swapMaster [$db findMaster $coarse_delay]
+    } elseif {$early > 6 && $kind in [lrange $delay_ladder 0 end-1]} {
+      $last swapMaster [$db findMaster [lindex $delay_ladder [expr {[lsearch $delay_ladder $kind] + 1}]]]
       incr changed
-    } elseif {$early < -6 && $kind eq $coarse_delay} {
-      $last swapMaster [$db findMaster $fine_delay]
+    } elseif {$early < -6 && $kind in [lrange $delay_ladder 1 end]} {
+      $last swapMaster [$db findMaster [lindex $delay_ladder [expr {[lsearch $delay_ladder $kind] - 1}]]]
       incr changed
     }
     lappend corrected $buffers
@@ -382,8 +406,14 @@ foreach buffers $padding {
 }
 
 # each enable register beside its gate, on the gate's input
+# Each hangs behind a buffer of its own. Hung straight on a branch's long
+# wire beside the gate, the register's pin made the placement estimate of
+# that net read some 100 ps later and 380 ps of slew at the gate.
 foreach gate $gates {
-  [[dict get $gate_enables [$gate getName]] findITerm CLK] connect [[$gate findITerm CLK] getNet]
+  set clock [[dict get $gate_enables [$gate getName]] findITerm CLK]
+  $clock connect [[$gate findITerm CLK] getNet]
+  delay_before $clock enable_feed_$count $fast_delay
+  incr count
 }
 detailed_placement
 estimate_parasitics -placement
@@ -402,8 +432,14 @@ foreach inst $trunk {
 # start at their gate or tap, and ring_clk gets its own.
 set local_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
 lappend local_nets core_clk_ungated ring_clk_root
-clock_tree_synthesis -clk_nets [join $local_nets] -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20
+foreach item $remote_taps {
+  lappend local_nets [[[lindex $item 1] findITerm Y] getNet] getName]
+}
+set tree_buffers [list BUFx12_ASAP7_75t_$clock_flavour BUFx16f_ASAP7_75t_$clock_flavour]
+unset_dont_use $tree_buffers
+clock_tree_synthesis -clk_nets [join $local_nets] -buf_list $tree_buffers \
+  -root_buf BUFx16f_ASAP7_75t_$clock_flavour -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20
+set_dont_use $tree_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -438,11 +474,14 @@ foreach item $remote_taps {
 }
 estimate_parasitics -placement
 
-# regions padded to the latest
-# The trees below the gates differ in depth and spread, so each gate's
-# output takes as many RVT buffers as fit in its region's lead on the
-# latest region's mean leaf latency. The partitions' flops keep the latency
-# that their pins' trunk arrival gives them.
+# regions padded to within an allowance of the latest
+# The trees below the gates differ in depth and spread. A region more than
+# region_allowance ahead of the latest region's mean leaf latency takes as
+# many RVT buffers after its gate as fit in the rest of its lead, so the
+# regions stay within the allowance of each other without all of them
+# growing to the latest. The partitions' flops keep the latency that their
+# pins' trunk arrival gives them.
+set region_allowance 15.0
 proc delay_after {iterm name master} {
   set net [$iterm getNet]
   set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
@@ -463,7 +502,7 @@ foreach gate $gates {
 }
 set latest [tcl::mathfunc::max {*}[dict values $region_latency]]
 foreach gate $gates {
-  set lead [expr {$latest - [dict get $region_latency [$gate getName]]}]
+  set lead [expr {max(0.0, $latest - $region_allowance - [dict get $region_latency [$gate getName]])}]
   puts [format "region below %-36s %.1f ps, %d delay buffers" [$gate getName] [dict get $region_latency [$gate getName]] [expr {round($lead / 26.0)}]]
   for {set index 0} {$index < round($lead / 26.0)} {incr index} {
     delay_after [$gate findITerm GCLK] pad_delay_$count $coarse_delay
@@ -517,6 +556,16 @@ foreach item $pads {
   puts [format "branch at %-40s %.1f ps, its region %.1f ps" [[$iterm getInst] getName] [late_latency $branch] [late_latency $registers]]
 }
 puts "$count delay buffers in trunk and branches"
+
+# test enables
+# Both modes hold the gates' test enables by case analysis, so repair would
+# pass over the one net that reaches all fourteen gates across the die.
+# It is buffered here with the scan ports free.
+estimate_parasitics -placement
+repair_with_scan_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+detailed_placement
 
 # constraints against the built tree
 set ::clock_tree_built 1

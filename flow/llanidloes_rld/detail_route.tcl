@@ -6,7 +6,7 @@ read_placed [file join $build_dir 5_2_global_route.odb] {slow fast} $func_sdc
 set prefix [file join $report_dir 5_2_route]
 
 # detailed route
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 detailed_route \
   -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file ${prefix}_antenna.rpt

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   dict set old_master [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -78,14 +78,16 @@ foreach net $touched {
 }
 puts "eco $mode: [llength $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
-
-set handle [open ${prefix}_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco $mode detailed route: $markers violations"
-if {$markers} {
-  error "$markers routing violations left, see ${prefix}_drc.rpt"
+# with no net to reroute, the detailed routing stands as it is
+if {[llength $touched]} {
+  detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
+  set handle [open ${prefix}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "eco $mode detailed route: $markers violations"
+  if {$markers} {
+    error "$markers routing violations left, see ${prefix}_drc.rpt"
+  }
 }
 
 # filled and extracted again for the next session

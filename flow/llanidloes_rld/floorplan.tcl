@@ -5,6 +5,7 @@ read_lef $tech_lef
 foreach lef [cell_lefs] {
   read_lef $lef
 }
+read_lef $clock_lef
 read_lef $sram_lef
 read_lef $channel_lef
 read_libraries slow
@@ -146,7 +147,7 @@ initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # macros, flush with the core's north edge
 # Positions are kept on the 0.048 um track grid, so that place_macro has

@@ -6,10 +6,30 @@ read_placed [file join $build_dir 5_1_cts.odb] {slow fast} $func_sdc
 set_wire_rc -clock -layer M5
 set prefix [file join $report_dir 5_2_route]
 
+# trunk nets
+# Only the trunk is routed as clock, on M6 and M7 at twice the width and
+# spacing. The trees below the gates are routed as signals, on the signal
+# layers, since the router gives every clock net the clock layers.
+create_ndr -name trunk_rule -spacing {M6:2* M7:2*} -width {M6:2* M7:2*}
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[regexp {^(trunk_spine|trunk_centre_net|trunk_branch_[0-9]+_net|core_clk_root)$} [$net getName]]} {
+    assign_ndr -ndr trunk_rule -net [$net getName]
+    lappend trunk_nets [$net getName]
+  } else {
+    $net setSigType SIGNAL
+  }
+}
+puts "[llength $trunk_nets] trunk nets: $trunk_nets"
+
 # global route
 # M8 and M9 carry only the grid. M2 holds the rails and most pin access,
 # and the SRAM pins crowd M4 along the bank channels.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -24,7 +44,9 @@ report_checks -path_delay min -scenes {slow fast} -format end
 # buffer here reroutes its nets at once, and a first pass over 1,769
 # endpoints had not ended after an hour.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_with_scan_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 0 -max_passes 4 -max_utilization 80
 detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt

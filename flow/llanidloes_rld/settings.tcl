@@ -28,18 +28,33 @@ proc channel_liberty {corner} {
   return [file join [file dirname $::channel_lef] rld_channel_$corner.lib]
 }
 
-# The SRAM's typical view and the partition's own view of each corner join
-# the cell libraries wherever the top is timed, the shared scan scripts too.
+# clock cells
+# The trunk and the trees below the gates take SLVT buffers, whose view
+# joins the cell libraries wherever the top is timed. SLVT stays out of
+# mapping and repair, and is let into the tree builder's list alone.
+set clock_flavour SL
+set clock_lef [file join $lef_dir asap7sc7p5t_28_${clock_flavour}_1x_220121a.lef]
+lappend dont_use_cells *_ASAP7_75t_$clock_flavour
+
+proc clock_liberty {corner} {
+  return [lsearch -inline -glob [liberty_files $corner $::clock_flavour] *_INVBUF_*]
+}
+
+# The SRAM's typical view, the partition's own view of each corner and the
+# SLVT buffers join the cell libraries wherever the top is timed, the shared
+# scan scripts too.
 rename read_libraries read_cell_libraries
 proc read_libraries {corners} {
   global sram_lib
   read_cell_libraries $corners
   if {[llength $corners] > 1} {
     foreach corner $corners {
+      read_liberty -corner $corner [clock_liberty $corner]
       read_liberty -corner $corner $sram_lib
       read_liberty -corner $corner [channel_liberty $corner]
     }
   } else {
+    read_liberty [clock_liberty [lindex $corners 0]]
     read_liberty $sram_lib
     read_liberty [channel_liberty [lindex $corners 0]]
   }
@@ -55,7 +70,8 @@ set trunk_gap 13.0
 set partition_channel 10.0
 set macro_halo 1.0
 set signal_layers M2-M7
-set clock_layers M4-M7
+# only the core_clk trunk is routed as clock, the trees below the gates as signals
+set trunk_layers M6-M7
 
 # power grid
 set rail_width 0.018

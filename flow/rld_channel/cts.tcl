@@ -30,6 +30,18 @@ estimate_parasitics -placement
 # a tree below each, and pads the ungated core_clk branch with delay buffers
 # to the gated leaves' latency.
 set delay_buffer BUFx12_ASAP7_75t_L
+
+# mux scan inputs off the tree
+# The tree builder follows core_clk through the muxes' scan inputs and
+# balances the ev and ring trees into the core_clk tree, which put some
+# 60 ps of delay buffers ahead of every core_clk register. The scan inputs
+# are joined to the core_clk pin's net again once the trees are built.
+set mux_scan_pins {}
+foreach name {u_ev_clk_mux/u_mux u_ring_clk_mux/u_mux} {
+  set iterm [[$block findInst $name] findITerm B1]
+  $iterm disconnect
+  lappend mux_scan_pins $iterm
+}
 clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20 \
   -repair_clock_nets
@@ -110,6 +122,18 @@ while {![llength [$net getBTerms]]} {
   set net [[$driver findITerm A] getNet]
   splice_out $driver
 }
+# The scan inputs hang on a buffer of their own beside the pin, since their
+# wires to the muxes would otherwise load the pin's net and slow the gate.
+set scan_tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] mux_scan_tap]
+$scan_tap setLocation [expr {([$pin_box xCenter] - [[$scan_tap getMaster] getWidth] / 2) / $site * $site}] [expr {$core_top - 3 * $row}]
+$scan_tap setPlacementStatus PLACED
+[$scan_tap findITerm A] connect [[$block findBTerm core_clk] getNet]
+set scan_tap_net [odb::dbNet_create $block mux_scan_clk]
+$scan_tap_net setSigType CLOCK
+[$scan_tap findITerm Y] connect $scan_tap_net
+foreach iterm $mux_scan_pins {
+  $iterm connect $scan_tap_net
+}
 estimate_parasitics -placement
 set gated [lindex [clock_branch [[$gate findITerm GCLK] getNet]] 0]
 set target [late_latency $gated]
@@ -135,8 +159,11 @@ foreach buffer $branch_buffers {
 # no earlier than either core_clk branch.
 # The ring-to-core synchronizers sit on the ungated branch, and a ring tree
 # that ended a few ps early of it missed hold there in shift.
-set ring_net [$block findNet ring_clk]
+set ring_net [$block findNet ring_clk_root]
 set ring_registers [lindex [clock_branch $ring_net] 0]
+if {![llength $ring_registers]} {
+  error "no registers below ring_clk_root"
+}
 set ring_target [expr {max($target, [late_latency $ungated])}]
 set count 0
 while {[late_latency $ring_registers] < $ring_target} {
