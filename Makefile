@@ -5,7 +5,7 @@ export THREADS
 
 LEVELS := rld_channel llanidloes_rld
 
-.PHONY: all ci test lock bench early checks cases model signoff clean
+.PHONY: all ci test lock bench early checks cases model signoff handoff clean
 
 all: place-channel place-top
 
@@ -26,14 +26,20 @@ early: place-channel synth-top
 checks: place-channel
 	$(PYTHON) scripts/check_floorplan.py --level rld_channel
 	bash scripts/x_check.sh
+	bash scripts/gate_check.sh
 
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# hours: every level to GDS, then the whole sign-off
+# hours: every level to GDS, then the whole sign-off and the project's own
+# checks, all three run to the end before the target fails
 signoff: eco-channel views-channel final-top
-	signoff run signoff/rld_channel.toml
-	signoff run signoff/llanidloes_rld.toml
+	$(MAKE) --no-print-directory handoff
+	@status=0; \
+	signoff run signoff/rld_channel.toml || status=1; \
+	signoff run signoff/llanidloes_rld.toml || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rld_channel build/llanidloes_rld build/signoff
@@ -44,4 +50,6 @@ clean:
 -include flow/llanidloes_rld_back.mk
 -include flow/scan_shift.mk
 -include flow/reports.mk
+-include flow/checks.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk

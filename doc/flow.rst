@@ -120,11 +120,16 @@ typical, takes 10%.
 mode         case analysis                     clocks
 ============ ================================= ===================================================
 ``func``     ``scan_mode``, ``scan_en`` and    ``core_clk`` 941, ``ev_clk`` (``ev_clk0`` to 3 at
-             ``scan_clk`` at 0                 the top) 2000, ``ring_clk`` 10000
+             the top's ``scan_clk`` at 0       the top) 2000, ``ring_clk`` 10000
 ``shift``    ``scan_mode``, ``scan_en`` and    ``scan_clk`` 10000, on the partition's
-             the raw resets at 1, the          ``scan_clk``, ``core_clk`` and ``ring_clk`` pins,
-             functional clock pins at 0        and on the top's ``scan_clk`` pin
+             the raw resets at 1, the          ``core_clk`` pin and on the top's ``scan_clk``
+             functional clock pins and the     pin
+             top's event ports at 0
 ============ ================================= ===================================================
+
+In the partition's functional mode the scan arc of each clock mux
+(``u_mux``, B1 to Y) is disabled by name, since OpenSTA's clock network
+passes ``core_clk`` through it although ``scan_mode`` holds the select at 0.
 
 Setup uncertainty is 3% of each period (28.23, 60 and 300 ps) and hold
 uncertainty 8 ps. Port delays on ``core_clk`` and ``ring_clk`` count from the
@@ -159,8 +164,9 @@ exceptions.
 Partition outline
 -----------------
 
-``floorplan.tcl`` derives the outline from the synthesized netlist at every
-run, so a change of the RTL moves it. The core is sized for the cells as they
+The outline was derived once, from the synthesized netlist at the RTL
+freeze, and ``floorplan.tcl`` now gives it as fixed numbers. It still prints
+the derivation beside them. The core was sized for the cells as they
 will stand after the scan swap, with taps, at 58% utilization and a width to
 height of 1:2. The first synthesis of the complete partition gave 33,426
 cells, 5,817 flops and 4,180 um2 at ``COMBINE_ENTRIES`` = 32, which would
@@ -202,7 +208,7 @@ north   ``evict0_data[63:0]``, ``evict0_addr[9:0]``,                0 to 40% of 
         ``evict0_valid``, ``evict0_credit``
 north   ``ctl_wake``, ``ctl_flushed``, ``ctl_flush``,               40 to 60%, ``core_clk`` in the middle
         ``core_rst_n``, ``scan_in[3:0]``, ``core_clk``,
-        ``scan_out[3:0]``, ``scan_clk``, ``scan_en``, ``scan_mode``
+        ``scan_out[3:0]``, ``scan_en``, ``scan_mode``
 north   ``evict1_credit``, ``evict1_valid``,                        60 to 100%
         ``evict1_addr[9:0]``, ``evict1_data[63:0]``
 south   ``ev_data[31:0]``, ``ev_valid``, ``ev_rst_n``,              10 to 90%

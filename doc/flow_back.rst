@@ -189,7 +189,8 @@ Project checks
 --------------
 
 The figures that sign-off does not measure come from the project's own
-scripts. Each was seen to fail on a bad input.
+scripts. Each prints every figure with its limit and PASS or FAIL, exits
+with an error on any miss, and was seen to fail on a bad input.
 
 ========================== =========================================== =============================================
 script                     holds                                       seen to fail on
@@ -197,14 +198,66 @@ script                     holds                                       seen to f
 ``check_floorplan.py``     utilization, outline, pins, macros,         the top's placed chains of 3,365 flops against
                            channels, grid, scan chains                 1,750 (``make check-top``)
 ``x_check.sh``             no control output unknown after reset       its own second run with ``core_rst_n`` unknown
-``clock_report.py``        trunk arrivals, insertion, skew by region   a placed top without a trunk
-``flat_timing.py``         flat timing against the views, both modes   a missing SPEF; the partition's SPEF read as
-                           at SS and FF                                the top's; a loaded net without parasitics
-``level_metrics.py``       utilization, SLVT share, routing layers     a top layer of M5 for the partition; a copy
-                                                                       with every third cell swapped to SLVT
+``clock_report.py``        trunk spread, insertion to top and          the routed top before its ECOs (530 ps of
+                           partition sinks, skew within the top and    insertion and 92 ps of skew in the top at SS);
+                           between top and partitions, gated share,    trunk spread 15 ps, partition insertion
+                           at SS, TT and FF                            450 ps, top to partition skew 50 ps and gated
+                                                                       share 99.9% on the command line; a placed top
+                                                                       without a trunk
+``flat_timing.py``         flat setup and hold slack in both modes at  the routed top before its ECOs (setup -29.0 ps
+                           SS and FF, the top's paths against the      at SS, shift hold -190.3 ps inside the
+                           views and the partition's paths against     partitions against +35.0 ps alone); a
+                           the partition timed alone                   partition netlist with neither a ``scan_clk``
+                                                                       pin nor clock muxes; a missing SPEF; the
+                                                                       partition's SPEF read as the top's; a loaded
+                                                                       net without parasitics
+``level_metrics.py``       utilization against the plan, SLVT share,   the top at a margin of 1 point (53.6% against
+                           routing layers                              52%); a top layer of M5 for the partition; a
+                                                                       copy with every third cell swapped to SLVT
 ``scan_shift.py``          a pattern through every chain to scan_out   a copy of a netlist with one chain net cut
 ========================== =========================================== =============================================
 
-``make flat-timing`` and ``make level-metrics`` (``flow/reports.mk``) run the
-two timing and metric scripts on the final databases of both levels, with
-``TOP_BUILD`` for another top build folder.
+The clock report judges the limits of the plan (section Clock structure).
+Insertion and skew in the top cover its flops and the SRAM clock pins. The
+skew between top and partitions is the largest difference between any top
+sink and any ``core_clk`` flop of a partition, gated or not. ``--stages``
+adds, at SS, every hop of the trunk from the root mux to each gate input and
+partition pin, with its wire delay and the distance from its driver, and
+each regional tree level by level.
+
+The level metrics hold the utilization by the plan's count within 2
+percentage points of ``target_utilization`` in the level's settings, the
+SLVT share at or below ``slvt_limit``, and signal and clock wires on M1 to
+M6 in the partition and M1 to M7 in the top.
+
+Flat timing reads the top's netlist with four copies of the partition's,
+each with its own SPEF, in both modes at SS and FF. Its worst setup and hold
+slack must be at least 0 ps. The paths are then split into three classes:
+those that start and end in one copy of the partition, those from or to a
+top port, and the rest, which are the top's own paths and the crossings
+between top and partitions. The top's class must agree within 5 ps with the
+same top timed with the partition's Liberty views, and the partition's class
+within 5 ps with the partition timed alone under its own SDC for the mode, in
+a session of the script. The partition's sign-off report is not used for
+this, because its figures include its port paths. Port paths are judged by
+the slack limit only, since their delays count from the register nearest the
+mean clock arrival and the flat view takes that mean over the partitions'
+registers as well.
+
+In the functional mode ``core_clk`` reaches the scan input B1 of
+``u_ev_clk_mux/u_mux`` and ``u_ring_clk_mux/u_mux`` in each copy, so the flat
+session disables those arcs as the partition's functional SDC does. A
+partition with neither these cells nor a ``scan_clk`` pin stops the session.
+``--channel-constraints`` names the folder of the partition's SDC files when
+the partition was built with older ones.
+
+``make project-checks`` (``flow/checks.mk``) runs every check of the table
+but the floorplan check on the final databases in ``TOP_BUILD`` and
+``CHANNEL_BUILD``. Each check runs even when an earlier one has failed and
+leaves its log and verdict in ``CHECKS_DIR`` (``build/checks/`` and the top's
+build folder name). The target prints one verdict per check and fails if any
+failed. ``make signoff`` builds both levels to GDS through every ECO stage,
+then runs the partition's sign-off, the top's sign-off and the project
+checks, and fails if any of the three failed, after all three have run.
+``make flat-timing`` and ``make level-metrics`` (``flow/reports.mk``) run
+those two scripts alone.

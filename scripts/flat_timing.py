@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Time the top with its partitions flat and as Liberty views, and compare."""
+"""Time the top with its partitions flat, as Liberty views and alone, and judge the figures."""
 
 import argparse
 import os
@@ -12,14 +12,16 @@ ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "flat_timing.tcl"
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
-VIEWS = ("flat", "hier")
+VIEWS = ("flat", "hier", "alone")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+CLASSES = tuple(f"{group}_{check}" for group in ("top", "inside", "ports") for check in ("setup", "hold"))
+COUNTS = ("unannotated", "partial", "crossings", "disabled", "instances")
 NUMBER = r"-?\d+(?:\.\d+)?"
 SUMMARY = re.compile(
     r"^mode (?P<mode>\w+) corner (?P<corner>\w+) view (?P<view>\w+)"
     + "".join(rf" {name} (?P<{name}>{NUMBER})" for name in FIGURES)
-    + r" unannotated (?P<unannotated>\d+) partial (?P<partial>\d+)"
-    r" crossings (?P<crossings>\d+) instances (?P<instances>\d+)$"
+    + "".join(rf" {name} (?P<{name}>{NUMBER}|none)" for name in CLASSES)
+    + "".join(rf" {name} (?P<{name}>\d+)" for name in COUNTS) + "$"
 )
 PATH_START = re.compile(r"^Startpoint: (\S+)")
 PATH_END = re.compile(r"^Endpoint: (\S+)")
@@ -27,10 +29,11 @@ PATH_SLACK = re.compile(rf"^\s*({NUMBER})\s+slack \((?:MET|VIOLATED)\)")
 WORST_PATHS = 10
 
 
-def required_inputs(top_build, channel_build, corners):
-    files = [top_build / "6_final.v", top_build / "6_final.spef",
-             channel_build / "6_final.v", channel_build / "6_final.spef"]
-    files += [channel_build / "views" / f"rld_channel_{corner}.lib" for corner in corners]
+def required_inputs(args):
+    files = [args.top_build / "6_final.v", args.top_build / "6_final.spef",
+             args.channel_build / "6_final.v", args.channel_build / "6_final.spef"]
+    files += [args.channel_build / "views" / f"rld_channel_{corner}.lib" for corner in args.corners]
+    files += [args.channel_constraints / f"rld_channel.{mode}.sdc" for mode in args.modes]
     return [path for path in files if not path.is_file()]
 
 
@@ -40,7 +43,7 @@ def run_session(args, mode, corner, view):
     summary.unlink(missing_ok=True)
     environment = dict(os.environ, MODE=mode, CORNER=corner, VIEW=view,
                        TOP_BUILD=str(args.top_build), CHANNEL_BUILD=str(args.channel_build),
-                       REPORT_DIR=str(args.out))
+                       CHANNEL_CONSTRAINTS=str(args.channel_constraints), REPORT_DIR=str(args.out))
     log = args.out / f"{stem}.log"
     command = [args.sta, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), str(SESSION)]
     print(f"flat_timing: {stem}", flush=True)
@@ -56,7 +59,8 @@ def run_session(args, mode, corner, view):
     if not match or (match["mode"], match["corner"], match["view"]) != (mode, corner, view):
         raise RuntimeError(f"{stem}: summary not understood: {lines}")
     figures = {name: float(match[name]) for name in FIGURES}
-    figures.update({name: int(match[name]) for name in ("unannotated", "partial", "crossings", "instances")})
+    figures.update({name: None if match[name] == "none" else float(match[name]) for name in CLASSES})
+    figures.update({name: int(match[name]) for name in COUNTS})
     return figures
 
 
@@ -78,7 +82,15 @@ def worst_paths(report):
     return sorted(paths)[:WORST_PATHS]
 
 
-def table(results, modes, corners):
+def columns(rows, left):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    lines = ["  ".join(cell.ljust(width) if column < left else cell.rjust(width)
+                       for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    return lines
+
+
+def whole_table(results, modes, corners):
     rows = [("mode", "corner", "check", "flat WNS", "hier WNS", "diff", "flat TNS", "hier TNS", "diff")]
     for mode in modes:
         for corner in corners:
@@ -90,30 +102,79 @@ def table(results, modes, corners):
                 rows.append((mode, corner, check,
                              f"{flat[wns]:.1f}", f"{hier[wns]:.1f}", f"{flat[wns] - hier[wns]:+.1f}",
                              f"{flat[tns]:.1f}", f"{hier[tns]:.1f}", f"{flat[tns] - hier[tns]:+.1f}"))
-    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    lines = ["  ".join(cell.rjust(width) if column > 2 else cell.ljust(width)
-                       for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
-    lines.insert(1, "  ".join("-" * width for width in widths))
-    return lines
+    return columns(rows, 3)
+
+
+def shown(value):
+    return "-" if value is None else f"{value:.1f}"
+
+
+def class_table(results, modes, corners):
+    rows = [("mode", "corner", "check", "top flat", "top hier", "partition flat", "partition alone",
+             "ports flat", "ports hier")]
+    for mode in modes:
+        for corner in corners:
+            flat = results[mode, corner, "flat"]
+            hier = results[mode, corner, "hier"]
+            alone = results[mode, corner, "alone"]
+            for check in ("setup", "hold"):
+                rows.append((mode, corner, check,
+                             shown(flat[f"top_{check}"]), shown(hier[f"top_{check}"]),
+                             shown(flat[f"inside_{check}"]), shown(alone[f"inside_{check}"]),
+                             shown(flat[f"ports_{check}"]), shown(hier[f"ports_{check}"])))
+    return columns(rows, 3)
+
+
+def judge(results, args):
+    """Rows of (mode, corner, figure, value, limit, verdict)."""
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            flat = results[mode, corner, "flat"]
+            hier = results[mode, corner, "hier"]
+            alone = results[mode, corner, "alone"]
+            for check in ("setup", "hold"):
+                value = flat[f"{check}_wns"]
+                rows.append((mode, corner, f"flat {check} WNS", f"{value:.1f}", f"at least {args.min_slack:g}",
+                             value >= args.min_slack))
+            pairs = (("top", "flat - hier", flat, hier), ("inside", "flat - alone", flat, alone))
+            for group, label, first, second in pairs:
+                name = "top" if group == "top" else "partition"
+                for check in ("setup", "hold"):
+                    key = f"{group}_{check}"
+                    limit = f"within {args.agreement:g}"
+                    if first[key] is None or second[key] is None:
+                        rows.append((mode, corner, f"{name} {check}, {label}", "no path", limit, False))
+                        continue
+                    difference = first[key] - second[key]
+                    rows.append((mode, corner, f"{name} {check}, {label}", f"{difference:+.1f}", limit,
+                                 abs(difference) <= args.agreement))
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-build", type=Path, default=ROOT / "build" / "llanidloes_rld")
     parser.add_argument("--channel-build", type=Path, default=ROOT / "build" / "rld_channel")
+    parser.add_argument("--channel-constraints", type=Path, default=ROOT / "constraints",
+                        help="folder of the partition's SDC for each mode, those it was built with")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "metrics" / "flat_timing")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    parser.add_argument("--min-slack", type=float, default=0.0, help="least flat setup and hold slack, ps")
+    parser.add_argument("--agreement", type=float, default=5.0,
+                        help="largest difference between the flat figures and each level's own, ps")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sta", default="sta")
     args = parser.parse_args()
     args.top_build = args.top_build.resolve()
     args.channel_build = args.channel_build.resolve()
+    args.channel_constraints = args.channel_constraints.resolve()
     args.out = args.out.resolve()
 
     report = args.out / "flat_timing.txt"
     report.unlink(missing_ok=True)
-    missing = required_inputs(args.top_build, args.channel_build, args.corners)
+    missing = required_inputs(args)
     if missing:
         for path in missing:
             print(f"flat_timing: missing {path}")
@@ -134,8 +195,12 @@ def main():
             print(f"flat_timing: FAIL {failure}")
         return 1
 
-    lines = [f"top {args.top_build}", f"partition {args.channel_build}", "worst slack and total negative slack in ps", ""]
-    lines += table(results, args.modes, args.corners)
+    lines = [f"top {args.top_build}", f"partition {args.channel_build}",
+             f"partition constraints {args.channel_constraints}", ""]
+    lines.append("whole design, worst slack and total negative slack in ps")
+    lines += whole_table(results, args.modes, args.corners)
+    lines += ["", "worst slack by path class in ps (partition: paths that start and end in one copy)"]
+    lines += class_table(results, args.modes, args.corners)
     lines.append("")
     for mode in args.modes:
         for corner in args.corners:
@@ -143,7 +208,8 @@ def main():
                 figures = results[mode, corner, view]
                 lines.append(f"{mode} {corner} {view}: {figures['instances']} instances, "
                              f"{figures['unannotated']} drivers without parasitics, {figures['partial']} partly annotated, "
-                             f"{figures['crossings']} partition crossing exceptions")
+                             f"{figures['crossings']} partition crossing exceptions, "
+                             f"{figures['disabled']} mux scan arcs disabled")
     lines.append("")
     try:
         for mode in args.modes:
@@ -156,10 +222,19 @@ def main():
     except RuntimeError as error:
         print(f"flat_timing: FAIL {error}")
         return 1
-    report.write_text("\n".join(lines))
+
+    verdicts = judge(results, args)
+    lines.append("checks, ps")
+    lines += columns([("mode", "corner", "figure", "value", "limit", "verdict")]
+                     + [(*row[:5], "PASS" if row[5] else "FAIL") for row in verdicts], 3)
+    failed = sum(1 for row in verdicts if not row[5])
+    lines.append("")
+    lines.append(f"flat_timing: {failed} of {len(verdicts)} checks failed" if failed
+                 else f"flat_timing: all {len(verdicts)} checks passed")
+    report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"flat_timing: written to {report}")
-    return 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

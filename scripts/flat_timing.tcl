@@ -1,4 +1,4 @@
-foreach name {MODE CORNER VIEW TOP_BUILD CHANNEL_BUILD REPORT_DIR} {
+foreach name {MODE CORNER VIEW TOP_BUILD CHANNEL_BUILD CHANNEL_CONSTRAINTS REPORT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat_timing: $name is not set"
   }
@@ -8,8 +8,9 @@ set corner $::env(CORNER)
 set view $::env(VIEW)
 set top_build [file normalize $::env(TOP_BUILD)]
 set channel_build [file normalize $::env(CHANNEL_BUILD)]
+set channel_constraints [file normalize $::env(CHANNEL_CONSTRAINTS)]
 set output_dir [file normalize $::env(REPORT_DIR)]
-if {$mode ni {func shift} || $corner ni {slow fast} || $view ni {flat hier}} {
+if {$mode ni {func shift} || $corner ni {slow fast} || $view ni {flat hier alone}} {
   error "flat_timing: no session for mode $mode, corner $corner, view $view"
 }
 
@@ -18,11 +19,17 @@ set top_spef [file join $top_build 6_final.spef]
 set channel_netlist [file join $channel_build 6_final.v]
 set channel_spef [file join $channel_build 6_final.spef]
 set channel_view [file join $channel_build views rld_channel_$corner.lib]
-set inputs [list $top_netlist $top_spef]
-if {$view eq "flat"} {
-  lappend inputs $channel_netlist $channel_spef
-} else {
-  lappend inputs $channel_view
+set partition_sdc [file join $channel_constraints rld_channel.$mode.sdc]
+switch $view {
+  flat {
+    set inputs [list $top_netlist $top_spef $channel_netlist $channel_spef $partition_sdc]
+  }
+  hier {
+    set inputs [list $top_netlist $top_spef $channel_view]
+  }
+  alone {
+    set inputs [list $channel_netlist $channel_spef $partition_sdc]
+  }
 }
 foreach path $inputs {
   if {![file isfile $path]} {
@@ -43,30 +50,45 @@ namespace eval utl {
   }
 }
 
-# The top's settings give the kit and the partition's views. Its build
-# folder is the top's final one here, and the views are those of the
-# routed partition, as in the back end.
-set ::env(BUILD_DIR) $top_build
-set ::env(CHANNEL_LEF) [file join $channel_build views rld_channel.lef]
-source [file join [file dirname [info script]] .. flow llanidloes_rld settings.tcl]
-set sdc [set ${mode}_sdc]
+# The level's settings give the kit, and the top's give the partition's
+# views too. The build folders are the final ones here, and the views are
+# those of the routed partition, as in the back end.
+if {$view eq "alone"} {
+  set ::env(BUILD_DIR) $channel_build
+  source [file join [file dirname [info script]] .. flow rld_channel settings.tcl]
+  set sdc $partition_sdc
+  set design rld_channel
+} else {
+  set ::env(BUILD_DIR) $top_build
+  set ::env(CHANNEL_LEF) [file join $channel_build views rld_channel.lef]
+  source [file join [file dirname [info script]] .. flow llanidloes_rld settings.tcl]
+  set sdc [set ${mode}_sdc]
+  set design llanidloes_rld
+}
 
 # libraries and netlists
-if {$view eq "flat"} {
-  read_cell_libraries $corner
-  read_liberty $sram_lib
-} else {
-  read_libraries $corner
-}
-read_verilog $top_netlist
-if {$view eq "flat"} {
-  read_verilog $channel_netlist
+switch $view {
+  flat {
+    read_cell_libraries $corner
+    read_liberty [clock_liberty $corner]
+    read_liberty $sram_lib
+    read_verilog $top_netlist
+    read_verilog $channel_netlist
+  }
+  hier {
+    read_libraries $corner
+    read_verilog $top_netlist
+  }
+  alone {
+    read_libraries $corner
+    read_verilog $channel_netlist
+  }
 }
 
 # Fill, decaps and taps have no timing view and are left as black boxes.
 # Any other cell without one stops the session.
 sta::redirect_string_begin
-set failed [catch {link_design llanidloes_rld} result]
+set failed [catch {link_design $design} result]
 set log [sta::redirect_string_end]
 if {$failed} {
   error "flat_timing: link failed: $result"
@@ -83,16 +105,39 @@ puts "flat_timing: $black_boxes fill, decap and tap masters left as black boxes"
 # A partition must be linked as the view asks, since a stray Liberty view
 # of rld_channel would turn a flat session into the hierarchical one.
 set partitions {}
-foreach instance [get_cells -quiet u_channel*] {
-  set name [get_full_name $instance]
-  set hierarchical [get_property $instance is_hierarchical]
-  if {$hierarchical != ($view eq "flat")} {
-    error "flat_timing: $name is linked [expr {$hierarchical ? {as a netlist} : {as a library cell}}] in the $view view"
+if {$view ne "alone"} {
+  foreach instance [get_cells -quiet u_channel*] {
+    set name [get_full_name $instance]
+    set hierarchical [get_property $instance is_hierarchical]
+    if {$hierarchical != ($view eq "flat")} {
+      error "flat_timing: $name is linked [expr {$hierarchical ? {as a netlist} : {as a library cell}}] in the $view view"
+    }
+    lappend partitions $name
   }
-  lappend partitions $name
+  if {[lsort $partitions] ne {u_channel0 u_channel1 u_channel2 u_channel3}} {
+    error "flat_timing: partitions found: $partitions"
+  }
 }
-if {[lsort $partitions] ne {u_channel0 u_channel1 u_channel2 u_channel3}} {
-  error "flat_timing: partitions found: $partitions"
+
+# The partition's clock muxes take core_clk on their scan input B1, and
+# OpenSTA passes it through although scan_mode holds the select off, which
+# puts core_clk on every ev_clk and ring_clk register of the partition. Its
+# functional SDC disables that arc by name and the top's SDC cannot, so the
+# functional flat session disables it in each copy, ahead of the SDC whose
+# port delays count from the registers of each clock. A partition that still
+# has a scan_clk pin feeds its muxes from there and needs nothing.
+set scan_muxes {}
+if {$view eq "flat"} {
+  foreach partition $partitions {
+    set own_scan_clk [llength [get_pins -quiet $partition/scan_clk]]
+    foreach mux {u_ev_clk_mux/u_mux u_ring_clk_mux/u_mux} {
+      if {[llength [get_cells -quiet $partition/$mux]]} {
+        lappend scan_muxes $partition/$mux
+      } elseif {!$own_scan_clk} {
+        error "flat_timing: $partition has neither a scan_clk pin nor $mux"
+      }
+    }
+  }
 }
 
 # Reading a SPEF with a net or pin that the netlist lacks, or an exception
@@ -112,10 +157,18 @@ proc without_warnings {command} {
 }
 
 # parasitics, the partition's once per copy
-without_warnings [list read_spef $top_spef]
-if {$view eq "flat"} {
-  foreach partition $partitions {
-    without_warnings [list read_spef -path $partition $channel_spef]
+switch $view {
+  flat {
+    without_warnings [list read_spef $top_spef]
+    foreach partition $partitions {
+      without_warnings [list read_spef -path $partition $channel_spef]
+    }
+  }
+  hier {
+    without_warnings [list read_spef $top_spef]
+  }
+  alone {
+    without_warnings [list read_spef $channel_spef]
   }
 }
 
@@ -163,6 +216,15 @@ foreach line [split $annotation \n] {
   }
 }
 
+# scan arcs of the partitions' clock muxes
+set disabled {}
+if {$view eq "flat" && $mode eq "func"} {
+  foreach cell $scan_muxes {
+    without_warnings [list set_disable_timing -from B1 -to Y [get_cells $cell]]
+    lappend disabled $cell
+  }
+}
+
 # constraints
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -206,9 +268,72 @@ proc partition_crossings {sdc partitions} {
 
 set crossings {}
 if {$view eq "flat"} {
-  set crossings [partition_crossings [file join $project_root constraints rld_channel.$mode.sdc] $partitions]
+  set crossings [partition_crossings $partition_sdc $partitions]
   foreach command $crossings {
     without_warnings $command
+  }
+}
+
+# path classes
+# Paths from and to the ports form a class of their own, because the SDC
+# hangs their delays on the register nearest the mean clock arrival, and
+# the flat view averages over the partitions' registers as well. Paths that
+# start and end in one copy of the partition are its own, and the rest are
+# the top's, the paths across a partition's boundary among them. OpenSTA
+# also files a path under its clock or exception group, so only these
+# groups are read.
+set input_ports [all_inputs -no_clocks]
+if {[llength $input_ports]} {
+  group_path -name from_ports -from $input_ports
+}
+group_path -name to_ports -to [all_outputs]
+if {$view eq "alone"} {
+  set cells [get_cells *]
+  group_path -name inside -from $cells -to $cells
+} else {
+  set top_cells {}
+  foreach cell [get_cells *] {
+    if {[get_full_name $cell] ni $partitions || $view eq "hier"} {
+      lappend top_cells $cell
+    }
+  }
+  set own {}
+  if {$view eq "flat"} {
+    foreach partition $partitions {
+      set cells [get_cells $partition/*]
+      dict set own $partition $cells
+      group_path -name inside -from $cells -to $cells
+    }
+  }
+  set everything [concat $top_cells {*}[dict values $own]]
+  group_path -name top -from $everything -to $top_cells
+  dict for {partition cells} $own {
+    set others $top_cells
+    dict for {other other_cells} $own {
+      if {$other ne $partition} {
+        lappend others {*}$other_cells
+      }
+    }
+    group_path -name top -from $others -to $cells
+  }
+}
+
+set classes {}
+foreach {class groups} {top top inside inside ports {from_ports to_ports}} {
+  foreach side {max min} {
+    foreach group $groups {
+      if {![sta::is_path_group_name $group]} {
+        continue
+      }
+      foreach end [find_timing_paths -path_delay $side -path_group $group -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {1e12 * [$end slack]}]
+        if {![dict exists $classes $class,$side] || $slack < [lindex [dict get $classes $class,$side] 0]} {
+          set start [get_full_name [get_property $end startpoint]]
+          set stop [get_full_name [get_property $end endpoint]]
+          dict set classes $class,$side [list $slack $start $stop]
+        }
+      }
+    }
   }
 }
 
@@ -217,7 +342,14 @@ set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 
 report_checks -path_delay max {*}$path_options > ${prefix}_setup.rpt
 report_checks -path_delay min {*}$path_options > ${prefix}_hold.rpt
 set handle [open ${prefix}_crossings.txt w]
-puts $handle [join $crossings \n]
+puts $handle [join [concat $crossings [lmap cell $disabled {list set_disable_timing -from B1 -to Y $cell}]] \n]
+close $handle
+set handle [open ${prefix}_classes.txt w]
+dict for {key found} $classes {
+  lassign [split $key ,] class side
+  lassign $found slack start stop
+  puts $handle [format "%s %s %.1f %s %s" $class $side $slack $start $stop]
+}
 close $handle
 
 set figures [list mode $mode corner $corner view $view]
@@ -225,7 +357,16 @@ foreach {side name} {max setup min hold} {
   lappend figures ${name}_wns [format %.1f [expr {1e12 * [sta::worst_slack_cmd $side]}]]
   lappend figures ${name}_tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]
 }
-lappend figures unannotated $unannotated partial $partial crossings [llength $crossings]
+foreach class {top inside ports} {
+  foreach {side name} {max setup min hold} {
+    set value none
+    if {[dict exists $classes $class,$side]} {
+      set value [format %.1f [lindex [dict get $classes $class,$side] 0]]
+    }
+    lappend figures ${class}_$name $value
+  }
+}
+lappend figures unannotated $unannotated partial $partial crossings [llength $crossings] disabled [llength $disabled]
 lappend figures instances [llength [get_cells -hierarchical *]]
 set summary [join $figures " "]
 set handle [open ${prefix}.summary w]

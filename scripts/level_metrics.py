@@ -81,7 +81,7 @@ def partition_area(level, path):
     return areas["cell"] + areas["tap"]
 
 
-def measure_utilization(level, target, design, partition_odb):
+def measure_utilization(level, target, margin, design, partition_odb):
     block = level.block
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / level.dbu ** 2
@@ -96,7 +96,12 @@ def measure_utilization(level, target, design, partition_odb):
             return
         used += partitions * inner
     planned = target["utilization"]
-    level.row("utilization, plan", f"{used / core_area:.3f}", f"{planned:.2f} planned")
+    utilization = used / core_area
+    passed = abs(utilization - planned) <= margin
+    level.row("utilization, plan", f"{utilization:.3f}", f"{planned:.2f} within {margin:.2f}",
+              "PASS" if passed else "FAIL")
+    if not passed:
+        level.fail(f"utilization {utilization:.3f} more than {margin:.2f} from the plan's {planned:.2f}")
 
     free = core_area - areas["block"] - areas["partition"]
     level.row("utilization, cells over free core", f"{areas['cell'] / free:.3f}",
@@ -134,7 +139,7 @@ def measure_flavours(level, limit):
     for suffix, name in FLAVOURS.items():
         share = counts[suffix] / total
         if suffix == "SL":
-            verdict = "ok" if share <= limit else "MISSED"
+            verdict = "PASS" if share <= limit else "FAIL"
             level.row(f"{name} cells", f"{counts[suffix]:,} ({share:.1%})", f"at most {limit:.0%}", verdict)
             if share > limit:
                 level.fail(f"SLVT share {share:.1%} above {limit:.0%}")
@@ -199,7 +204,7 @@ def measure_layers(level, top_layer):
         return
     order = sorted(layers, key=lambda name: tech.findLayer(name).getRoutingLevel())
     above = [name for name in order if tech.findLayer(name).getRoutingLevel() > limit.getRoutingLevel()]
-    verdict = "MISSED" if above else "ok"
+    verdict = "FAIL" if above else "PASS"
     level.row("signal and clock layers", f"{order[0]}-{order[-1]}", f"M1-{top_layer}", verdict)
     if above:
         level.fail(f"signal or clock wires on {', '.join(above)}, above {top_layer}")
@@ -216,7 +221,11 @@ def report(level, path):
         lines.append(f"  wire shapes and via ends per layer: {level.shapes}")
     for failure in level.failures:
         lines.append(f"  FAIL {failure}")
-    lines.append(f"{len(level.failures)} failed" if level.failures else "level targets met")
+    verdicts = [row[3] for row in level.rows if row[3]]
+    if level.failures:
+        lines.append(f"level_metrics: {level.name} {len(level.failures)} failed")
+    else:
+        lines.append(f"level_metrics: {level.name} all {len(verdicts)} checks passed")
     return lines
 
 
@@ -245,7 +254,7 @@ def run(args):
         print(f"level_metrics: {path} holds {block.getName() if block else 'no block'}, not {args.level}")
         return 1
     level = Level(args.level, block)
-    measure_utilization(level, target, design, Path(args.partition_odb))
+    measure_utilization(level, target, args.utilization_margin, design, Path(args.partition_odb))
     measure_flavours(level, limit)
     measure_layers(level, target["top_layer"])
     lines = report(level, path)
@@ -264,6 +273,8 @@ def main():
                         help="the partition's final database, for the top's utilization")
     parser.add_argument("--top-layer", help="highest routing layer allowed to signal wires, in place of the level's")
     parser.add_argument("--slvt-limit", type=float, help="largest SLVT share, in place of slvt_limit")
+    parser.add_argument("--utilization-margin", type=float, default=0.02,
+                        help="largest distance of the utilization from the plan's figure")
     parser.add_argument("--report", help="file for the table")
     args = parser.parse_args()
     # the database is read through OpenROAD's own Python

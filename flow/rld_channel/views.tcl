@@ -45,6 +45,11 @@ if {$corner eq "typical" && $worst_slew > 60} {
   error "clock-pin slew [format %.1f $worst_slew] ps over 60 ps at the typical corner"
 }
 
+# The model takes the delays of the last timing update, which the slew
+# query above leaves incomplete (ctl_wake came out 16 ps short), so the
+# whole design is timed first.
+report_worst_slack -max
+report_worst_slack -min
 write_timing_model -library_name ${design}_$corner -cell_name $design [file join $view_dir ${design}_$corner.lib]
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
