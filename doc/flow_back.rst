@@ -39,70 +39,76 @@ Clock trunk
 -----------
 
 ``core_clk`` enters at the middle of the north edge and passes
-``u_core_clk_mux``, which is placed at the top of the strip under the pin.
-The script finds the ten regional gates of the top by query (``ICG*``
-masters named ``*/u_icg``) and the four partitions by their ``core_clk``
-pins. Each gate is moved to the centroid of its registers, with its enable
-register in the row below. The trunk is then built of placed, fixed buffers
-along the strip.
+``u_core_clk_mux``, whose clock cell is swapped to the LVT ``AO22x2`` and
+placed in the top row under the pin. The script finds the ten regional
+gates of the top by query (``ICG*`` masters named ``*/u_icg``) and the four
+partitions by their ``core_clk`` pins. Each gate is swapped to the kit's
+``ICGx5`` in LVT and moved to the centroid of its registers, with its enable
+register in the row below and the cell that drives ``ENA`` in the row
+above. Left where the placer had put it, that cell once drove 34 fF and made
+the enable path 485 ps long. The ring clock mux's select inverter is placed
+beside its clock cell.
 
-==================== ====================== ==============================================
-level                cell                   position
-==================== ====================== ==============================================
-root                 ``BUFx16f`` (LVT)      core centre, middle of the strip
-first                two ``BUFx16f``        quarter points of the core width
-second               four ``BUFx12``        eighth points
-==================== ====================== ==============================================
+The trunk is a star of placed, fixed SLVT buffers.
 
-Before the gates are placed, the registers on each gate's output are
-grouped by unit. A unit whose centroid stands more than 60 um from the
-main unit's gets a ``BUFx12`` of its own at its centroid, fed by a second
-one beside the gate. On the sequencer's gate these are the ring master's 31
-core-side registers in the south-west corner and one scan lockup latch
-beside them, which stretched the sequencer's tree over 170 um. The feed is
-joined to the gate's output only after the local trees are built, since
-the tree builder would put it on a macro tree of its own and a buffer
-ahead of the region's registers. Each gate then stands at the centroid of
-the registers left on its output, with its enable register in the row
-below and the cell between the enable register and the gate's ``ENA`` in
-the row above. Left where the placer had put it, that inverter drove
-34 fF and made the enable path 485 ps long.
+==================== ============================ ==============================================
+stage                cell                         position
+==================== ============================ ==============================================
+root                 ``BUFx16f`` (SLVT)           under the ``core_clk`` pin
+spine                one net                      down the trunk gap to the strip
+centre               ``BUFx16f`` (SLVT)           middle of the strip
+branch               ``BUFx16f``, ``BUFx24``      middle of the strip, one for each gate and
+                     beyond 150 um (SLVT)         partition pin, each driving a single wire
+partition tap        ``BUFx12f`` (SLVT)           at each partition's ``core_clk`` pin
+==================== ============================ ==============================================
 
-The ten top gates hang on the nearest second-level buffer. The partition
-pins hang on the nearest first-level buffer, because the two outer
-partitions' pins stand within 7 um of it and the inner ones within 75 um.
-The ungated ``core_clk`` registers (reset synchronizer and distribution,
-gate control) get a ``BUFx4`` tap of their own at their centroid.
+Every path from the root passes the same buffers, so the branches differ
+only in their wire. The sequencer's gate stands in the trunk gap and hangs
+on the spine. A partition's branch ends in a buffer at its pin because the
+timer estimates a net into a macro's pin as a signal wire, at five times
+the trunk's resistance per micron. The ungated ``core_clk`` registers
+(reset synchronizer and distribution, gate control, the ring master's
+request synchronizer) get a ``BUFx4`` tap of their own at their centroid.
+Clock wires are estimated at half of M6's resistance per micron
+(6.2 ohm/um, 0.19 fF/um), as the trunk is routed on M6 and M7 at twice the
+width.
 
-Balance is by delay buffers ahead of each endpoint. The target is the
-latest arrival at a gate input before padding. The partition counts from
-its own gate, which stands 4 ps behind its pin when the pin is driven by a
-trunk buffer. The 27 ps of the partition's views include the SDC's
-``BUFx4`` driving cell. Endpoints get LVT ``BUFx2`` cells (about 40 ps at
-SS in place), and the last of them becomes RVT where 6 ps or more are
-missing. Because timing the whole design takes most of a minute, the count
-is set in a few legalized rounds and not buffer by buffer.
+Balance is by delay cells ahead of each endpoint. The target is the latest
+arrival at a gate input before balance. The partition counts from its own
+gate, which stands 4 ps behind its pin. Endpoints get LVT ``BUFx2`` cells
+in a first guess, then in up to six legalized rounds one more or one fewer,
+and the last one moves a step along SLVT, LVT and RVT (some 6 to 12 ps
+apart) where 6 ps or more are missing or to spare. No register stands on a
+remote branch of another region's gate: the ring master's core side is
+placed in the sequencer's column (``global_place.tcl``). The remote-unit
+branch of earlier runs stays in the script for a unit that still stands
+more than 60 um from its gate's main unit, and its tap then gets a tree of
+its own.
 
 Local trees and branches
 ------------------------
 
 ``clock_tree_synthesis -clk_nets`` builds a tree below each gate's output,
-below the ungated tap and for ``ring_clk`` (``BUFx8`` and ``BUFx12`` LVT,
-clusters of 30 sinks within 20 um, ``set_wire_rc -clock`` on M5). The
-trunk is left out of the list, so it is not buffered again. The 16 SRAM
-clock pins are taken off their bank's net before the tree builder runs,
-since it would put them on a macro tree of their own. Afterwards each is
-joined to the leaf net of its bank's tree whose driver stands nearest the
-pin.
+below the ungated tap, below any remote tap and for ``ring_clk`` (SLVT
+``BUFx12`` and ``BUFx16f``, clusters of 30 sinks within 20 um). The trunk
+is left out of the list, so it is not buffered again. The 16 SRAM clock
+pins are taken off their bank's net before the tree builder runs, since it
+would put them on a macro tree of their own. Afterwards each is joined to
+the leaf net of its bank's tree whose driver stands nearest the pin.
 
-The regions' mean leaf latencies are then brought to the latest one by
-chains of RVT ``BUFx2`` cells after each gate's output, as many as fit in
-the region's lead. The trunk arrival at the gate inputs is left balanced.
+A region whose mean leaf latency is more than 15 ps ahead of the latest
+region's gets RVT ``BUFx2`` cells after its gate's output, as many as fit
+in the rest of its lead. The regions then lie within 15 ps of each other
+without all of them growing to the latest.
 
-Each enable register then hangs on its gate's input through a chain of
-RVT ``BUFx2`` cells (about 26 ps each in a chain), as many as fit in the
-lead of its region's mean leaf latency. The ungated tap is padded in the
-same way to the mean of all gated leaves.
+Each enable register hangs on its gate's input behind an SLVT ``BUFx2`` of
+its own, and then behind as many RVT ``BUFx2`` cells (about 26 ps each in a
+chain) as fit in the lead of its region's mean leaf latency. Hung straight
+on a branch's long wire, the register's pin made the placement estimate of
+that net read some 100 ps later. The ungated tap is padded in the same way
+to the mean of all gated leaves. The gates' test enables are then repaired
+with the scan ports free, since both modes hold them by case analysis and
+repair would pass over the one net that reaches all fourteen gates.
 
 Post-tree repair
 ----------------
@@ -118,8 +124,11 @@ database of the tree before repair is written as ``5_1_cts_tree.odb``.
 Routing and final database
 --------------------------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
-grid. The layer adjustments are those of the partition (0.5 on M2, 0.3 on
+Signals route on M2 to M7. Only the trunk's nets are routed as clock nets,
+on M6 and M7 under a rule of twice the width and spacing
+(``trunk_rule``); ``global_route.tcl`` gives every other clock net the
+signal type, so the trees below the gates route on the signal layers. M8
+and M9 carry only the grid. The layer adjustments are those of the partition (0.5 on M2, 0.3 on
 M3, 0.2 above). The global route is written as ``5_2_global_route.odb``
 before detailed routing, so that its figures stand even when the detailed
 route does not end. Slew, capacitance and setup are repaired on the global

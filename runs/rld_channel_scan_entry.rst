@@ -72,5 +72,18 @@ placed cells         25,547                  25,667
 ==================== ======================= =======================
 
 The clock-pin slew at TT stands 0.4 ps under its limit, on the write
-pointer's synchronizer in the ingest FIFO. The whole sign-off with the
-function groups is in the record of the release run.
+pointer's synchronizer in the ingest FIFO.
+
+The whole sign-off (``signoff run signoff/rld_channel.toml --record``, with
+the hand-off views committed under views/ and checked by ``rebuilt``) ends
+``SIGNOFF PASS rld_channel: 28 passed``, not applicable: frozen, macros,
+antenna, levels, faults, record. Bench 17 of 17, coverage 99.1% of lines
+and 98.5% of branches, mutants 100% of all and of control, gate-level
+simulation 24 of 24, DRC 0 beyond 12,879 stock markers in 13 rules, LVS
+pass, 23,406 logic cells, die 6,720.4 um2 (goal at most 6,790).
+
+The partition's route stamp records the detailed router's thread count. A
+later ``make views-channel`` with 4 threads therefore routed the partition
+again; the routed database came out the same, so its final database, GDS
+and views did not change, and the views were written again only for the
+full timing update of ``views.tcl``.

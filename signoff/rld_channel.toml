@@ -145,3 +145,12 @@ reason = "request fields held by the ring side from the raised request until the
 scheme = "qualified"
 from = ["u_ring_node.reg_wdata"]
 reason = "read data held by the core side from the raised acknowledge until the request drops"
+
+# committed hand-off views, checked against the ones make handoff builds
+[[rebuilt]]
+committed = "views/rld_channel.lef"
+built = "build/handoff/rld_channel/rld_channel.lef"
+
+[[rebuilt]]
+committed = "views/rld_channel_*.lib"
+built = "build/handoff/rld_channel/rld_channel_*.lib"

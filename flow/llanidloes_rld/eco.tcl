@@ -115,7 +115,7 @@ if {[llength $touched]} {
 
 # filled and extracted again for the next session
 set fill_cells {}
-foreach flavour $vt_flavours {
+foreach flavour [concat $vt_flavours $clock_flavour] {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$flavour
   }

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # decaps' M1 shapes meet no signal wire.
 # Each flavour fills beside its own cells, which keeps the implants whole.
 set fill_cells {}
-foreach flavour $vt_flavours {
+foreach flavour [concat $vt_flavours $clock_flavour] {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$flavour
   }
