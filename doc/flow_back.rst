@@ -25,7 +25,8 @@ hold ECO         ``eco.tcl``              ``6_1_eco_func.odb``,              hol
                                           ``6_2_eco_shift.odb``              session for each mode, incremental route,
                                                                              fill and extraction again
 slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         slew repair with the scan nets free,
-                                                                             incremental route, fill and extraction
+                                                                             setup repair at SS, incremental route,
+                                                                             fill and extraction
 final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
                                           ``.spef``                          reports
 stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the

@@ -4,26 +4,33 @@ Runs
 One row per run that decided something. Timing is at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, with ideal
 clocks before the clock tree. Hold is given at SS and FF. The record of each
-run is the file named in i    ts first column.
+run is the file named in its first column.
 
-============================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
-run                            level      commit    stage     WNS ps TNS ps        hold ps    ovfl  DRC          area um2
-============================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
-synth_entries.rst              channel    e1f9fca   synthesis .      .             .          .     .            3,302.6
-rld_channel_place_io.rst       channel    19c764d   placement +49.1  0             +15.4/+2.1 .     .            3,763.5
-rld_channel_place_io.rst       channel    9679834   placement +111.5 0             +17.3/+2.7 .     .            3,569.0
-rld_channel_route.rst          channel    d8979e3   routed    +82.8  0             +29.9/+7.4 0     0            3,662
-rld_channel_signoff.rst        channel    1c44539   sign-off  +82.9  0             +31.6/+8.9 0     0            3,627
-llanidloes_rld_place.rst       top        .         placement -203.5 -536,727      .          .     .            .
-llanidloes_rld_place.rst       top        d23e239   placement +0.6   0             .          .     .            .
-llanidloes_rld_cts.rst         top        d23e239   clock     -312.8 -20,715       -5.0/-6.9  .     .            .
-llanidloes_rld_cts.rst         top        d23e239   glob. rt. -785.4 .             .          0     .            .
-llanidloes_rld_regions.rst     top        fa96126   placement -0.6   -0.1          .          .     .            .
-llanidloes_rld_cts_regions.rst top        0d311ee   clock     -16.4  -16.4         +18.1/+7.2 .     .            .
-llanidloes_rld_cts_regions.rst top        0d311ee   glob. rt. -31.4  -252.6        +11.6/-1.5 0     .            .
-llanidloes_rld_route.rst       top        85514d4   routed    -29.0  -372.7        +3.1/-1.9  0     0            .
-llanidloes_rld_signoff.rst     top        c974c2a   sign-off  -29.0  -372.7        +3.1/-1.9  0     0            12,860
-============================== ========== ========= ========= ====== ============= ========== ===== ============ ==========
+=============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
+run                             level      commit    stage     WNS ps TNS ps        hold ps     ovfl  DRC          area um2
+=============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
+synth_entries.rst               channel    e1f9fca   synthesis .      .             .           .     .            3,302.6
+rld_channel_place_io.rst        channel    19c764d   placement +49.1  0             +15.4/+2.1  .     .            3,763.5
+rld_channel_place_io.rst        channel    9679834   placement +111.5 0             +17.3/+2.7  .     .            3,569.0
+rld_channel_route.rst           channel    d8979e3   routed    +82.8  0             +29.9/+7.4  0     0            3,662
+rld_channel_signoff.rst         channel    1c44539   sign-off  +82.9  0             +31.6/+8.9  0     0            3,627
+llanidloes_rld_place.rst        top        .         placement -203.5 -536,727      .           .     .            .
+llanidloes_rld_place.rst        top        d23e239   placement +0.6   0             .           .     .            .
+llanidloes_rld_cts.rst          top        d23e239   clock     -312.8 -20,715       -5.0/-6.9   .     .            .
+llanidloes_rld_cts.rst          top        d23e239   glob. rt. -785.4 .             .           0     .            .
+llanidloes_rld_regions.rst      top        fa96126   placement -0.6   -0.1          .           .     .            .
+llanidloes_rld_cts_regions.rst  top        0d311ee   clock     -16.4  -16.4         +18.1/+7.2  .     .            .
+llanidloes_rld_cts_regions.rst  top        0d311ee   glob. rt. -31.4  -252.6        +11.6/-1.5  0     .            .
+llanidloes_rld_route.rst        top        85514d4   routed    -29.0  -372.7        +3.1/-1.9   0     0            .
+llanidloes_rld_signoff.rst      top        c974c2a   sign-off  -29.0  -372.7        +3.1/-1.9   0     0            12,860
+rld_channel_scan_entry.rst      channel    7bc8cd1   placement +111.4 0             +18.9/+2.2  .     .            .
+rld_channel_scan_entry.rst      channel    69bb65a   clock     +62.2  0             +31.6/+10.6 .     .            .
+rld_channel_scan_entry.rst      channel    a81a7a9   sign-off  +104.8 0             +28.1/+9.3  0     0            3,635
+llanidloes_rld_clock_budget.rst top        7bc8cd1   placement +6.2   0             .           .     .            .
+llanidloes_rld_clock_budget.rst top        69bb65a   clock     +3.7   0             +18.0/+6.0  .     .            .
+llanidloes_rld_clock_budget.rst top        69bb65a   glob. rt. -3.8   -7.4          +4.4/-18.4  0     .            .
+=============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
 folder that was not kept, so its commit is not given.
+

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-# slew repair on the routed top
+# slew and setup repair on the routed top
 # The nets that case analysis holds in both modes (scan_en, scan_mode) are
 # skipped by the flow's slew repair, and after the tree the regional gates
 # stand far from where the placer left their test enables. This session
@@ -35,10 +35,76 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
+
+# post-gate pads of regions over the insertion limit
+# The tree's step padded a region after its gate where the placement
+# estimate put it ahead of the others. Where the extracted top puts that
+# region's latest register beyond the plan's 350 ps at SS, its pads are
+# taken out again and the gate drives its tree directly.
+set insertion_limit 350.0
+set_propagated_clock [all_clocks]
+proc tree_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend registers {*}[tree_registers [$output getNet]]
+    }
+  }
+  return $registers
+}
+set clock_nets {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set latest 0.0
+  foreach iterm [tree_registers $net] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  set pads 0
+  while {$latest > $insertion_limit} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pad [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match pad_delay_* [$pad getName]]} {
+      break
+    }
+    set output [[$pad findITerm Y] getNet]
+    odb::dbInst_destroy $pad
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $output
+    incr pads
+  }
+  if {$pads} {
+    lappend clock_nets $net
+    puts [format "%s: latest register %.1f ps at SS, %d pads taken out" [$gate getName] $latest $pads]
+  }
+}
+
 repair_with_scan_free {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 report_check_types -max_slew -max_capacitance -violators > ${prefix}_after.rpt
+
+# setup on the extracted top
+# The route left a few paths short at SS whose slews grew on long wires
+# (a bank's request flag into its SRAM's address). They are repaired here
+# by sizing and buffering, after the hold repairs of the earlier sessions.
+report_worst_slack -max -digits 1
+repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20 -max_utilization 80
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
 # legalize the new cells only
 set new_insts {}
@@ -61,7 +127,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # reroute the touched nets
-set touched {}
+set touched $clock_nets
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
