@@ -144,9 +144,38 @@ foreach net $touched {
 }
 puts "eco $mode: [llength $touched] nets to reroute"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-# with no net to reroute, the detailed routing stands as it is
+# With no net to reroute, the detailed routing stands as it is. The router
+# can stop on a pin that has no access point (DRT-1231) on a net that was not
+# touched; that instance's nets lose their wires and get new guides, and the
+# route runs again.
 if {[llength $touched]} {
-  detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1} result]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      error "detailed route: $result"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance $name for DRT-1231"
+    }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "eco $mode: detailed route stopped on [$inst getName] (DRT-1231), its nets routed again"
+  }
   set handle [open ${prefix}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
