@@ -11,7 +11,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
-           0x7f7f7f, 0xbcbd22, 0x17becf, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896]
+           0x7f7f7f, 0xbcbd22, 0x17becf, 0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896,
+           0x393b79, 0x6b6ecf, 0x637939, 0xb5cf6b, 0x8c6d31, 0xe7ba52, 0x843c39,
+           0xd6616b, 0x7b4173, 0xce6dbd, 0x3182bd, 0xe6550d, 0x31a354, 0x756bb1]
 
 DUMP = """read_db {odb}
 set out [open {listing} w]
@@ -70,7 +72,8 @@ def main():
         box = db.Box(*(int(int(value) * scale) for value in box))
         if kind.startswith("BLOCK"):
             top.shapes(macro_layer).insert(box)
-        elif kind.startswith("CORE_WELLTAP") or kind.startswith("ENDCAP"):
+        elif kind.startswith("CORE_WELLTAP") or kind.startswith("ENDCAP") or kind.startswith("CORE_SPACER") \
+                or name.startswith("FILLER"):
             top.shapes(fixed_layer).insert(box)
         else:
             unit = unit_of(name, args.depth)
