@@ -88,12 +88,88 @@ from SS to FF than the far branches' wire delay. The routed branches also
 read up to 40.8 ps of wire (192 um to bank 7) against the estimate's
 figures, so even at SS the spread is 28.8 ps.
 
-What is still open
-------------------
+ECO stages
+----------
 
-The shift hold ECO, the electrical ECO (slew, setup, bank 7's pad), the
-final database, its GDS, the whole top sign-off and the project checks on
-the final databases had not run when this record was written; the
-functional hold ECO's incremental route stopped once on a pin without an
-access point (DRT-1231 on ``u_bank7/slot_issued[6]``) and its retry routed
-the whole top again.
+The functional hold ECO on the extracted top placed 197 buffers and took
+hold at SS and FF from -44.1 and -33.6 ps to +5.0 ps. Its incremental
+route stopped at 40% of its first pass on a pin without an access point::
+
+   [ERROR DRT-1231] Pin u_bank7/slot_issued\[6\]$_SDFF_PN0_/SE does not have access point
+
+The stage's retry took the wires off that flop's nets and ran the router
+again in the same session, which then routed the whole top once more and
+ended after 34 minutes with 177 violations (68 shorts, 61 spacing, 42 end
+of line keep-out), so the stage stopped without writing its database. The
+shift hold ECO, the electrical ECO, the final database and its GDS did not
+run. The next attempt is the retry in a session of its own, started from a
+database written before the detailed route.
+
+Sign-off of the routed top before its ECO stages
+------------------------------------------------
+
+``signoff run signoff/llanidloes_rld.toml -D build=build/top_eco1 --record
+-j 12``, where build/top_eco1 holds links to ``1_synth.v`` and to
+``5_3_fill.odb``, ``.def``, ``.v`` and ``.spef`` as ``6_final`` and a GDS
+streamed from that DEF by ``gds.py`` (SLVT cells included). It took 35
+minutes::
+
+   SIGNOFF FAIL llanidloes_rld (not signed off): 26 passed; failed: slack,
+   clocks; open: electrical; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+Passed: lock, size (89,451 synthesized cells against 135,000), placement,
+structure, design, bench (21 of 21), coverage (99.7% of lines, 99.4% of
+branches), equiv, crossings, macros, parasitics, corners, lvs, power
+(109.4 mW), exceptions, constrained, sdc, ir (1.27% at the bump sites),
+routing, gatesim, drc (0 beyond stock markers), rtl, mutants (90% of all,
+100% of control), levels and goals (die 96,796 um2 against 98,000).
+
+========================= ================================================ ====================================
+check                     worst item                                       cause
+========================= ================================================ ====================================
+setup func SS             -19.0 ps, bank 5's request flag to its SRAM      slews on two long nets; the
+                          address, 4 endpoints                             electrical ECO repairs setup
+hold func SS / TT / FF    -38.2 / -30.8 / -29.5 ps, scan_in[23] into       functional hold ECO not closed
+                          bank 7's scan inputs, 2 to 61 endpoints
+hold shift SS / TT / FF   -66.9 / -45.2 / -40.1 ps, ring_in_data into      shift hold ECO not run
+                          the ring master's pin registers, 7 to 67
+slew func and shift       477 ps at SS on 3 pins, the inputs of the ring   a weak driver (the ring mux's
+                          tree's and the ungated tree's root buffers       AO22x2, the ungated tap's BUFx4)
+                                                                           over a long wire to the root
+clock-pin slew TT         76.3 ps on 7 of 13,463 pins, bank 4's leaves     leaf nets of one bank's tree
+core_clk port skew SS     55.0 ps against 47.1 ps, 2 of 67 port registers  bank 7's post-gate pad
+========================= ================================================ ====================================
+
+The gates' test enables (580 ps on the first routed top) and the ring clock
+mux's select (519 ps) no longer appear among the slew items. The run
+wrote the top's 16 main figures to ``runs/signoff.csv``. Two of its failing
+items (hold in func at SS and TT, the core_clk port skew) had no pending
+row at the start of the run; ``signoff/pending`` was brought up to date
+after it, and a second run on the same database judges the verdict with it.
+
+Project checks on the same database
+-----------------------------------
+
+``make project-checks TOP_BUILD=build/top_eco1 THREADS=3``:
+
+======================== ======= ==================================================================
+check                    verdict figures
+======================== ======= ==================================================================
+clock report             FAIL    the table above; insertion 387.6 / 307.9 / 265.2 ps, skew 94.5 /
+                                 90.4 / 93.5 ps, trunk spread 28.8 / 37.0 / 46.2 ps at SS / TT / FF
+level metrics, partition PASS    utilization 0.572, SLVT 0%, layers M1-M6
+level metrics, top       PASS    utilization 0.536, 579 SLVT cells (0.6%), layers M1-M7
+flat timing              FAIL    func setup -19.0 ps SS, hold -26.2 / -27.6 ps SS / FF, shift hold
+                                 -9.0 ps SS on the top's ports; inside the partitions hold flat
+                                 and alone agree in both modes (shift +33.4 ps at SS)
+scan shift, partition    PASS    4 of 4 chains
+scan shift, top          PASS    24 of 24 chains, 1,131 to 1,683 flops
+four-state reset         PASS
+clock gate check         PASS    12 runs, and the copy with bank 4's enable stuck at 1 fails
+======================== ======= ==================================================================
+
+Flat timing's shift setup inside the partitions reads 10.1 and 16.0 ps
+less flat than alone at SS and FF (4.57 ns of slack), outside its 5 ps
+rule. The flat shift hold that the first routed top missed by 190.3 ps
+now agrees with the partition timed alone.

@@ -18,16 +18,17 @@ checks, runs/rld_channel_scan_entry.rst, a81a7a9). The top was rebuilt with
 24 scan ports, the ring master's core side beside the sequencer and a new
 clock tree (a star trunk routed on M6 and M7, SLVT clock buffers, ICGx5
 gates), and routed with no violation (runs/llanidloes_rld_closure.rst). Its
-ECO stages (hold in each mode, then slew, setup and the pads of regions over
-the insertion limit) were still running when this was written, so the
-rebuilt top has no whole sign-off yet; the last whole sign-off of the top
-(`SIGNOFF OPEN`, runs/llanidloes_rld_signoff.rst) is of the first routed top.
-The routed top misses setup by 19.0 ps at SS before its ECO stages, and its
-clock misses the trunk spread (28.8 ps at SS against 20), the insertion
-(387.6 ps against 350) and the skew (94.5 ps against 80), each because of
-causes named in the record. Every open item stands in `signoff/pending`
-with its figure. `make signoff` now runs both levels, the hand-off and the
-project checks; it has not yet been run from an empty build folder.
+functional hold ECO did not close its incremental route, so its later ECO
+stages and final database did not run. The whole sign-off of the routed top
+before its ECO stages ends `SIGNOFF FAIL`, 26 passed, with slack, clocks and
+electrical failing: setup misses by 19.0 ps at SS and hold in both modes by
+up to 67 ps (the ECO stages' work), three clock-root inputs carry 477 ps of
+slew, and the clock misses the trunk spread, the top's insertion and skew
+and one port skew, each cause named in the record. DRC, LVS, routing,
+static drop (1.27%), equivalence, gate-level simulation, mutants and the
+die-area goal pass. Every open item stands in `signoff/pending` with its
+figure. `make signoff` runs both levels, the hand-off and the project
+checks; it has not yet been run from an empty build folder.
 
 ## Targets
 
@@ -43,24 +44,30 @@ project checks; it has not yet been run from an empty build folder.
 | partition static drop | <= 0.5% | 0.17% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same |
 | partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | same |
-| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized (size passes) | `signoff run --only size`, 2c4deb3 |
-| top outline | at most 98,000 um2 | 439.344 x 220.320 um, 96,797 um2 | fixed in `floorplan.tcl`, 7bc8cd1 |
-| top utilization, placed (plan's count) | 52% | 52.7% | `scripts/check_floorplan.py`, runs/llanidloes_rld_closure.rst |
+| top sign-off | SIGNOFF PASS | FAIL, 26 passed; failed slack, clocks; open electrical | routed top before its ECO stages, built by the flow of 69bb65a; runs/llanidloes_rld_closure.rst |
+| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | same |
+| top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | same |
+| top utilization, placed / routed (plan's count) | 52% | 52.7% / 53.6% | `scripts/check_floorplan.py`; `make project-checks`, same run |
 | top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | same |
+| scan shift, routed netlists | every chain | 24 of 24 chains | `make project-checks`, same run |
 | top setup at SS, placed / after the tree / global route | >= 0 | +6.2 / +3.7 / -3.9 ps | runs/llanidloes_rld_clock_budget.rst, runs/llanidloes_rld_closure.rst |
-| top routed before its ECO stages, setup SS; hold SS / FF | >= 0 | -19.0 ps; -44.1 / -33.6 ps | runs/llanidloes_rld_closure.rst; pending `llanidloes_rld:slack:setup/func/SS` |
-| top after the functional hold ECO, hold | >= 0 | +5.0 ps (197 buffers) | same |
-| top routing | no violation | 0 violations, 0 overflow, 643.0 mm, 956,546 vias | same |
-| top trunk arrival at the gates, routed SS | <= 190 ps | 161.5 to 190.2 ps | same |
+| top routed, setup SS / TT / FF, func | >= 0 | -19.0 / +105.5 / +141.3 ps | sign-off above; pending `llanidloes_rld:slack:setup/func/SS` |
+| top routed, hold SS / TT / FF, func | >= 0 | -38.2 / -30.8 / -29.5 ps (+5.0 ps after the functional hold ECO, whose route did not close) | same; pending `llanidloes_rld:slack:hold/func/*` |
+| top routed, hold SS / TT / FF, shift | >= 0 | -66.9 / -45.2 / -40.1 ps | same; pending `llanidloes_rld:slack:hold/shift/*` |
+| top slew; clock-pin slew at TT | 320 ps; 60 ps | 477 ps on 3 clock-root inputs; 76.3 ps on 7 pins | same; pending `llanidloes_rld:electrical:slew/*`, `llanidloes_rld:clocks:slew/*/TT` |
+| top routing | no violation | 0 violations, 0 overflow, 643.0 mm, 956,546 vias | runs/llanidloes_rld_closure.rst |
+| top DRC; LVS | no violation; pass | 0 beyond stock markers; pass | sign-off above |
+| top static drop; power | <= 2.5% | 1.27%; 109.4 mW | same |
+| top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | same; the two clock-gate survivors fail `scripts/gate_check.sh` |
+| top trunk arrival at the gates, routed SS | <= 190 ps | 161.5 to 190.2 ps | `make project-checks`, same run |
 | top trunk spread, routed SS / TT / FF | within 20 ps | 28.8 / 37.0 / 46.2 ps | same; pending `top_trunk_spread` |
 | top insertion, routed SS (top flops; partition flops) | 350 ps; 595 ps | 387.6 ps; 386.2 ps | same; pending `top_clock_insertion` |
 | top skew, routed SS (within the top; to the partitions) | 80 ps; 100 ps | 94.5 ps; 93.0 ps | same; pending `top_clock_skew` |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
-| top mutants | 85% of 30 | 90% (27 of 30); the two clock-gate survivors fail `scripts/gate_check.sh` | CI run, a81a7a9 |
+| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | top paths fail as above; partition hold flat equals alone; shift setup 10 to 16 ps apart | same; pending `flat_timing` |
+| SLVT share | <= 25% | partition 0%; top 0.6% (clock buffers) | same |
 | throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of the partition sign-off, a81a7a9 |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
-| SLVT share | <= 25% | partition 0%; top: SLVT clock buffers only, not yet measured on the final top | |
-| last whole top sign-off | SIGNOFF PASS | OPEN: 25 passed (first routed top) | runs/llanidloes_rld_signoff.rst, c1271c0 |
 
 ## Use
 
