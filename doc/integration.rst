@@ -308,20 +308,20 @@ variable                   default                    sets
 Open items
 ----------
 
-What is not met at release stands in ``signoff/pending``, one row a key,
-with its figure. The keys are the following.
+What is not met stands in ``signoff/pending``, one row a key, with its
+figure and cause. The keys at the time of writing are the following.
 
-====================================== ==============================================================
-key                                    open item
-====================================== ==============================================================
-``llanidloes_rld:size:cells``          the top's cell count over its limit
-``top_scan_chain_flops``               the top's chains longer than 1,750 flops
-``top_clock_insertion``                insertion at the top's registers over 350 ps
-``top_clock_skew``                     skew within the top over 80 ps
-``llanidloes_rld:slack:setup/func/SS`` setup at SS
-``llanidloes_rld:slack:hold/func/FF``  functional hold at FF
-``llanidloes_rld:slack:hold/shift/*``  hold in shift on the ring inputs
-``llanidloes_rld:electrical:slew/*``   slew on the gates' test enables and in the ring clock mux
-``llanidloes_rld:clocks:slew/*/TT``    clock-pin slew at TT
-``flat_shift_hold``                    flat timing of the shift mode inside the partitions
-====================================== ==============================================================
+==================================================== ==========================================================
+key                                                  open item
+==================================================== ==========================================================
+``top_clock_insertion``                              insertion at the top's registers over 350 ps
+``top_clock_skew``                                   skew within the top over 80 ps
+``top_trunk_spread``                                 trunk arrivals at the 14 gates more than 20 ps apart
+``flat_timing``                                      flat timing with violations or off the levels' own figures
+``llanidloes_rld:slack:setup/func/SS``               setup at SS
+``llanidloes_rld:slack:hold/func/*``                 functional hold
+``llanidloes_rld:slack:hold/shift/*``                hold in shift
+``llanidloes_rld:electrical:slew/*``                 slew at two clock roots' inputs
+``llanidloes_rld:clocks:slew/*/TT``                  clock-pin slew at TT
+``llanidloes_rld:clocks:port_skew/func/SS/core_clk`` a port register's clock against the mean arrival
+==================================================== ==========================================================

@@ -64,7 +64,7 @@ stages:
 =========================================== ======== ======= ======= ======= ===========
 figure                                      limit    SS      TT      FF      first top
 =========================================== ======== ======= ======= ======= ===========
-trunk arrival at the 14 gate inputs         190 ps   161-190 129-166 111-157 269-288 SS
+trunk arrival at the 14 gate inputs         190 ps   161-190 122-159 97-144  269-288 SS
 trunk spread                                20 ps    28.8    37.0    46.2    19.6
 insertion, top flops and SRAM clock pins    350 ps   387.6   307.9   265.2   530.0
 insertion, partition flops                  595 ps   386.2   303.9   259.1   472.2
@@ -173,3 +173,21 @@ Flat timing's shift setup inside the partitions reads 10.1 and 16.0 ps
 less flat than alone at SS and FF (4.57 ns of slack), outside its 5 ps
 rule. The flat shift hold that the first routed top missed by 190.3 ps
 now agrees with the partition timed alone.
+
+Mutants
+-------
+
+Sign-off's mutation run on the top keeps three survivors of 30 (90%, bar
+85%): bank 2's gate with an inverted clock, bank 4's gate enable held at 1,
+and the constant 25 changed to 29 in ``5'd25 - normal_zeros`` of
+``rld_log2``. The first two show nothing at the ports in zero-delay
+simulation, and sign-off does not let the bench reach inside the design.
+``scripts/gate_check.sh`` runs the unchanged bench inside
+``tb/gate_check_tb.sv``, which watches every regional gated clock: a copy of
+the RTL with each of those two changes fails it (an output that rises while
+core_clk is 0, and bank 4's clock still running while bank 4 is idle). The
+third cancels exactly: ``exponent_q`` reaches the result only as its
+exponent field, so every log2 result grows by the same 4 x 2^16 modulo
+2^21; ``u_log2`` is the module's only instance, and the solver reads its
+result only as ``log_a`` and as the 21-bit difference ``log_a -
+log_result``, in which the offset cancels.
