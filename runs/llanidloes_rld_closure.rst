@@ -145,8 +145,14 @@ The gates' test enables (580 ps on the first routed top) and the ring clock
 mux's select (519 ps) no longer appear among the slew items. The run
 wrote the top's 16 main figures to ``runs/signoff.csv``. Two of its failing
 items (hold in func at SS and TT, the core_clk port skew) had no pending
-row at the start of the run; ``signoff/pending`` was brought up to date
-after it, and a second run on the same database judges the verdict with it.
+row at the start of the run. With ``signoff/pending`` brought up to date
+(1fd07f2), a second run on the same database (``-j 14``, 33 minutes) gave
+the same figures and::
+
+   SIGNOFF OPEN llanidloes_rld (not signed off): 27 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared the 18 recorded figures and passed.
 
 Project checks on the same database
 -----------------------------------

@@ -30,7 +30,7 @@ llanidloes_rld_clock_budget.rst top        7bc8cd1   placement +6.2   0         
 llanidloes_rld_clock_budget.rst top        69bb65a   clock     +3.7   0             +18.0/+6.0  .     .            .
 llanidloes_rld_clock_budget.rst top        69bb65a   glob. rt. -3.8   -7.4          +4.4/-18.4  0     .            .
 llanidloes_rld_closure.rst      top        69bb65a   routed    -19.0  -36.7         -44.1/-33.6 0     0            .
-llanidloes_rld_closure.rst      top        69bb65a   sign-off  -19.0  -36.7         -38.2/-29.5 0     0            12,857
+llanidloes_rld_closure.rst      top        1fd07f2   sign-off  -19.0  -36.7         -38.2/-29.5 0     0            12,857
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
