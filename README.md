@@ -44,22 +44,22 @@ checks; it has not yet been run from an empty build folder.
 | partition static drop | <= 0.5% | 0.17% at 3.00 mW | same |
 | partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same |
 | partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | same |
-| top sign-off | SIGNOFF PASS | OPEN, 27 passed; open slack, clocks, electrical (all pending) | routed top before its ECO stages, built by the flow of 69bb65a; runs/llanidloes_rld_closure.rst |
+| top sign-off | SIGNOFF PASS | OPEN, 27 passed; open slack, clocks, electrical (all pending) | routed top before its ECO stages, built by the flow of 69bb65a; sign-off run at 1fd07f2; runs/llanidloes_rld_closure.rst |
 | top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | same |
 | top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | same |
-| top utilization, placed / routed (plan's count) | 52% | 52.7% / 53.6% | `scripts/check_floorplan.py`; `make project-checks`, same run |
-| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | same |
-| scan shift, routed netlists | every chain | 24 of 24 chains | `make project-checks`, same run |
-| top setup at SS, placed / after the tree / global route | >= 0 | +6.2 / +3.7 / -3.9 ps | runs/llanidloes_rld_clock_budget.rst, runs/llanidloes_rld_closure.rst |
+| top utilization, placed / routed (plan's count) | 52% | 52.7% / 53.6% | `scripts/check_floorplan.py` on the placement of 7bc8cd1; `make project-checks` on the sign-off database, 1fd07f2 |
+| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | `scripts/check_floorplan.py`, placement of 7bc8cd1 |
+| scan shift, routed netlists | every chain | 24 of 24 chains | `make project-checks` on the sign-off database, 1fd07f2 |
+| top setup at SS, placed / after the tree / global route | >= 0 | +6.2 / +3.7 / -3.9 ps | runs/llanidloes_rld_clock_budget.rst, runs/llanidloes_rld_closure.rst; placement 7bc8cd1, tree and global route 69bb65a |
 | top routed, setup SS / TT / FF, func | >= 0 | -19.0 / +105.5 / +141.3 ps | sign-off above; pending `llanidloes_rld:slack:setup/func/SS` |
 | top routed, hold SS / TT / FF, func | >= 0 | -38.2 / -30.8 / -29.5 ps (+5.0 ps after the functional hold ECO, whose route did not close) | same; pending `llanidloes_rld:slack:hold/func/*` |
 | top routed, hold SS / TT / FF, shift | >= 0 | -66.9 / -45.2 / -40.1 ps | same; pending `llanidloes_rld:slack:hold/shift/*` |
 | top slew; clock-pin slew at TT | 320 ps; 60 ps | 477 ps on 3 clock-root inputs; 76.3 ps on 7 pins | same; pending `llanidloes_rld:electrical:slew/*`, `llanidloes_rld:clocks:slew/*/TT` |
-| top routing | no violation | 0 violations, 0 overflow, 643.0 mm, 956,546 vias | runs/llanidloes_rld_closure.rst |
+| top routing | no violation | 0 violations, 0 overflow, 643.0 mm, 956,546 vias | runs/llanidloes_rld_closure.rst, flow of 69bb65a |
 | top DRC; LVS | no violation; pass | 0 beyond stock markers; pass | sign-off above |
 | top static drop; power | <= 2.5% | 1.27%; 109.4 mW | same |
 | top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | same; the two clock-gate survivors fail `scripts/gate_check.sh` |
-| top trunk arrival at the gates, routed SS | <= 190 ps | 161.5 to 190.2 ps | `make project-checks`, same run |
+| top trunk arrival at the gates, routed SS | <= 190 ps | 161.5 to 190.2 ps | `make project-checks` on the sign-off database, 1fd07f2 (runs/llanidloes_rld_closure.rst) |
 | top trunk spread, routed SS / TT / FF | within 20 ps | 28.8 / 37.0 / 46.2 ps | same; pending `top_trunk_spread` |
 | top insertion, routed SS (top flops; partition flops) | 350 ps; 595 ps | 387.6 ps; 386.2 ps | same; pending `top_clock_insertion` |
 | top skew, routed SS (within the top; to the partitions) | 80 ps; 100 ps | 94.5 ps; 93.0 ps | same; pending `top_clock_skew` |
