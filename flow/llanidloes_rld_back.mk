@@ -67,29 +67,48 @@ $(TOP_BUILD)/5_3_fill.stamp: $(TOP_BUILD)/5_2_route.odb top-back-inputs
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_3_fill.stamp
 	$(call top_back_openroad,finish,5_3_fill,$(THREADS),FINISH_SOURCE=5_2_route.odb FINISH_TARGET=5_3_fill)
 
+# An ECO stage that stops on a pin without an access point (DRT-1231) ends
+# with exit code 3 after listing the instance in its .access file, and runs
+# again from its source, up to four times (flow/llanidloes_rld/eco_common.tcl).
+# $(1) script, $(2) log name, $(3) target, $(4) environment
+define top_eco_openroad
+	@mkdir -p $(TOP_BUILD)/logs
+	@rm -f $(basename $(3)).access
+	@for attempt in 1 2 3 4; do \
+	  $(4) ECO_TARGET=$(3) BUILD_DIR=$(TOP_BUILD) CHANNEL_BUILD=$(CHANNEL_BUILD) CHANNEL_LEF=$(TOP_ROUTED_LEF) THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(2).log 2>&1; \
+	  status=$$?; \
+	  cp $(TOP_BUILD)/logs/$(2).log $(TOP_BUILD)/logs/$(2).attempt$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; fi; \
+	  echo "$(2): run $$attempt stopped on a pin without an access point, running again"; \
+	done; \
+	tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1
+endef
+
 # hold repair on the extracted top, functional then shift mode, each with
 # an incremental route
 $(TOP_BUILD)/6_1_eco_func.stamp: $(TOP_BUILD)/5_3_fill.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/5_3_fill.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/5_3_fill.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/trunk_balance.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_1_eco_func.odb: $(TOP_BUILD)/6_1_eco_func.stamp
-	$(call top_back_openroad,eco,6_1_eco_func,$(ROUTE_THREADS),MODE=func ECO_SOURCE=$(TOP_BUILD)/5_3_fill.odb ECO_TARGET=$@)
+	$(call top_eco_openroad,eco,6_1_eco_func,$@,MODE=func ECO_SOURCE=$(TOP_BUILD)/5_3_fill.odb)
 
 $(TOP_BUILD)/6_2_eco_shift.stamp: $(TOP_BUILD)/6_1_eco_func.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_1_eco_func.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC) \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_1_eco_func.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_COMMON) $(TOP_SHIFT_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_2_eco_shift.odb: $(TOP_BUILD)/6_2_eco_shift.stamp
-	$(call top_back_openroad,eco,6_2_eco_shift,$(ROUTE_THREADS),MODE=shift ECO_SOURCE=$(TOP_BUILD)/6_1_eco_func.odb ECO_TARGET=$@)
+	$(call top_eco_openroad,eco,6_2_eco_shift,$@,MODE=shift ECO_SOURCE=$(TOP_BUILD)/6_1_eco_func.odb)
 
 # slew repair with the scan nets free
 $(TOP_BUILD)/6_3_eco_electrical.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_2_eco_shift.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_electrical.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_2_eco_shift.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_electrical.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp
-	$(call top_back_openroad,eco_electrical,6_3_eco_electrical,$(ROUTE_THREADS),ECO_SOURCE=$(TOP_BUILD)/6_2_eco_shift.odb ECO_TARGET=$@)
+	$(call top_eco_openroad,eco_electrical,6_3_eco_electrical,$@,ECO_SOURCE=$(TOP_BUILD)/6_2_eco_shift.odb)
 
 # final database, netlist, parasitics and reports
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs

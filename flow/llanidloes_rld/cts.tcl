@@ -2,10 +2,14 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 read_placed [file join $build_dir 4_place.odb] {slow fast} $func_sdc
-# The trunk is routed on M6 and M7 at twice the width (global_route.tcl), so
-# clock wires are estimated at half of M6's resistance per micron. The
-# trees below the gates are short, so the same figures serve for them.
-set_wire_rc -clock -resistance 0.0062 -capacitance 0.19
+# The trunk is routed on M6 and M7 at twice the width (global_route.tcl).
+# Its clock wires are estimated at what the extracted branches of the
+# routed top gave per micron: 13.2 to 13.3 ohm and 0.167 fF on the branches
+# of 192 and 227 um (5_3_fill.spef of runs/llanidloes_rld_closure.rst). The
+# estimate of half of M6's resistance, used before, read the long branches
+# 25 to 31 ps early. The trees below the gates are short, so the same
+# figures serve for them.
+set_wire_rc -clock -resistance 0.0132 -capacitance 0.167
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -237,7 +241,9 @@ foreach inst [$block getInsts] {
 # single wire to its endpoint. Every path then passes the same buffers, the
 # branches differ only in wire, and the balance below evens them out with
 # delay cells at the near endpoints. The sequencer's gate, which stands in
-# the trunk gap, hangs on the spine. The trunk nets are the only nets routed
+# the trunk gap, takes a branch like the others: hung on the spine, it
+# needed four delay cells, whose delay falls faster from SS to FF than the
+# other paths' and left it 14 ps ahead of every other endpoint at FF. The trunk nets are the only nets routed
 # as clocks, on M6 and M7 at twice the width and spacing (global_route.tcl).
 set root_buffer BUFx16f_ASAP7_75t_$clock_flavour
 set trunk_buffer BUFx16f_ASAP7_75t_$clock_flavour
@@ -261,13 +267,9 @@ set trunk [list $root $centre]
 
 set endpoints {}
 set ungated {}
-set sequencer_gate [$block findInst u_sequencer_gate/u_icg]
 foreach iterm $loads {
   set inst [$iterm getInst]
-  if {$inst eq $sequencer_gate} {
-    $iterm connect $spine_net
-    lappend endpoints $iterm
-  } elseif {[[$inst getMaster] isBlock] || $inst in $gates} {
+  if {[[$inst getMaster] isBlock] || $inst in $gates} {
     set index [llength $endpoints]
     lassign [pin_location $iterm] x y
     set master [expr {abs($x - $pin_x) + abs($y - $strip_y) > $long_branch * $dbu ? $long_branch_buffer : $trunk_buffer}]
@@ -474,13 +476,51 @@ foreach item $remote_taps {
 }
 estimate_parasitics -placement
 
+# region roots
+# The tree builder starts each region with one buffer under its gate. In a
+# region whose tree takes more than the plan's 150 ps from the gate's clock
+# input to its mean leaf (the solver's took 170 ps routed, and set the top's
+# insertion), that buffer is taken out, and the gate drives the buffers
+# below it.
+set tree_budget 150.0
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} {
+    continue
+  }
+  set tree [expr {[late_latency [lindex [clock_branch $net] 0]] - [arrival [$gate getName]/CLK]}]
+  if {$tree <= $tree_budget} {
+    continue
+  }
+  set below [[$root findITerm Y] getNet]
+  set moved 0
+  foreach load [$below getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $net
+      incr moved
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  puts [format "%s: tree %.1f ps, its root buffer taken out, the gate drives %d loads" [$gate getName] $tree $moved]
+}
+estimate_parasitics -placement
+
 # regions padded to within an allowance of the latest
 # The trees below the gates differ in depth and spread. A region more than
 # region_allowance ahead of the latest region's mean leaf latency takes as
-# many RVT buffers after its gate as fit in the rest of its lead, so the
-# regions stay within the allowance of each other without all of them
-# growing to the latest. The partitions' flops keep the latency that their
-# pins' trunk arrival gives them.
+# many RVT buffers after its gate as fit whole in the rest of its lead, so
+# the regions stay within the allowance of each other without all of them
+# growing to the latest. (Rounded up instead, the lead put one buffer on
+# bank 7 whose routed delay, 50 ps, made it the latest region.) The
+# partitions' flops keep the latency that their pins' trunk arrival gives
+# them.
 set region_allowance 15.0
 proc delay_after {iterm name master} {
   set net [$iterm getNet]
@@ -503,12 +543,20 @@ foreach gate $gates {
 set latest [tcl::mathfunc::max {*}[dict values $region_latency]]
 foreach gate $gates {
   set lead [expr {max(0.0, $latest - $region_allowance - [dict get $region_latency [$gate getName]])}]
-  puts [format "region below %-36s %.1f ps, %d delay buffers" [$gate getName] [dict get $region_latency [$gate getName]] [expr {round($lead / 26.0)}]]
-  for {set index 0} {$index < round($lead / 26.0)} {incr index} {
+  puts [format "region below %-36s %.1f ps, %d delay buffers" [$gate getName] [dict get $region_latency [$gate getName]] [expr {int($lead / 26.0)}]]
+  for {set index 0} {$index < int($lead / 26.0)} {incr index} {
     delay_after [$gate findITerm GCLK] pad_delay_$count $coarse_delay
     incr count
   }
 }
+detailed_placement
+estimate_parasitics -placement
+
+# the ring clock's root
+# The ring clock mux, an AO22x2, drove the ring tree's two root buffers,
+# 150 um apart, over one wire: 477 ps of slew at SS on the routed top. A
+# SLVT BUFx16f beside the mux now drives that wire.
+delay_after [[$block findInst u_ring_clk_mux/u_mux] findITerm Y] ring_clk_drive BUFx16f_ASAP7_75t_$clock_flavour
 detailed_placement
 estimate_parasitics -placement
 
