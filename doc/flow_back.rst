@@ -21,9 +21,10 @@ global route     ``global_route.tcl``     ``5_2_global_route.odb``           glo
                                                                              its parasitics
 detailed route   ``detail_route.tcl``     ``5_2_route.odb``                  detailed route on 12 threads
 fill             ``finish.tcl``           ``5_3_fill.odb``, ``.spef``        fill, extraction, timing reports
-hold ECO         ``eco.tcl``              ``6_1_eco_func.odb``,              hold repair on the extracted top, one
-                                          ``6_2_eco_shift.odb``              session for each mode, incremental route,
-                                                                             fill and extraction again
+hold ECO         ``eco.tcl``              ``6_1_eco_func.odb``,              trunk balance by Vt steps (func), hold
+                                          ``6_2_eco_shift.odb``              repair on the extracted top, one session
+                                                                             for each mode, incremental route, fill
+                                                                             and extraction again
 slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         slew repair with the scan nets free,
                                                                              setup repair at SS, incremental route,
                                                                              fill and extraction
@@ -64,15 +65,18 @@ partition tap        ``BUFx12f`` (SLVT)           at each partition's ``core_clk
 ==================== ============================ ==============================================
 
 Every path from the root passes the same buffers, so the branches differ
-only in their wire. The sequencer's gate stands in the trunk gap and hangs
-on the spine. A partition's branch ends in a buffer at its pin because the
+only in their wire. The sequencer's gate stands in the trunk gap and takes
+a branch like the others; hung on the spine, it needed four delay cells,
+whose delay falls faster from SS to FF than the other paths', and at FF it
+stood 14 ps ahead of every other endpoint. A partition's branch ends in a buffer at its pin because the
 timer estimates a net into a macro's pin as a signal wire, at five times
 the trunk's resistance per micron. The ungated ``core_clk`` registers
 (reset synchronizer and distribution, gate control, the ring master's
 request synchronizer) get a ``BUFx4`` tap of their own at their centroid.
-Clock wires are estimated at half of M6's resistance per micron
-(6.2 ohm/um, 0.19 fF/um), as the trunk is routed on M6 and M7 at twice the
-width.
+Clock wires are estimated at what the extracted branches of the routed top
+gave (13.2 ohm/um and 0.167 fF/um on branches of 192 and 227 um, SPEF of
+``5_3_fill`` in runs/llanidloes_rld_closure.rst). The earlier figure, half
+of M6's resistance per micron, read the long branches 25 to 31 ps early.
 
 Balance is by delay cells ahead of each endpoint. The target is the latest
 arrival at a gate input before balance. The partition counts from its own
@@ -97,10 +101,16 @@ pins are taken off their bank's net before the tree builder runs, since it
 would put them on a macro tree of their own. Afterwards each is joined to
 the leaf net of its bank's tree whose driver stands nearest the pin.
 
-A region whose mean leaf latency is more than 15 ps ahead of the latest
-region's gets RVT ``BUFx2`` cells after its gate's output, as many as fit
-in the rest of its lead. The regions then lie within 15 ps of each other
-without all of them growing to the latest.
+A region whose tree takes more than the plan's 150 ps from its gate's
+clock input to its mean leaf loses the buffer that the tree builder puts
+under the gate, and the gate drives the buffers below it (the solver's,
+160.6 ps at placement). A region whose mean leaf latency is more than 15 ps
+ahead of the latest region's gets RVT ``BUFx2`` cells after its gate's
+output, as many as fit whole in the rest of its lead; rounded up, one such
+cell on bank 7 took 50 ps routed and made it the latest region. The ring
+clock mux drives a SLVT ``BUFx16f`` beside it, which drives the wire to the
+ring tree's roots (from the mux's ``AO22x2`` that wire had 477 ps of slew
+at SS).
 
 Each enable register hangs on its gate's input behind an SLVT ``BUFx2`` of
 its own, and then behind as many RVT ``BUFx2`` cells (about 26 ps each in a
@@ -141,18 +151,43 @@ not ended after an hour.
 extracts. It runs twice, on the routed top (``5_3_fill``) and after the hold
 ECO (``6_final``), named by ``FINISH_SOURCE`` and ``FINISH_TARGET``.
 
-Hold ECO
---------
+ECO stages
+----------
 
-``eco.tcl`` repairs hold on the routed and extracted top, in one session
-for each mode (``MODE=func`` with SS and FF loaded, then ``MODE=shift`` at
-FF), because the shift SDC cannot be read after the functional one. In
-shift, ``SE`` of every regional gate is held at 0 on the gate's pin, so
-that OpenSTA times the gated registers. Each session removes the fillers,
-repairs hold with a 5 ps margin, legalizes only the new cells, destroys the
-wires of every net that a new cell touches, routes them incrementally,
-fills again and extracts for the next session. A routing violation left
-stops the stage.
+Three stages edit the routed and extracted top, each in a session of its
+own: ``6_1_eco_func`` and ``6_2_eco_shift`` (``eco.tcl``, hold in each
+mode; ``MODE=func`` with SS and FF loaded, ``MODE=shift`` at FF, since the
+shift SDC cannot be read after the functional one) and
+``6_3_eco_electrical`` (``eco_electrical.tcl``, slew and capacitance with
+the scan nets free, post-gate pads of regions beyond 350 ps, setup at SS).
+In shift, ``SE`` of every regional gate is held at 0 on the gate's pin, so
+that OpenSTA times the gated registers.
+
+The functional stage first balances the trunk on the extracted parasitics
+(``trunk_balance.tcl``). Each of the 14 endpoints owns the buffers between
+it and the first net that also feeds another endpoint (branch buffer,
+delay cells, partition tap). While an endpoint is more than 4 ps ahead of
+the trunk's latest arrival at both SS and FF, one of its buffers steps
+from SLVT to LVT or from LVT to RVT of the same cell, a round at a time; a
+step that puts an endpoint more than 4 ps past that arrival is taken back.
+Such a swap keeps the footprint and the pins, so no net is routed again.
+The fast corner's figure there is the earliest arrival of the session,
+since the timer's pin properties take no corner.
+
+The shared procedures (``eco_common.tcl``) remove the fillers, open the
+global router for incremental use, legalize only the new or resized cells
+with a free site on either side of each, destroy the wires of every net
+that such a cell touches, route them incrementally, fill again and
+extract for the next stage. A routing violation left stops the stage. Once
+the detailed router stopped ten minutes into an ECO route on a flop's
+scan-enable pin without an access point (DRT-1231), on a net the ECO had
+not touched, beside a new buffer; a second route in the same session then
+rerouted the whole top and ended with 177 violations. Now the session lists
+such an instance in the stage's ``.access`` file and ends with exit code 3,
+and the make recipe runs the stage again from its source, up to four
+times; each run destroys the wires of every net of the listed instances as
+well, so that the router computes their access anew. The list is removed
+before a stage's first run.
 
 Stream-out
 ----------
