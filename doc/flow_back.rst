@@ -174,6 +174,19 @@ Such a swap keeps the footprint and the pins, so no net is routed again.
 The fast corner's figure there is the earliest arrival of the session,
 since the timer's pin properties take no corner.
 
+The electrical stage loads SS and FF and, after its slew repair, trims
+the clock (``clock_trim.tcl``): a local search that steps one trunk or
+region buffer at a time along the same ladder, on whichever of three
+figures lies furthest beyond its limit (the trunk spread at SS, 20 ps; the
+trunk spread at FF, held to 17 ps because the session reads the earliest
+arrivals there, which gave 19.6 ps where the clock report gave 21.9 ps; the
+latest register or SRAM clock pin below any gate at SS, 350 ps), and keeps
+a step only if the largest share falls. A region's own delay cells after
+its gate step before its trunk buffers, since they move its registers and
+not the trunk. Setup is then repaired at SS and hold again at SS and FF
+with no margin, since the trim moves clock arrivals by a few picoseconds
+after the functional hold ECO.
+
 The shared procedures (``eco_common.tcl``) remove the fillers, open the
 global router for incremental use, legalize only the new or resized cells
 with a free site on either side of each, destroy the wires of every net

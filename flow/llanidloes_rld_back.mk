@@ -104,7 +104,8 @@ $(TOP_BUILD)/6_2_eco_shift.odb: $(TOP_BUILD)/6_2_eco_shift.stamp
 
 # slew repair with the scan nets free
 $(TOP_BUILD)/6_3_eco_electrical.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_2_eco_shift.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_electrical.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_2_eco_shift.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_electrical.tcl $(TOP_FLOW)/eco_common.tcl \
+	  $(TOP_FLOW)/trunk_balance.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp

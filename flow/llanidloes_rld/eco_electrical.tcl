@@ -10,9 +10,11 @@ set_thread_count $thread_count
 set source_db $::env(ECO_SOURCE)
 set source_spef [file rootname $source_db].spef
 set ::clock_tree_built 1
-read_libraries slow
+read_libraries {slow fast}
 read_db $source_db
-read_spef $source_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
 # the override warns (STA-1521), which read_constraints would take for an SDC fault
 suppress_message STA 1521
 read_constraints $func_sdc
@@ -87,6 +89,12 @@ repair_with_scan_free {
 }
 report_check_types -max_slew -max_capacitance -violators > ${prefix}_after.rpt
 
+# clock trim (clock_trim.tcl): threshold-voltage steps on the trunk's and
+# the regions' own buffers, no routing change
+source [file join [file dirname [info script]] trunk_balance.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim
+
 # setup on the extracted top
 # The route left a few paths short at SS whose slews grew on long wires
 # (a bank's request flag into its SRAM's address). They are repaired here
@@ -95,5 +103,11 @@ report_worst_slack -max -digits 1
 repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 20 -max_utilization 80
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+
+# The trim moves clock arrivals by a few picoseconds after the functional
+# hold ECO; hold is repaired again at SS and FF with no margin.
+repair_timing -hold -hold_margin 0 -max_utilization 80
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
 
 eco_route $mode $prefix $clock_nets $::env(ECO_TARGET)
