@@ -9,9 +9,14 @@
 # on the figure furthest beyond its limit: the trunk spread at SS, the
 # trunk spread at FF, and the latest register or SRAM clock pin below any
 # gate at SS. A spread moves by the earliest endpoint a step slower or the
-# latest a step faster; the latest region by its own delay cells after its
-# gate a step faster, then its trunk buffers. A step is kept only if the
-# largest of the three figures, each as a share of its limit, falls.
+# latest a step faster; a region beyond its limit by its own delay cells
+# after its gate a step faster, then its trunk buffers. A step is kept only
+# if the sum of the figures' excesses over their limits falls.
+#
+# The trim runs first in its session, on the extracted parasitics alone:
+# run after the slew repair, it judged nets that the repair had changed by
+# estimates, and 18.3 ps and 350.0 ps in the session came out 25.0 ps and
+# 353.1 ps on the final database.
 
 set trim_spread_limit 20.0
 # The session reads the earliest arrival at the fast corner, which gave a
@@ -19,8 +24,9 @@ set trim_spread_limit 20.0
 # arrival of a session at FF alone, gave 21.9 ps; so that spread is held
 # to 17 ps here.
 set trim_fast_spread_limit 17.0
-set trim_insertion_limit 350.0
-set trim_rounds 12
+# 1 ps under the plan's 350 ps for what the later repairs and routes move
+set trim_insertion_limit 349.0
+set trim_rounds 20
 
 # latest register or SRAM clock pin below each gate, at the slow corner
 proc trim_region_latest {gate_name} {
@@ -83,14 +89,19 @@ proc trim_measure {endpoints} {
   return [list $slow $fast $insertion]
 }
 
+# The cost is the sum of every figure's excess over its limit, as a share
+# of the limit: the two spreads and each region's latest register. With
+# the largest share alone as the cost, a step on one of several regions
+# just over the limit changed too little to count.
 proc trim_cost {measure} {
   lassign $measure slow fast insertion
   set spread_slow [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}]
   set spread_fast [expr {[tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast]}]
-  set latest [tcl::mathfunc::max {*}$insertion]
-  return [list [tcl::mathfunc::max [expr {$spread_slow / $::trim_spread_limit}] \
-    [expr {$spread_fast / $::trim_fast_spread_limit}] [expr {$latest / $::trim_insertion_limit}]] \
-    $spread_slow $spread_fast $latest]
+  set excess [expr {max(0.0, $spread_slow / $::trim_spread_limit - 1.0) + max(0.0, $spread_fast / $::trim_fast_spread_limit - 1.0)}]
+  foreach latest $insertion {
+    set excess [expr {$excess + max(0.0, $latest / $::trim_insertion_limit - 1.0)}]
+  }
+  return [list $excess $spread_slow $spread_fast [tcl::mathfunc::max {*}$insertion]]
 }
 
 # index of the largest or smallest value
@@ -138,32 +149,32 @@ proc clock_trim {} {
   set cost [trim_cost $measure]
   set tried {}
   for {set round 0} {$round < $::trim_rounds} {incr round} {
-    lassign $cost worst spread_slow spread_fast latest
-    puts [format "clock trim round %d: spread %.1f ps slow, %.1f ps fast (earliest arrivals), latest register %.1f ps" \
-      $round $spread_slow $spread_fast $latest]
-    if {$worst <= 1.0} {
+    lassign $cost excess spread_slow spread_fast latest
+    puts [format "clock trim round %d: spread %.1f ps slow, %.1f ps fast (earliest arrivals), latest register %.1f ps, excess %.4f" \
+      $round $spread_slow $spread_fast $latest $excess]
+    if {$excess <= 0.0} {
       break
     }
     lassign $measure slow fast insertion
-    # candidate moves on the worst figure, in order
+    # candidate moves on each figure beyond its limit, the largest first
+    set terms {}
+    if {$spread_slow > $::trim_spread_limit} {
+      lappend terms [expr {$spread_slow / $::trim_spread_limit}] [list [trim_index $slow min] 1 [trim_index $slow max] -1]
+    }
+    if {$spread_fast > $::trim_fast_spread_limit} {
+      lappend terms [expr {$spread_fast / $::trim_fast_spread_limit}] [list [trim_index $fast min] 1 [trim_index $fast max] -1]
+    }
+    set index 0
+    foreach value $insertion {
+      if {$value > $::trim_insertion_limit} {
+        # -2: faster, the region's own delay cells first
+        lappend terms [expr {$value / $::trim_insertion_limit}] [list $index -2]
+      }
+      incr index
+    }
     set moves {}
-    set terms [list [expr {$spread_slow / $::trim_spread_limit}] slow \
-      [expr {$spread_fast / $::trim_fast_spread_limit}] fast [expr {$latest / $::trim_insertion_limit}] insertion]
-    foreach {value term} [lsort -stride 2 -real -decreasing -index 0 $terms] {
-      if {$value <= 1.0} {
-        continue
-      }
-      switch $term {
-        slow {
-          lappend moves [trim_index $slow min] 1 [trim_index $slow max] -1
-        }
-        fast {
-          lappend moves [trim_index $fast min] 1 [trim_index $fast max] -1
-        }
-        insertion {
-          lappend moves [trim_index $insertion max] -2
-        }
-      }
+    foreach {value pairs} [lsort -stride 2 -real -decreasing -index 0 $terms] {
+      lappend moves {*}$pairs
     }
     set accepted 0
     foreach {index direction} $moves {
@@ -172,20 +183,17 @@ proc clock_trim {} {
       }
       lappend tried "$index,$direction"
       set endpoint [lindex $endpoints $index]
-      # -2: faster, the region's own delay cells first
       set with_pads [expr {$direction == -2}]
-      if {$with_pads} {
-        set direction -1
-      }
-      set buffer [trim_step $endpoint $direction $with_pads]
+      set step [expr {$with_pads ? -1 : $direction}]
+      set buffer [trim_step $endpoint $step $with_pads]
       if {$buffer eq ""} {
         continue
       }
       set trial [trim_measure $endpoints]
       set trial_cost [trim_cost $trial]
-      if {[lindex $trial_cost 0] < $worst - 0.001} {
-        puts [format "  %s: %s a step %s, worst figure %.3f -> %.3f of its limit" [lindex $endpoint 0] \
-          [$buffer getName] [expr {$direction > 0 ? "slower" : "faster"}] $worst [lindex $trial_cost 0]]
+      if {[lindex $trial_cost 0] < $excess - 1e-6} {
+        puts [format "  %s: %s a step %s, excess %.4f -> %.4f" [lindex $endpoint 0] \
+          [$buffer getName] [expr {$step > 0 ? "slower" : "faster"}] $excess [lindex $trial_cost 0]]
         set measure $trial
         set cost $trial_cost
         set accepted 1
@@ -193,14 +201,14 @@ proc clock_trim {} {
         set tried {}
         break
       }
-      balance_step $buffer [expr {-$direction}]
+      balance_step $buffer [expr {-$step}]
     }
     if {!$accepted} {
-      puts "clock trim: no step improves the worst figure"
+      puts "clock trim: no step lowers the excess"
       break
     }
   }
-  lassign $cost worst spread_slow spread_fast latest
+  lassign $cost excess spread_slow spread_fast latest
   puts [format "clock trim: spread %.1f ps slow, %.1f ps fast (earliest arrivals), latest register %.1f ps" \
     $spread_slow $spread_fast $latest]
 }

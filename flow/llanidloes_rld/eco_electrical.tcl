@@ -26,6 +26,13 @@ set mode electrical
 set prefix [file join $report_dir 6_3_eco_electrical]
 report_check_types -max_slew -max_capacitance -violators > ${prefix}_before.rpt
 
+# clock trim (clock_trim.tcl): threshold-voltage steps on the trunk's and
+# the regions' own buffers, no routing change, judged on the extracted
+# parasitics before any net changes
+source [file join [file dirname [info script]] trunk_balance.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim
+
 eco_begin
 
 # post-gate pads of regions over the insertion limit
@@ -89,11 +96,6 @@ repair_with_scan_free {
 }
 report_check_types -max_slew -max_capacitance -violators > ${prefix}_after.rpt
 
-# clock trim (clock_trim.tcl): threshold-voltage steps on the trunk's and
-# the regions' own buffers, no routing change
-source [file join [file dirname [info script]] trunk_balance.tcl]
-source [file join [file dirname [info script]] clock_trim.tcl]
-clock_trim
 
 # setup on the extracted top
 # The route left a few paths short at SS whose slews grew on long wires
@@ -105,8 +107,10 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
 # The trim moves clock arrivals by a few picoseconds after the functional
-# hold ECO; hold is repaired again at SS and FF with no margin.
-repair_timing -hold -hold_margin 0 -max_utilization 80
+# hold ECO; hold is repaired again at SS and FF. With no margin, four
+# endpoints read up to -1.8 ps at FF once the top was routed and extracted
+# again, so the margin is that of the hold ECO stages.
+repair_timing -hold -hold_margin 5 -max_utilization 80
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
