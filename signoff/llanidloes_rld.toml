@@ -175,3 +175,12 @@ sources.VSS = [
   ["M9", 14.660, 131.651], ["M9", 14.660, 135.651], ["M9", 14.660, 139.651], ["M9", 14.660, 143.651], ["M9", 14.660, 147.651],
   ["M9", 14.660, 181.651], ["M9", 14.660, 185.651], ["M9", 14.660, 189.651], ["M9", 14.660, 193.651], ["M9", 14.660, 197.651],
 ]
+
+# committed hand-off views, checked against the ones make handoff builds
+[[rebuilt]]
+committed = "views/llanidloes_rld.lef"
+built = "build/handoff/llanidloes_rld/llanidloes_rld.lef"
+
+[[rebuilt]]
+committed = "views/llanidloes_rld_*.lib"
+built = "build/handoff/llanidloes_rld/llanidloes_rld_*.lib"

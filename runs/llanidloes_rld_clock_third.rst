@@ -1,0 +1,171 @@
+Top clock, third attempt, and the ECO stages
+============================================
+
+The routed top of runs/llanidloes_rld_closure.rst missed the trunk spread
+(28.8 / 37.0 / 46.2 ps at SS / TT / FF against 20), the top's insertion
+(387.6 ps at SS against 350) and its skew (94.5 ps against 80); three
+clock-root inputs carried 477 ps of slew, and its functional hold ECO
+stopped in its route. This record covers the causes read from that top,
+the changes made for them (commit a6f6008) and the top rebuilt from its
+placement with them (``make final-top THREADS=6 ROUTE_THREADS=10``, build
+of a6f6008; the placement is that of 7bc8cd1, unchanged).
+
+Causes read from the previous routed top
+----------------------------------------
+
+Clock report of ``5_3_fill`` hop by hop (``scripts/clock_report.py
+--stages``) and the tree step's log of that build:
+
+- The tree step balanced the trunk on wire estimates of 6.2 ohm/um and
+  0.19 fF/um. The extracted branches gave 13.2 to 13.3 ohm/um and
+  0.167 fF/um (``trunk_branch_6_net``: 192 um, 2,538 ohm, 32.0 fF;
+  ``trunk_branch_0_net``: 227 um, 3,025 ohm, 33.9 fF). Routed, every
+  endpoint arrived 6 to 31 ps later than estimated, the longest branches
+  the most: solver 158.4 -> 189.1 ps, bank 7 150.7 -> 182.1 ps, the
+  sequencer 158.8 -> 164.6 ps.
+- The sequencer's gate hung on the spine behind four ``BUFx2`` delay cells.
+  Their delay falls faster from SS to FF than a branch's wire delay: the
+  gate read 164.6 ps at SS and 97.3 ps at FF, 14 ps ahead of every other
+  endpoint at FF.
+- Bank 7's region carried one RVT ``BUFx2`` after its gate, put there on a
+  placement estimate that read it 13.5 ps ahead (rounded up to one cell of
+  26 ps); routed, it took 50 ps and made bank 7 the latest region.
+- The ring clock mux (``AO22x2``) drove the ring tree's two root buffers,
+  ``clkbuf_0_ring_clk_root`` at (215.8, 2.2) and ``clkbuf_regs_0_`` at
+  (64.6, 71.0), over one wire from (154.6, 59.1): 477 ps of slew at both.
+- The solver's tree took 170 ps from its gate's input (gate and five
+  levels), against 150 ps in the plan.
+
+Changes (``cts.tcl``, ``trunk_balance.tcl``, ``eco_common.tcl``)
+---------------------------------------------------------------
+
+- Clock wires are estimated at 13.2 ohm/um and 0.167 fF/um.
+- The sequencer's gate takes a branch from the centre like the others.
+- A region whose tree exceeds 150 ps loses the buffer under its gate
+  (the solver's: 160.6 ps at placement, the gate then drives 4 loads).
+- Post-gate pads only in whole cells of 26 ps.
+- A SLVT ``BUFx16f`` beside the ring mux drives the ring tree's roots.
+- The functional ECO balances the trunk on the extracted top by stepping
+  each endpoint's own buffers along SLVT, LVT and RVT (no routing change).
+- ECO routes list an instance whose pin has no access point and run again
+  (doc/flow_back.rst, ECO stages).
+
+Placement estimate after the tree (``cts.tcl`` on ``4_place.odb``)
+------------------------------------------------------------------
+
+=================================== ================ ================
+figure at SS, placement estimate    previous (69bb65a) this (a6f6008)
+=================================== ================ ================
+trunk before balance                63.5-160.5 ps    130.3-184.1 ps
+trunk after balance                 146.7-164.9 ps   171.1-187.2 ps
+region means, banks                 283.2-289.0 ps   306.8-312.6 ps
+region mean, solver                 311.7 ps         343.9 ps
+post-gate pads                      bank 7, sequencer sequencer
+setup after repair                  +3.7 ps          -3.5 ps
+hold SS / FF after repair           +18.0 / +6.0 ps  +18.8 / +6.0 ps
+hold buffers                        2,890            3,230
+=================================== ================ ================
+
+The estimate now reads the routed figures more closely (solver 184.1 ps
+estimated against 184.6 routed); the region means read later than before
+for the same reason, not because the trees grew.
+
+Global and detailed route
+-------------------------
+
+Global route: 0 overflow, 800.5 mm; after repair setup -2.1 ps at SS,
+hold +18.2 / -0.9 ps at SS / FF. Detailed route: 0 violations,
+640.3 mm, 957,129 vias, 45.7 minutes on 10 threads (peak 22.6 GB).
+Extracted (``5_3_fill``): setup -16.1 ps at SS (TNS -47.6 ps), hold
+-2.7 / -18.5 ps at SS / FF.
+
+Clock report of the routed top before the ECO stages
+----------------------------------------------------
+
+``scripts/clock_report.py`` with the SPEF of ``5_3_fill``:
+
+=========================================== ======== ======= ======= ======= ===============
+figure                                      limit    SS      TT      FF      previous SS/TT/FF
+=========================================== ======== ======= ======= ======= ===============
+trunk arrival at the 14 gate inputs         190 ps   169-194 134-154 113-139 161-190 SS
+trunk spread                                20 ps    24.6    19.7    25.8    28.8/37.0/46.2
+insertion, top flops and SRAM clock pins    350 ps   350.4   280.7   244.4   387.6/307.9/265.2
+insertion, partition flops                  595 ps   390.5   300.7   252.8   386.2/303.9/259.1
+skew within the top                         80 ps    53.4    60.8    68.6    94.5/90.4/93.5
+skew between top and partition flops        100 ps   93.6    80.8    77.0    93.0/86.4/87.4
+core_clk flops behind a regional gate       95%      99.65%  .       .       99.65%
+=========================================== ======== ======= ======= ======= ===============
+
+Bank 6 sets the insertion (350.4 ps, trunk 193.5 ps, the latest
+endpoint). The largest clock-pin slew at TT is 58.5 ps (bank 6's leaf 10),
+23 pins above 50 ps; the ring tree's root input reads 187.1 ps at TT
+(``ring_clk_drive`` beside the mux, 13.5 ps at its output).
+
+Trunk balance in the functional ECO
+-----------------------------------
+
+On the extracted top, the balance took the trunk from 168.9-193.5 ps to
+184.2-195.2 ps at SS (spread 24.6 -> 11.0 ps) and its earliest arrivals
+at FF from 96.2-119.2 to 99.3-118.8 ps (spread 23.0 -> 19.5 ps), in five
+rounds, with one step taken back (channel 0's branch, 5.8 ps past the
+target). The FF spread is held by the structure: the solver's and the
+outer banks' branches are mostly wire, which slows little from FF to SS,
+while the near endpoints' delay cells slow much more; a step that makes
+one of them later at FF makes it later at SS as well.
+
+A variant that takes as target the latest endpoint that cannot step
+faster, and steps faster the endpoints beyond it, was tried on the same
+database in a session of its own: SS spread 11.9 ps, FF 19.5 ps, no
+better. It was not kept.
+
+ECO stages
+----------
+
+Functional hold (``6_1_eco_func``, 10 threads): trunk balance as above;
+hold at SS / FF from -13.1 ps (TNS -218.5 ps) to +5.1 ps with 57 hold
+buffers (156 new or resized cells in all, 307 nets routed again); the
+incremental route ended with 0 violations after 25.5 minutes (peak
+25.8 GB). No pin without an access point this time.
+
+Shift hold (``6_2_eco_shift``): -5.7 ps to +5.1 ps with 6 hold buffers
+(16 new or resized cells, 31 nets), 0 violations after 23.2 minutes.
+
+Electrical (``6_3_eco_electrical``), first version (commit 52fafd9): 55
+slew violations repaired (82 buffers in 50 nets, 5 cells resized); the
+clock trim then ran after that repair and stepped five buffers (sequencer
+branch, banks 3 and 4 branches slower, the sequencer's post-gate cell and
+bank 7's branch faster) to a trunk spread of 18.3 ps at SS, 16.9 ps at FF
+(earliest arrivals) and a latest register of 350.0 ps in that session;
+setup at SS from -11.7 to +2.5 ps (2 cells swapped to a faster Vt), hold
++1.6 ps after one buffer. Route: 0 violations after 26.2 minutes.
+
+The final database of that version (``6_final``, 52fafd9, kept as
+``build/top_s4a``) gave setup +17.1 ps at SS and hold +21.4 / -1.8 ps at
+SS / FF (four endpoints at FF up to -1.8 ps, scan inputs of the
+sequencer's registers from the gate control's ungated registers) in the
+flow's own report, and in the clock report:
+
+=========================================== ======== ======= ======= =======
+figure                                      limit    SS      TT      FF
+=========================================== ======== ======= ======= =======
+trunk spread                                20 ps    25.0    11.5    20.0
+insertion, top flops and SRAM clock pins    350 ps   353.1   283.2   247.0
+insertion, partition flops                  595 ps   399.7   309.5   259.9
+skew within the top                         80 ps    41.7    52.3    64.6
+skew between top and partition flops        100 ps   88.3    78.6    77.5
+=========================================== ======== ======= ======= =======
+
+The trim's figures in its session (18.3 ps, 350.0 ps) did not hold on the
+final database (25.0 ps, 353.1 ps). A session of its own on ``6_final``
+read the same 25.0 ps and 353.1 ps before any step, and after the trim's
+steps a new session on the written database read what the trim had read,
+so the steps themselves are timed correctly; what differed was that in the
+ECO session the trim ran after the slew repair, on nets whose parasitics
+the repair had replaced by estimates. The trim now runs first, on the
+extracted parasitics alone, with the sum of the figures' excesses as its
+cost (commit e36cbfd); the largest share alone had stopped it with three
+regions just over 350 ps. On the final database of 52fafd9 in a session of
+its own, that version reached 15.8 ps at SS and 16.7 ps at FF (earliest
+arrivals) and a latest register of 351.9 ps, in the solver's region, whose
+trunk branch (SLVT ``BUFx24``) and tree (SLVT) cannot step faster. The
+hold repair after the trim now keeps the 5 ps margin of the hold stages.
