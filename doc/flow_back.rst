@@ -243,6 +243,16 @@ latest top register, 92 ps of skew within the top and at most 40 ps between
 top and partitions, and 99.65% of the ``core_clk`` flops behind a regional
 gate. Its first whole sign-off is recorded in runs/llanidloes_rld_signoff.rst.
 
+The top rebuilt with the third clock attempt and taken through every ECO
+stage (flow of commit e36cbfd, runs/llanidloes_rld_clock_third.rst) reads
+setup +17.1 / +113.0 / +148.6 ps and hold +22.5 / +13.7 / +5.0 ps at SS /
+TT / FF in the functional mode, and hold +11.3 / +9.9 / +5.0 ps in shift,
+in its whole sign-off. Its clock report is within every limit at SS, TT
+and FF: trunk spread 18.3 / 9.3 / 18.6 ps, insertion 349.5 ps at the
+latest top register at SS, skew 46.6 ps within the top and 95.2 ps between
+top and partitions at SS. The trunk reaches the sequencer's gate at
+200.9 ps at SS, over the budget of 190 ps in doc/plan.rst.
+
 Project checks
 --------------
 

@@ -66,22 +66,24 @@ Latency of core_clk
 
 A chip register that exchanges data with the result or scan ports needs
 its clock at about the insertion of ``core_clk`` from the pin to the
-block's registers. The release
-figures come from the clock report of the hand-off
-(``build/handoff/llanidloes_rld/llanidloes_rld.clocks.txt``). The right-hand
-column holds the figures of the first routed top, before its ECO stages,
-from the clock report in runs/llanidloes_rld_signoff.rst.
+block's registers. The figures below come from the clock report of the
+routed top with its ECO stages, built by the flow of commit e36cbfd
+(``scripts/clock_report.py`` on ``6_final`` with its SPEF,
+runs/llanidloes_rld_clock_third.rst); ``make handoff`` writes the same
+report for the hand-off (``build/handoff/llanidloes_rld/llanidloes_rld.clocks.txt``).
+The right-hand column holds the figures of the first routed top, before its
+ECO stages (runs/llanidloes_rld_signoff.rst).
 
 ============================================= ====== ====== ====== ============================
 figure (ps)                                   SS     TT     FF     first routed top, SS/TT/FF
 ============================================= ====== ====== ====== ============================
-trunk spread at the 14 gate inputs                                 19.6 / 17.9 / 16.7
-top registers and SRAM clock pins, earliest
-top registers and SRAM clock pins, latest                          530.0 / 411.7 / 343.5
-partition flops, earliest
-partition flops, latest                                            472.2 / 350.7 / 284.5
-skew within the top                                                92.2 / 85.7 / 89.6
-skew between top and partition flops                               39.9 / 28.0 / 21.8
+trunk spread at the 14 gate inputs            18.3   9.3    18.6   19.6 / 17.9 / 16.7
+top registers and SRAM clock pins, earliest   302.9  229.0  180.6
+top registers and SRAM clock pins, latest     349.5  280.8  244.5  530.0 / 411.7 / 343.5
+partition flops, earliest                     356.8  269.1  219.5
+partition flops, latest                       398.0  310.0  260.4  472.2 / 350.7 / 284.5
+skew within the top                           46.6   51.8   63.9   92.2 / 85.7 / 89.6
+skew between top and partition flops          95.2   81.0   79.8   39.9 / 28.0 / 21.8
 ============================================= ====== ====== ====== ============================
 
 The partition adds 192, 140 and 110 ps at SS, TT and FF from its own
@@ -314,14 +316,6 @@ figure and cause. The keys at the time of writing are the following.
 ==================================================== ==========================================================
 key                                                  open item
 ==================================================== ==========================================================
-``top_clock_insertion``                              insertion at the top's registers over 350 ps
-``top_clock_skew``                                   skew within the top over 80 ps
-``top_trunk_spread``                                 trunk arrivals at the 14 gates more than 20 ps apart
+``llanidloes_rld:clocks:slew/*/TT``                  clock-pin slew at TT over 60 ps on one leaf of bank 6
 ``flat_timing``                                      flat timing with violations or off the levels' own figures
-``llanidloes_rld:slack:setup/func/SS``               setup at SS
-``llanidloes_rld:slack:hold/func/*``                 functional hold
-``llanidloes_rld:slack:hold/shift/*``                hold in shift
-``llanidloes_rld:electrical:slew/*``                 slew at two clock roots' inputs
-``llanidloes_rld:clocks:slew/*/TT``                  clock-pin slew at TT
-``llanidloes_rld:clocks:port_skew/func/SS/core_clk`` a port register's clock against the mean arrival
 ==================================================== ==========================================================

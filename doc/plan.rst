@@ -355,6 +355,28 @@ The budget stands. The tree is built to it as follows:
   sequencer and gate control, since its register bus reaches every unit,
   while its ``ring_clk`` side stays at the west pins.
 
+Routed top with its ECO stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third clock attempt (runs/llanidloes_rld_clock_third.rst, flow of
+commit e36cbfd) meets every limit of the table above at SS, TT and FF on the
+final top, with the trunk balanced and trimmed on the extracted top by
+threshold-voltage steps. It does not keep to the trunk budget: the trunk
+reaches the gates at 182 to 201 ps at SS, and the trees below them are
+shorter than the 150 ps allowed, so the insertion limit holds with 0.5 ps
+to spare.
+
+====================================== ============ ==================
+figure at SS                           limit        final top
+====================================== ============ ==================
+trunk arrival at the gates             190 ps       182.6 to 200.9 ps
+trunk spread at the 14 gates           20 ps        18.3 ps
+insertion at the latest top flop       350 ps       349.5 ps
+skew within the top                    80 ps        46.6 ps
+insertion at the latest partition flop 595 ps       398.0 ps
+skew between top and partition flops   100 ps       95.2 ps
+====================================== ============ ==================
+
 Floorplan and sizes
 -------------------
 

@@ -169,3 +169,103 @@ its own, that version reached 15.8 ps at SS and 16.7 ps at FF (earliest
 arrivals) and a latest register of 351.9 ps, in the solver's region, whose
 trunk branch (SLVT ``BUFx24``) and tree (SLVT) cannot step faster. The
 hold repair after the trim now keeps the 5 ps margin of the hold stages.
+
+Electrical stage again and the final top (commit e36cbfd)
+--------------------------------------------------------
+
+``make final-top THREADS=4 ROUTE_THREADS=10`` ran ``6_3_eco_electrical``
+again from ``6_2_eco_shift``, then the final database and the GDS. The
+trim, first in the session on the extracted parasitics, stepped seven
+buffers (the sequencer's branch, banks 3 and 4 branches slower; the
+sequencer's post-gate cell, bank 7's branch, bank 6's and the sequencer's
+delay cells faster) and ended at a trunk spread of 18.3 ps at SS, 16.9 ps at
+FF (earliest arrivals) and a latest register of 349.2 ps. Then 55 slew
+violations (82 buffers in 50 nets), setup at SS from -11.7 to +2.5 ps, and
+hold again with 4 buffers to +5.1 ps; 91 new or resized cells, 150 nets
+routed again, 0 violations after 36.6 minutes (the whole sign-off of the
+earlier top ran beside it). The flow's own final timing on the extracted
+top: setup +19.3 ps at SS (TNS 0), hold +22.5 / +5.0 ps at SS / FF.
+
+Clock report of ``6_final`` (``scripts/clock_report.py --stages``):
+
+=========================================== ======== ======= ======= =======
+figure                                      limit    SS      TT      FF
+=========================================== ======== ======= ======= =======
+trunk arrival at the 14 gate inputs         190 ps   182-201 .       .
+trunk spread                                20 ps    18.3    9.3     18.6
+insertion, top flops and SRAM clock pins    350 ps   349.5   280.8   244.5
+insertion, partition flops                  595 ps   398.0   310.0   260.4
+skew within the top                         80 ps    46.6    51.8    63.9
+skew between top and partition flops        100 ps   95.2    81.0    79.8
+core_clk flops behind a regional gate       95%      99.65%  .       .
+=========================================== ======== ======= ======= =======
+
+Every figure of the clock report is within its limit at every corner. The
+trunk reaches the sequencer's gate at 200.9 ps, over the 190 ps of the
+budget in doc/plan.rst, which the report prints but does not judge; the
+regions' trees are shorter than that budget allows, and the insertion limit
+holds.
+
+Clock-pin slew at TT (the project's query of ``6_final`` with its SPEF): 25
+pins above 50 ps, the worst 88.6 ps on one leaf of bank 6
+(``clknet_leaf_10_bank_clk[6]``, 32 sinks with an SRAM clock pin, SLVT
+``BUFx16f``). The same leaf read 58.5 ps on ``5_3_fill``; its extracted
+wire capacitance is the same in both (6.0 fF), and the cause of the rise
+was not found in this session.
+
+Sign-off of the final top
+-------------------------
+
+``signoff run signoff/llanidloes_rld.toml --record`` at a8bc478 on the top
+of e36cbfd, with the committed hand-off views (``make handoff``,
+``make handoff-views``)::
+
+   SIGNOFF OPEN llanidloes_rld (not signed off): 29 passed; open: clocks;
+   not applicable: frozen, antenna, faults, record
+   OPEN  clocks       11 of 13 items passed
+         fail slew/func/TT: 88.626 ps (at most 60), u_bank6/u_pipeline1.fetch_word[4]$_DFF_P_/CLK; 8 of 13463 pins over
+         fail slew/shift/TT: the same pins
+
+================================ ============================================
+item                             figure
+================================ ============================================
+setup func SS / TT / FF          +17.1 / +113.0 / +148.6 ps
+hold func SS / TT / FF           +22.5 / +13.7 / +5.0 ps
+setup shift SS / TT / FF         +4,466.8 / +4,518.0 / +4,549.6 ps
+hold shift SS / TT / FF          +11.3 / +9.9 / +5.0 ps
+electrical                       13 of 13 items pass (slew, capacitance)
+rebuilt                          4 of 4 (the top's LEF and three Liberty views)
+static drop                      1.27% (8.89 mV) at 109.4 mW
+DRC; LVS                         0 beyond 127,772 stock markers; pass
+coverage; mutants                99.7% / 99.4%; 90% (27 of 30), control 100%
+cells                            89,451 synthesized, 83,927 logic
+================================ ============================================
+
+The mutant survivors are those of runs/llanidloes_rld_closure.rst under new
+numbers: 18 (bank 2's gated clock inverted) and 23 (bank 4's enable stuck
+at 1), which ``scripts/gate_check.sh`` kills, and 22 (the log2 exponent
+offset), whose effect cancels in the log difference.
+
+The partition's whole sign-off at a8bc478 (``signoff run
+signoff/rld_channel.toml --record``): ``SIGNOFF PASS rld_channel``, 28
+passed, its committed views rebuilt and equal, figures as in
+runs/rld_channel_scan_entry.rst.
+
+Project checks (``make project-checks`` on the final databases): clock
+report, level metrics of both levels (top 0.537 of the plan's 0.52 within
+0.02, partition 0.578; SLVT 569 cells, 0.6%), scan shift of every chain of
+both levels (24 of 24 at the top), four-state reset and the clock gate
+check pass; flat timing fails 6 of 24 checks:
+
+================================================ ========== ===========
+flat timing check                                flat       levels
+================================================ ========== ===========
+setup func SS, res_ready into the result reg.    -3.8 ps    +15.6 ps
+hold func SS / FF, ring_out_* output ports       -15.8/-24.2 +34.5/+12.4
+hold func FF, ring master into partition 0       -7.5 ps    +5.0 ps
+setup shift SS / FF inside the partitions        7.5 / 15.0 ps less flat than alone
+================================================ ========== ===========
+
+The port paths take their reference differently in the flat run and in
+sign-off; the ring path into partition 0 is 12.5 ps worse flat than with
+the partition's timing view, and its cause was not found in this session.

@@ -31,6 +31,12 @@ llanidloes_rld_clock_budget.rst top        69bb65a   clock     +3.7   0         
 llanidloes_rld_clock_budget.rst top        69bb65a   glob. rt. -3.8   -7.4          +4.4/-18.4  0     .            .
 llanidloes_rld_closure.rst      top        69bb65a   routed    -19.0  -36.7         -44.1/-33.6 0     0            .
 llanidloes_rld_closure.rst      top        1fd07f2   sign-off  -19.0  -36.7         -38.2/-29.5 0     0            12,857
+llanidloes_rld_clock_third.rst  top        a6f6008   clock     -3.5   -3.5          +18.8/+6.0  .     .            .
+llanidloes_rld_clock_third.rst  top        a6f6008   glob. rt. -2.1   -2.1          +18.2/-0.9  0     .            .
+llanidloes_rld_clock_third.rst  top        a6f6008   routed    -16.1  -47.6         -2.7/-18.5  0     0            .
+llanidloes_rld_clock_third.rst  top        52fafd9   sign-off  +14.5  0             -1.8 FF     0     0            12,895
+llanidloes_rld_clock_third.rst  top        e36cbfd   final     +19.3  0             +22.5/+5.0  0     0            .
+llanidloes_rld_clock_third.rst  top        a8bc478   sign-off  +17.1  0             +22.5/+5.0  0     0            12,895
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
