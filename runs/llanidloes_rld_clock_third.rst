@@ -97,9 +97,13 @@ core_clk flops behind a regional gate       95%      99.65%  .       .       99.
 =========================================== ======== ======= ======= ======= ===============
 
 Bank 6 sets the insertion (350.4 ps, trunk 193.5 ps, the latest
-endpoint). The largest clock-pin slew at TT is 58.5 ps (bank 6's leaf 10),
-23 pins above 50 ps; the ring tree's root input reads 187.1 ps at TT
-(``ring_clk_drive`` beside the mux, 13.5 ps at its output).
+endpoint). The ring tree's root input reads 187.1 ps at TT
+(``ring_clk_drive`` beside the mux, 13.5 ps at its output). A query over
+all register clock pins at TT listed 58.5 ps as the largest clock-pin slew
+on this database. That figure does not hold: timed on its own, one pin of
+bank 6's leaf 10 reads 88.6 ps on the same database, the figure sign-off
+gives on the final top (see below); why the two queries differed was not
+found.
 
 Trunk balance in the functional ECO
 -----------------------------------
@@ -208,10 +212,11 @@ holds.
 
 Clock-pin slew at TT (the project's query of ``6_final`` with its SPEF): 25
 pins above 50 ps, the worst 88.6 ps on one leaf of bank 6
-(``clknet_leaf_10_bank_clk[6]``, 32 sinks with an SRAM clock pin, SLVT
-``BUFx16f``). The same leaf read 58.5 ps on ``5_3_fill``; its extracted
-wire capacitance is the same in both (6.0 fF), and the cause of the rise
-was not found in this session.
+(``clknet_leaf_10_bank_clk[6]``, 31 sinks with an SRAM clock pin, SLVT
+``BUFx16f`` with 20.7 ps at its output, 42 to 46 fF on the net). The same
+pin reads 88.6 ps on ``5_3_fill`` when timed on its own, so the ECO stages
+did not cause it; why one end of that net is so slow was not found in this
+session.
 
 Sign-off of the final top
 -------------------------
