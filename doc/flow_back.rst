@@ -174,17 +174,21 @@ Such a swap keeps the footprint and the pins, so no net is routed again.
 The fast corner's figure there is the earliest arrival of the session,
 since the timer's pin properties take no corner.
 
-The electrical stage loads SS and FF and, after its slew repair, trims
-the clock (``clock_trim.tcl``): a local search that steps one trunk or
-region buffer at a time along the same ladder, on whichever of three
-figures lies furthest beyond its limit (the trunk spread at SS, 20 ps; the
-trunk spread at FF, held to 17 ps because the session reads the earliest
-arrivals there, which gave 19.6 ps where the clock report gave 21.9 ps; the
-latest register or SRAM clock pin below any gate at SS, 350 ps), and keeps
-a step only if the largest share falls. A region's own delay cells after
-its gate step before its trunk buffers, since they move its registers and
-not the trunk. Setup is then repaired at SS and hold again at SS and FF
-with no margin, since the trim moves clock arrivals by a few picoseconds
+The electrical stage loads SS and FF and first trims the clock
+(``clock_trim.tcl``), on the extracted parasitics before any net changes:
+a local search that steps one trunk or region buffer at a time along the
+same ladder, on the figures beyond their limits (the trunk spread at SS,
+20 ps; the trunk spread at FF, held to 17 ps because the session reads the
+earliest arrivals there, which gave 19.6 ps where the clock report gave
+21.9 ps; the latest register or SRAM clock pin below each gate at SS,
+349 ps, 1 ps under the plan's limit), and keeps a step only if the sum of
+the excesses falls. A region's own delay cells after its gate may step
+before its trunk buffers, since they move its registers and not the trunk.
+Run after the slew repair instead, the trim judged the repaired nets by
+estimates, and its figures did not hold on the final database (18.3 ps and
+350.0 ps in the session, 25.0 ps and 353.1 ps after). Slew is then
+repaired, setup at SS, and hold again at SS and FF with the 5 ps margin of
+the hold stages, since the trim moves clock arrivals by a few picoseconds
 after the functional hold ECO.
 
 The shared procedures (``eco_common.tcl``) remove the fillers, open the
