@@ -125,6 +125,19 @@ better. It was not kept.
 ECO stages
 ----------
 
+Before this top was routed, the reworked ECO route was tried on the
+previous top's ``5_3_fill`` (scratch folder, 8 threads): the first run
+stopped at 40% of its first pass on the same pin as before
+(``u_bank7/slot_issued[6]$_SDFF_PN0_/SE``), even with new cells a site
+apart; the second run, with that flop's nets rerouted too, passed that
+point, ended its first pass with 364 violations and was at 250 in its
+second when it was stopped by hand: with the top's own detailed route
+beside it, the two routers (24 and 23 GB) had filled the machine's 47 GB.
+A detailed route in a fresh session of the routed partition with the wires
+of 50 nets removed started over on every net (track assignment of all
+wires, violations rising in its first pass), so a fresh session is not a
+way to finish an ECO route.
+
 Functional hold (``6_1_eco_func``, 10 threads): trunk balance as above;
 hold at SS / FF from -13.1 ps (TNS -218.5 ps) to +5.1 ps with 57 hold
 buffers (156 new or resized cells in all, 307 nets routed again); the
