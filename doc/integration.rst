@@ -193,7 +193,7 @@ The chip delivers the supply at the bumps. Below them the block may lose
 ============================== ================= ========================= ===============================
 level                          budget            measured                  record
 ============================== ================= ========================= ===============================
-top, bumps to the cells and    2.5% (17.5 mV)    1.43% at 105.95 mW        runs/llanidloes_rld_signoff.rst
+top, bumps to the cells and    2.5% (17.5 mV)    1.27% at 109.4 mW         runs/llanidloes_rld_clock_third.rst
 partition supply pins
 partition, its pins to its     0.5% (3.5 mV)     0.16% at 3.00 mW          runs/rld_channel_signoff.rst
 cells
@@ -205,7 +205,7 @@ Power
 ============================== ============= ===============================================
 level                          power         record
 ============================== ============= ===============================================
-``llanidloes_rld``, whole      105.95 mW     runs/llanidloes_rld_signoff.rst, first routed
+``llanidloes_rld``, whole      109.4 mW      runs/llanidloes_rld_clock_third.rst, final
                                              top, sign-off's power check
 ``rld_channel``, each copy     3.00 mW       runs/rld_channel_signoff.rst, at the workload
 ============================== ============= ===============================================
