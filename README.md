@@ -45,8 +45,8 @@ release run is still to come.
 | top sign-off | SIGNOFF PASS | OPEN, 29 passed; open clocks (clock-pin slew at TT, pending) | whole sign-off at a8bc478 of the top built by the flow of e36cbfd; runs/llanidloes_rld_clock_third.rst |
 | top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | same |
 | top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | same |
-| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | `scripts/check_floorplan.py` on the placement of 7bc8cd1; `make project-checks` on the final top of e36cbfd |
-| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | `scripts/check_floorplan.py`, placement of 7bc8cd1 |
+| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | `scripts/check_floorplan.py` on the placement of 7bc8cd1 (runs/llanidloes_rld_closure.rst); `make project-checks` on the final top of e36cbfd |
+| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | `scripts/check_floorplan.py`, placement of 7bc8cd1 (runs/llanidloes_rld_closure.rst) |
 | scan shift, routed netlists | every chain | 24 of 24 chains | `make project-checks` on the final top of e36cbfd |
 | top setup at SS, placed / after the tree / global route / extracted before the ECOs | >= 0 | +6.2 / -3.5 / -2.1 / -16.1 ps | runs/llanidloes_rld_clock_third.rst; placement 7bc8cd1, later stages a6f6008 |
 | top setup SS / TT / FF, func | >= 0 | +17.1 / +113.0 / +148.6 ps | sign-off of the top of e36cbfd, a8bc478 |
