@@ -26,8 +26,12 @@ route-top: $(TOP_BUILD)/5_2_route.odb
 final-top: $(TOP_BUILD)/6_final.gds
 
 # As in flow/llanidloes_rld.mk, a stage depends on a stamp of its inputs'
-# hashes, which is rewritten only when they change.
-top-back-inputs:
+# hashes, which is rewritten only when they change. Every stamp from the
+# tree on hashes the routed partition's views, so they are built first: in
+# a parallel make from an empty build folder, the top's placement (on the
+# placed partition's views) ended before the partition's route, and the
+# tree's stamp found no routed view.
+top-back-inputs: $(TOP_ROUTED_VIEWS)
 
 define top_back_openroad
 	@mkdir -p $(TOP_BUILD)/logs
