@@ -33,7 +33,85 @@ source [file join [file dirname [info script]] trunk_balance.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 clock_trim
 
+set clock_nets {}
 eco_begin
+
+# SRAM clock pins behind a buffer of their own
+# The tree step hangs each SRAM's clock pin (25 fF) on the nearest leaf of
+# its bank's tree. Where the router takes that leaf's wire along M2 and M3
+# past the registers to the pin at the macro's edge, the registers ahead of
+# the pin see its load through up to 1.2 kohm: on bank 6 the clock pins of
+# that leaf read 88.6 ps of slew at TT (limit 60 ps; sign-off of the top
+# in runs/llanidloes_rld_clock_third.rst) with 20.7 ps at the
+# leaf's output. Each SRAM's pin therefore gets a buffer beside it, fed
+# from the leaf buffer's own input net, so the registers' leaf no longer
+# carries the pin. Its size is chosen so that the pin's clock arrival at
+# SS stays closest to what it was on the extracted top, since the read and
+# address paths of the banks were closed against it.
+set sram_buffer_masters {}
+foreach flavour [list $clock_flavour L] {
+  foreach size {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    set master ${size}_ASAP7_75t_$flavour
+    if {[[ord::get_db] findMaster $master] ne "NULL"} {
+      lappend sram_buffer_masters $master
+    }
+  }
+}
+set_propagated_clock [all_clocks]
+set sram_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set leaf [$iterm getNet]
+  set driver ""
+  set sinks 0
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $sinks < 2} {
+    continue
+  }
+  set pin "[$inst getName]/clk"
+  set before [get_property [get_pins $pin] arrival_max_rise]
+  set before_slew [get_property [get_pins $pin] slew_max]
+  set feed [[$driver findITerm A] getNet]
+  set name sram_clock_buffer_$sram_index
+  incr sram_index
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}]
+  if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$box xMax] + 2 * [$block getDbUnitsPerMicron]}]
+  }
+  $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  lappend clock_nets $leaf
+  set best ""
+  foreach master $sram_buffer_masters {
+    replace_cell $name $master
+    set after [get_property [get_pins $pin] arrival_max_rise]
+    if {$best eq "" || abs($after - $before) < $best_gap} {
+      set best $master
+      set best_gap [expr {abs($after - $before)}]
+      set best_after $after
+    }
+  }
+  replace_cell $name $best
+  puts [format "%s: own clock buffer %s off the leaf of %s (%d other sinks), SS arrival %.1f ps, estimated %.1f ps with it; slew at SS before %.1f ps" \
+    [$inst getName] $best [$driver getName] [expr {$sinks - 1}] $before $best_after $before_slew]
+}
 
 # post-gate pads of regions over the insertion limit
 # The tree's step padded a region after its gate where the placement
@@ -58,7 +136,6 @@ proc tree_registers {net} {
   }
   return $registers
 }
-set clock_nets {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
