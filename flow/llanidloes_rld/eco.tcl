@@ -60,6 +60,10 @@ if {$mode eq "func"} {
 
 # hold repair
 eco_begin
+set sram_leaves {}
+if {$mode eq "func"} {
+  set sram_leaves [sram_clock_buffers]
+}
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 report_checks -path_delay min -format end -group_path_count 20 > ${prefix}_hold_after.rpt
@@ -67,4 +71,4 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
 
-eco_route $mode $prefix {} $::env(ECO_TARGET)
+eco_route $mode $prefix $sram_leaves $::env(ECO_TARGET)

@@ -150,3 +150,67 @@ proc eco_route {mode prefix extra_nets target} {
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
   write_spef [file rootname $target].spef
 }
+
+# SRAM clock pins behind a buffer of their own
+# The tree step hangs each SRAM's clock pin (25 fF) on the nearest leaf of
+# its bank's tree. Where the router takes that leaf's wire along M2 and M3
+# past the registers to the pin at the macro's edge, the registers ahead of
+# the pin see its load through up to 1.2 kohm: on bank 6 the clock pins of
+# that leaf read 88.6 ps of slew at TT against a limit of 60 ps, with
+# 20.7 ps at the leaf's output (runs/llanidloes_rld_sram_clock.rst). Each
+# SRAM's pin therefore gets a SLVT BUFx8 beside it, fed from the leaf
+# buffer's own input net, so the registers' leaf no longer carries the pin
+# and the pin's arrival stays near its leaf's registers. The functional
+# ECO inserts them ahead of its hold repair, so that the shift and
+# electrical ECO stages time them, with the SRAMs' read and address paths,
+# on extracted wires and repair what they move. Returns the leaf nets,
+# whose wires still reach the SRAM pins and are routed again.
+proc sram_clock_buffers {} {
+  global sram_master clock_flavour
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$clock_flavour]
+  set leaves {}
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set leaf [$iterm getNet]
+    set driver ""
+    set sinks 0
+    foreach other [$leaf getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $sinks < 2} {
+      puts "[$inst getName]: clock pin left on [$leaf getName]"
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    set name sram_clock_buffer_$index
+    incr index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    set box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set x [expr {[$box xMin] - [$master getWidth] - 2 * $dbu}]
+    if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lappend leaves $leaf
+    puts [format "%s: clock pin behind %s, off the leaf of %s (%d other sinks)" \
+      [$inst getName] $name [$driver getName] [expr {$sinks - 1}]]
+  }
+  return $leaves
+}

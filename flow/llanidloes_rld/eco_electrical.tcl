@@ -33,103 +33,7 @@ source [file join [file dirname [info script]] trunk_balance.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 clock_trim
 
-set clock_nets {}
 eco_begin
-
-# SRAM clock pins behind a buffer of their own
-# The tree step hangs each SRAM's clock pin (25 fF) on the nearest leaf of
-# its bank's tree. Where the router takes that leaf's wire along M2 and M3
-# past the registers to the pin at the macro's edge, the registers ahead of
-# the pin see its load through up to 1.2 kohm: on bank 6 the clock pins of
-# that leaf read 88.6 ps of slew at TT (limit 60 ps; sign-off of the top
-# in runs/llanidloes_rld_clock_third.rst) with 20.7 ps at the leaf's
-# output. Each SRAM's pin therefore gets a buffer beside it, fed from the
-# leaf buffer's own input net, so the registers' leaf no longer carries
-# the pin.
-#
-# The pin's clock arrival is kept near what it was on the extracted top,
-# since the banks' read and address paths were closed against it. Sizes
-# matched here, on nets that have no wires yet, came out 10 to 14 ps late
-# once routed (insertion 361.2 ps at SS, hold -4.2 ps at FF into an SRAM
-# address), so every buffer is a BUFx8 here, and its threshold-voltage
-# flavour (R, L or SLVT, one footprint) is chosen after the route on the
-# extracted wires (sram_buffer_flavours), which needs no new routing.
-set_propagated_clock [all_clocks]
-set sram_buffers [dict create]
-set sram_index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  set leaf [$iterm getNet]
-  set driver ""
-  set sinks 0
-  foreach other [$leaf getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    } else {
-      incr sinks
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $sinks < 2} {
-    continue
-  }
-  set pin "[$inst getName]/clk"
-  set late [get_property [get_pins $pin] arrival_max_rise]
-  set early [get_property [get_pins $pin] arrival_min_rise]
-  set feed [[$driver findITerm A] getNet]
-  set name sram_clock_buffer_$sram_index
-  incr sram_index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  set box [$iterm getBBox]
-  set macro_box [$inst getBBox]
-  set x [expr {[$box xMin] - [[$buffer getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}]
-  if {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$box xMax] + 2 * [$block getDbUnitsPerMicron]}]
-  }
-  $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  lappend clock_nets $leaf
-  dict set sram_buffers $name [list $pin $late $early]
-  puts [format "%s: own clock buffer %s off the leaf of %s (%d other sinks); arrival before %.1f ps at SS, %.1f ps at FF" \
-    [$inst getName] $name [$driver getName] [expr {$sinks - 1}] $late $early]
-}
-
-# After the route: each SRAM buffer takes the flavour whose arrival at its
-# pin, on the extracted wires, lies closest to the arrival before, at SS
-# (latest) and FF (earliest) alike. A flavour swap keeps the footprint and
-# the pins, so the routing and the parasitics stand.
-proc sram_buffer_flavours {sram_buffers target} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $target].spef
-  }
-  dict for {name item} $sram_buffers {
-    lassign $item pin late early
-    set best ""
-    foreach flavour {R L SL} {
-      replace_cell $name BUFx8_ASAP7_75t_$flavour
-      set late_after [get_property [get_pins $pin] arrival_max_rise]
-      set early_after [get_property [get_pins $pin] arrival_min_rise]
-      set gap [expr {max(abs($late_after - $late), abs($early_after - $early))}]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $flavour
-        set best_gap $gap
-        set best_late $late_after
-        set best_early $early_after
-      }
-    }
-    replace_cell $name BUFx8_ASAP7_75t_$best
-    puts [format "%s: BUFx8 %s, arrival %.1f ps at SS (was %.1f), %.1f ps at FF (was %.1f)" \
-      $name $best $best_late $late $best_early $early]
-  }
-  write_db $target
-}
 
 # post-gate pads of regions over the insertion limit
 # The tree's step padded a region after its gate where the placement
@@ -154,6 +58,7 @@ proc tree_registers {net} {
   }
   return $registers
 }
+set clock_nets {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -210,4 +115,3 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 eco_route $mode $prefix $clock_nets $::env(ECO_TARGET)
-sram_buffer_flavours $sram_buffers $::env(ECO_TARGET)
