@@ -37,6 +37,12 @@ stream-out       ``gds.py``               ``6_final.gds``                    DEF
 ``ROUTE_THREADS`` (default 12) sets the detailed router's threads and is
 recorded in its stamp. The other stages use ``THREADS`` (default 4).
 
+The top's placement runs on the placed partition's views, and every stage
+from the tree on on its routed views; the stamps of those stages depend on
+the routed views through ``top-back-inputs``. Without that dependency a
+parallel make from an empty build folder reached the tree's stamp while the
+partition was still being routed and stopped on the missing view.
+
 Clock trunk
 -----------
 
@@ -173,6 +179,20 @@ step that puts an endpoint more than 4 ps past that arrival is taken back.
 Such a swap keeps the footprint and the pins, so no net is routed again.
 The fast corner's figure there is the earliest arrival of the session,
 since the timer's pin properties take no corner.
+
+After the trunk balance, the functional stage puts each SRAM's clock pin
+behind a SLVT ``BUFx8`` of its own, placed 2 um beside the pin and fed
+from the input net of the leaf buffer that drove the pin, and routes the
+leaf again without it (``sram_clock_buffers`` in ``eco_common.tcl``). The
+tree step hangs each SRAM on its nearest leaf; on the top of e36cbfd the
+router took one such leaf along M2 and M3 past its registers to the pin,
+and the pin's 25 fF behind about 1 kohm gave those registers 88.6 ps of
+slew at TT against 60 (runs/llanidloes_rld_sram_clock.rst). Inserted in
+this stage, the buffers are timed on extracted wires by the shift and
+electrical stages, which trim the clock and repair setup and hold with
+them in place; inserted in the electrical stage instead, whose repairs ran
+before the new nets had wires, they left -2.1 to -4.2 ps of hold at FF
+into an SRAM address and up to 361.2 ps of insertion at SS.
 
 The electrical stage loads SS and FF and first trims the clock
 (``clock_trim.tcl``), on the extracted parasitics before any net changes:
