@@ -281,6 +281,25 @@ at 0. They do not time the shift mode, which is analysed on the netlists,
 the SPEF and the shift SDC.
 The top's models read the partition's model of the same corner.
 
+The partition's models give each input's setup and hold against its clock
+pin as one number: OpenSTA's ``write_timing_model`` writes scalar
+constraints, computed with the ideal edge that the partition alone sees at
+its clock pins. At the top the edge is slower and differs by copy: on the
+top of e36cbfd a hierarchical timing session at FF read 10.9 to 57.4 ps of
+slew at the four ``ring_clk`` pins, 11.4 to 31.4 ps at the ``core_clk``
+pins and 7.9 ps at the ``ev_clk`` pins (47.7 to 62.4 ps at SS). A slower
+edge delays the partition's own clock tree, which the model cannot show:
+for ``ring_in_valid`` of ``u_channel0`` the model's hold constraint at FF
+is 14.9 ps, while flat timing of the same paths gives 28.9 ps (149.7 ps
+of clock from the pin to the register and 4.6 ps of hold, against 125.4 ps
+of data from the pin), so the ring master's ``out_valid`` into that node
+reads +5.0 ps of hold with the model and -7.5 ps flat (``make
+project-checks``, runs/llanidloes_rld_clock_third.rst). A chip flow that
+times the block through the partition's models therefore misses that
+hold. The project's flat timing check (``make flat-timing``) shows it;
+sign-off times the top through the models. The item stands open in
+``signoff/pending`` under ``flat_timing``.
+
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow that reads them must provide that file, or
 replace the reference with the insertion given above.
