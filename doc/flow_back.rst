@@ -277,6 +277,13 @@ latest top register at SS, skew 46.6 ps within the top and 95.2 ps between
 top and partitions at SS. The trunk reaches the sequencer's gate at
 200.9 ps at SS, over the budget of 190 ps in doc/plan.rst.
 
+The release build (one ``make signoff`` from an empty build folder, flow of
+commit 00292eb, runs/llanidloes_rld_release.rst) reads setup +16.9 /
++111.8 / +148.2 ps and hold +22.0 / +13.7 / +4.7 ps at SS / TT / FF in
+both modes, and 34.8 ps of clock-pin slew at TT, with the SRAM clock
+buffers in place. Its clock report passes every limit but the insertion at
+SS, 350.1 ps at the solver's latest register (runs/clock_report.rst).
+
 Project checks
 --------------
 

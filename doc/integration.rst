@@ -67,23 +67,23 @@ Latency of core_clk
 A chip register that exchanges data with the result or scan ports needs
 its clock at about the insertion of ``core_clk`` from the pin to the
 block's registers. The figures below come from the clock report of the
-routed top with its ECO stages, built by the flow of commit e36cbfd
-(``scripts/clock_report.py`` on ``6_final`` with its SPEF,
-runs/llanidloes_rld_clock_third.rst); ``make handoff`` writes the same
-report for the hand-off (``build/handoff/llanidloes_rld/llanidloes_rld.clocks.txt``).
+release build (flow of commit 00292eb, runs/llanidloes_rld_release.rst),
+which ``make handoff`` writes with ``scripts/clock_report.py`` on
+``6_final`` and its SPEF (``build/handoff/llanidloes_rld/llanidloes_rld.clocks.txt``,
+committed as runs/clock_report.rst).
 The right-hand column holds the figures of the first routed top, before its
 ECO stages (runs/llanidloes_rld_signoff.rst).
 
 ============================================= ====== ====== ====== ============================
 figure (ps)                                   SS     TT     FF     first routed top, SS/TT/FF
 ============================================= ====== ====== ====== ============================
-trunk spread at the 14 gate inputs            18.3   9.3    18.6   19.6 / 17.9 / 16.7
-top registers and SRAM clock pins, earliest   302.9  229.0  180.6
-top registers and SRAM clock pins, latest     349.5  280.8  244.5  530.0 / 411.7 / 343.5
-partition flops, earliest                     356.8  269.1  219.5
-partition flops, latest                       398.0  310.0  260.4  472.2 / 350.7 / 284.5
-skew within the top                           46.6   51.8   63.9   92.2 / 85.7 / 89.6
-skew between top and partition flops          95.2   81.0   79.8   39.9 / 28.0 / 21.8
+trunk spread at the 14 gate inputs            19.8   9.4    19.1   19.6 / 17.9 / 16.7
+top registers and SRAM clock pins, earliest   308.6  229.1  180.6
+top registers and SRAM clock pins, latest     350.1  281.6  245.0  530.0 / 411.7 / 343.5
+partition flops, earliest                     357.7  269.2  219.5
+partition flops, latest                       398.2  310.2  260.6  472.2 / 350.7 / 284.5
+skew within the top                           41.5   52.5   64.4   92.2 / 85.7 / 89.6
+skew between top and partition flops          89.6   81.1   80.0   39.9 / 28.0 / 21.8
 ============================================= ====== ====== ====== ============================
 
 The partition adds 192, 140 and 110 ps at SS, TT and FF from its own
@@ -193,7 +193,7 @@ The chip delivers the supply at the bumps. Below them the block may lose
 ============================== ================= ========================= ===============================
 level                          budget            measured                  record
 ============================== ================= ========================= ===============================
-top, bumps to the cells and    2.5% (17.5 mV)    1.27% at 109.4 mW         runs/llanidloes_rld_clock_third.rst
+top, bumps to the cells and    2.5% (17.5 mV)    1.27% at 109.5 mW         runs/llanidloes_rld_release.rst
 partition supply pins
 partition, its pins to its     0.5% (3.5 mV)     0.16% at 3.00 mW          runs/rld_channel_signoff.rst
 cells
@@ -205,8 +205,8 @@ Power
 ============================== ============= ===============================================
 level                          power         record
 ============================== ============= ===============================================
-``llanidloes_rld``, whole      109.4 mW      runs/llanidloes_rld_clock_third.rst, final
-                                             top, sign-off's power check
+``llanidloes_rld``, whole      109.5 mW      runs/llanidloes_rld_release.rst, release
+                                             build, sign-off's power check
 ``rld_channel``, each copy     3.00 mW       runs/rld_channel_signoff.rst, at the workload
 ============================== ============= ===============================================
 
@@ -297,8 +297,11 @@ reads +5.0 ps of hold with the model and -7.5 ps flat (``make
 project-checks``, runs/llanidloes_rld_clock_third.rst). A chip flow that
 times the block through the partition's models therefore misses that
 hold. The project's flat timing check (``make flat-timing``) shows it;
-sign-off times the top through the models. The item stands open in
-``signoff/pending`` under ``flat_timing``.
+sign-off times the top through the models. In the release build the top's
+own paths, those into the partitions among them, read the same hold flat
+and with the models (+22.0 and +4.7 ps at SS and FF), but the models'
+limit stands, and the item stays open in ``signoff/pending`` under
+``flat_timing``.
 
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow that reads them must provide that file, or
@@ -335,6 +338,7 @@ figure and cause. The keys at the time of writing are the following.
 ==================================================== ==========================================================
 key                                                  open item
 ==================================================== ==========================================================
-``llanidloes_rld:clocks:slew/*/TT``                  clock-pin slew at TT over 60 ps on one leaf of bank 6
+``top_clock_insertion``                              350.1 ps of insertion at SS at the solver's latest register,
+                                                     against 350 ps
 ``flat_timing``                                      flat timing with violations or off the levels' own figures
 ==================================================== ==========================================================

@@ -359,23 +359,25 @@ Routed top with its ECO stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The third clock attempt (runs/llanidloes_rld_clock_third.rst, flow of
-commit e36cbfd) meets every limit of the table above at SS, TT and FF on the
+commit e36cbfd) met every limit of the table above at SS, TT and FF on its
 final top, with the trunk balanced and trimmed on the extracted top by
-threshold-voltage steps. It does not keep to the trunk budget: the trunk
-reaches the gates at 182 to 201 ps at SS, and the trees below them are
-shorter than the 150 ps allowed, so the insertion limit holds with 0.5 ps
-to spare.
+threshold-voltage steps, and 0.5 ps to spare on the insertion. The release
+build (flow of 00292eb, runs/llanidloes_rld_release.rst), whose tree ran
+at 4 threads and whose SRAM clock pins sit behind buffers of their own,
+misses the insertion by 0.1 ps at the solver's latest register. Neither
+keeps to the trunk budget: the trunk reaches the gates at 181 to 201 ps at
+SS, and the trees below them are shorter than the 150 ps allowed.
 
-====================================== ============ ==================
-figure at SS                           limit        final top
-====================================== ============ ==================
-trunk arrival at the gates             190 ps       182.6 to 200.9 ps
-trunk spread at the 14 gates           20 ps        18.3 ps
-insertion at the latest top flop       350 ps       349.5 ps
-skew within the top                    80 ps        46.6 ps
-insertion at the latest partition flop 595 ps       398.0 ps
-skew between top and partition flops   100 ps       95.2 ps
-====================================== ============ ==================
+====================================== ============ ================== ==================
+figure at SS                           limit        top of e36cbfd     release build
+====================================== ============ ================== ==================
+trunk arrival at the gates             190 ps       182.6 to 200.9 ps  181.0 to 200.8 ps
+trunk spread at the 14 gates           20 ps        18.3 ps            19.8 ps
+insertion at the latest top flop       350 ps       349.5 ps           350.1 ps
+skew within the top                    80 ps        46.6 ps            41.5 ps
+insertion at the latest partition flop 595 ps       398.0 ps           398.2 ps
+skew between top and partition flops   100 ps       95.2 ps            89.6 ps
+====================================== ============ ================== ==================
 
 Floorplan and sizes
 -------------------

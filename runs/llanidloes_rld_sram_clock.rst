@@ -48,9 +48,12 @@ The buffer's size and flavour were chosen among 20 masters so that the
 pin's SS arrival, timed with the new nets still without wires, stayed
 closest to the arrival before. The stage routed with 0 violations.
 
-- Worst register clock-pin slew at TT (sign-off's ``timing/func/TT``
-  tables): 58.2 ps, at ``u_channel3/ring_clk``; bank 6's leaf no longer
-  appears among the worst, ``u_bank6/u_sram1/u_macro/clk`` reads 42.8 ps.
+- Clock-pin slew at TT in sign-off's ``timing/func/TT`` tables: the
+  largest at any clock pin, partition and SRAM pins included, 58.2 ps at
+  ``u_channel3/ring_clk`` (a partition pin on the ring tree, which this
+  change does not touch); bank 6's leaf no longer appears among the
+  worst, and ``u_bank6/u_sram1/u_macro/clk`` reads 42.8 ps. The clocks
+  check itself was stopped before its end in this run.
 - Routed, every SRAM pin arrived 10 to 14 ps later than the match had
   estimated. Clock report at SS: insertion to top flops and SRAM pins
   361.2 ps (limit 350), bank 4's region 361.2 ps, skew within the top
@@ -78,11 +81,12 @@ and FF (earliest) alike. The route ended with 0 violations.
   arrival before at SS.
 - The finish step's own timing: setup +0.3 ps at SS, hold +18.4 ps at SS
   and -2.1 ps at FF.
-- Sign-off (parasitics, slack, clocks, electrical): hold -2.1 ps at FF in
-  both modes, from ``u_bank6/request_address[5]`` into
-  ``u_bank6/u_sram1``'s ``addr_in[4]`` (3 endpoints); electrical 13 of 13;
-  worst register clock-pin slew at TT 58.2 ps (``u_channel3/ring_clk``,
-  a partition's pin on the ring tree, not changed here).
+- Sign-off (parasitics, slack, clocks, electrical): setup +0.3 ps at SS;
+  hold -2.1 ps at FF in both modes, from ``u_bank6/request_address[5]``
+  into ``u_bank6/u_sram1``'s ``addr_in[4]`` (3 endpoints); electrical 13
+  of 13; clocks: register clock-pin slew at TT 34.0 ps (limit 60, 0 of
+  13,463 pins over), every item passed but the pending row of that slew,
+  under which nothing failed any more.
 - Clock report at SS: insertion 353.7 ps (limit 350), skew within the top
   50.8 ps; TT and FF within every limit.
 

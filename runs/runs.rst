@@ -37,6 +37,14 @@ llanidloes_rld_clock_third.rst  top        a6f6008   routed    -16.1  -47.6     
 llanidloes_rld_clock_third.rst  top        52fafd9   sign-off  +14.5  0             -1.8 FF     0     0            12,895
 llanidloes_rld_clock_third.rst  top        e36cbfd   final     +19.3  0             +22.5/+5.0  0     0            .
 llanidloes_rld_clock_third.rst  top        a8bc478   sign-off  +17.1  0             +22.5/+5.0  0     0            12,895
+llanidloes_rld_sram_clock.rst   top        6dc74bf   sign-off  +7.4   0             -4.2 FF     0     .            .
+llanidloes_rld_sram_clock.rst   top        b8455d9   sign-off  +0.3   0             -2.1 FF     0     .            .
+llanidloes_rld_release.rst      channel    00292eb   sign-off  +104.8 0             +28.1/+9.3  0     0            3,635
+llanidloes_rld_release.rst      top        00292eb   clock     -3.5   -3.5          +18.8/+6.0  .     .            .
+llanidloes_rld_release.rst      top        00292eb   glob. rt. -0.3   -0.3          +18.2/-5.6  0     .            .
+llanidloes_rld_release.rst      top        00292eb   routed    -18.5  -89.0         -2.1/-18.6  0     0            .
+llanidloes_rld_release.rst      top        00292eb   final     +20.3  0             +22.0/+4.7  0     0            .
+llanidloes_rld_release.rst      top        91a7f7e   sign-off  +16.9  0             +22.0/+4.7  0     0            12,893
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
