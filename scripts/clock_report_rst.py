@@ -11,6 +11,7 @@ no verdict line.
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 CORNERS = ("SS", "TT", "FF")
@@ -48,8 +49,8 @@ def main():
         "(``build/handoff/llanidloes_rld/llanidloes_rld.clocks.txt``); the report",
         "below is copied unchanged.",
         "",
-        f"- top: the final database of {args.run}, built by the flow of commit",
-        f"  {args.commit}",
+        *textwrap.wrap(f"- top: the final database of {args.run}, built by the flow of commit "
+                       f"{args.commit}", width=76, subsequent_indent="  "),
         "- command: ``scripts/clock_report.py --odb build/llanidloes_rld/6_final.odb",
         "  --spef build/llanidloes_rld/6_final.spef --channel-odb",
         "  build/rld_channel/6_final.odb --channel-spef build/rld_channel/6_final.spef",

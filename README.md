@@ -12,59 +12,65 @@ macros in eight accumulator banks.
 
 ![routed top with its ECO stages: partitions abreast on the south edge, SRAM pairs in the north band with each bank's logic in its channel and the strip below, the sequencer and the ring master's core side in the central gap, the solver in the south-east corner, the ring master's ring_clk side in the south-west, fill and taps in grey](runs/llanidloes_rld_route.png)
 
-**Status: not signed off.** The channel partition passes its whole
-sign-off (`SIGNOFF PASS rld_channel`). The top is routed to GDS through
-every ECO stage with a third build of its clock (calibrated trunk estimate,
-the sequencer on its own branch, a trunk balanced and trimmed on the
-extracted top by threshold-voltage steps), and its whole sign-off ends
-`SIGNOFF OPEN llanidloes_rld`, 29 passed, open clocks: setup, hold in both modes, slew, clocks' port skew, DRC,
-LVS, static drop, equivalence, gate-level simulation and mutants pass; the
-one open sign-off item is the clock-pin slew at TT (88.6 ps against 60 on
-eight pins of one leaf of bank 6, cause not found). The project's clock
-report is within every limit at SS, TT and FF (runs/llanidloes_rld_clock_third.rst);
-flat timing still differs from the levels' own figures on port paths and on
-one ring path into a partition. Both open items stand in `signoff/pending`
-with their figures. `make signoff` runs both levels, the hand-off and the
-project checks; it has not yet been run from an empty build folder, so the
-release run is still to come.
+**Status: both levels signed off (`SIGNOFF PASS`), with two of the project's own checks listed as misses.** Release 1.0 (doc/release.rst) comes from one
+`make signoff` in a fresh clone with an empty build folder
+(runs/llanidloes_rld_release.rst; the clone moved from b8455d9 to 00292eb
+before the first ECO stage, a change to the ECO scripts alone, and the
+record gives why the build equals one of 00292eb): the channel partition passes its whole
+sign-off (`SIGNOFF PASS rld_channel`, 29 passed), and the top, with its
+hand-off models from that build committed, passes its whole sign-off too
+(`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e; 31 passed with the
+release bars of `signoff run --release`, which the partition passes as
+well). Two of the project's own checks miss: the clock report reads 350.1 ps of insertion at
+SS against 350 (the solver's latest register; every other clock figure
+passes at SS, TT and FF, runs/clock_report.rst), and flat timing differs
+from the levels' own figures (on the ring_out_* and res_ready port paths
+and on shift setup inside the partitions). Both stand in `signoff/pending`
+with their figures and causes, so `make signoff` fails.
 
 ## Targets
 
+Unless a row names another run, every figure comes from the release run:
+`make -j2 signoff THREADS=4 ROUTE_THREADS=10` in a fresh clone with an
+empty build folder, flow of commit 00292eb (runs/llanidloes_rld_release.rst),
+and the sign-off at commit 91a7f7e on that build.
+
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks, with the committed views rebuilt | whole sign-off at a8bc478 of the partition built by the flow of a81a7a9 (runs/rld_channel_scan_entry.rst) |
-| partition setup func SS / TT / FF | >= 0 | +104.8 / +191.7 / +236.5 ps | runs/rld_channel_scan_entry.rst, a81a7a9; same figures at a8bc478 |
-| partition hold func SS / TT / FF | >= 0 | +32.5 / +18.8 / +10.0 ps | same |
-| partition hold shift SS / TT / FF | >= 0 | +28.1 / +18.8 / +9.3 ps | same |
-| partition core_clk insertion from its pin, SS | part of 595 ps | 192.5 ps (mean) | same |
-| partition clock-pin slew at TT | <= 60 ps | 59.6 ps | same |
-| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | same |
-| partition static drop | <= 0.5% | 0.17% at 3.00 mW | same |
-| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | same |
-| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | same |
-| top sign-off | SIGNOFF PASS | OPEN, 29 passed; open clocks (clock-pin slew at TT, pending) | whole sign-off at a8bc478 of the top built by the flow of e36cbfd; runs/llanidloes_rld_clock_third.rst |
-| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | same |
-| top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | same |
-| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | `scripts/check_floorplan.py` on the placement of 7bc8cd1 (runs/llanidloes_rld_closure.rst); `make project-checks` on the final top of e36cbfd |
-| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | `scripts/check_floorplan.py`, placement of 7bc8cd1 (runs/llanidloes_rld_closure.rst) |
-| scan shift, routed netlists | every chain | 24 of 24 chains | `make project-checks` on the final top of e36cbfd |
-| top setup at SS, placed / after the tree / global route / extracted before the ECOs | >= 0 | +6.2 / -3.5 / -2.1 / -16.1 ps | runs/llanidloes_rld_clock_third.rst; placement 7bc8cd1, later stages a6f6008 |
-| top setup SS / TT / FF, func | >= 0 | +17.1 / +113.0 / +148.6 ps | sign-off of the top of e36cbfd, a8bc478 |
-| top hold SS / TT / FF, func | >= 0 | +22.5 / +13.7 / +5.0 ps | same |
-| top hold SS / TT / FF, shift | >= 0 | +11.3 / +9.9 / +5.0 ps | same |
-| top slew; clock-pin slew at TT | 320 ps; 60 ps | pass; 88.6 ps on 8 of 13,463 pins (one leaf of bank 6) | same; pending `llanidloes_rld:clocks:slew/*/TT` |
-| top routing | no violation | 0 violations after the detailed route (640.3 mm, 957,129 vias) and after each ECO route | runs/llanidloes_rld_clock_third.rst, flow of a6f6008 to e36cbfd |
-| top DRC; LVS | no violation; pass | 0 beyond 127,772 stock markers; pass | sign-off of the top of e36cbfd, a8bc478 |
-| top static drop; power | <= 2.5% | 1.27% (8.89 mV); 109.4 mW | same |
-| top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | same; the two clock-gate survivors fail `scripts/gate_check.sh` |
-| top trunk spread SS / TT / FF | within 20 ps | 18.3 / 9.3 / 18.6 ps | `scripts/clock_report.py` on the final top of e36cbfd (runs/llanidloes_rld_clock_third.rst) |
-| top insertion, SS (top flops; partition flops) | 350 ps; 595 ps | 349.5 ps; 398.0 ps | same |
-| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 46.6 ps; 95.2 ps | same |
-| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 182.6 to 200.9 ps | same |
+| partition sign-off | SIGNOFF PASS | PASS, 29 passed, committed views rebuilt and equal | release run |
+| partition setup func SS / TT / FF | >= 0 | +104.8 / +191.7 / +236.5 ps | release run |
+| partition hold func SS / TT / FF | >= 0 | +32.5 / +18.8 / +10.0 ps | release run |
+| partition hold shift SS / TT / FF | >= 0 | +28.1 / +18.8 / +9.3 ps | release run |
+| partition clock-pin slew at TT | <= 60 ps | 59.6 ps | release run |
+| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | release run |
+| partition utilization (plan's count) | 58% | 57.8% | release run, `make project-checks` |
+| partition static drop | <= 0.5% | 0.17% at 3.00 mW | release run |
+| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | release run |
+| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | release run |
+| top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`); PASS, 31 passed with `--release`; committed views rebuilt and equal | sign-off at 91a7f7e on the release build |
+| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | release run |
+| top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | release run |
+| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | release run (`scripts/check_floorplan.py`, `make project-checks`) |
+| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | release run, `scripts/check_floorplan.py` |
+| scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,676 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | release run, `make project-checks` |
+| top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -3.5 / -0.3 / -18.5 ps | release run, the flow's own timing |
+| top setup SS / TT / FF, func | >= 0 | +16.9 / +111.8 / +148.2 ps | release run |
+| top hold SS / TT / FF, func | >= 0 | +22.0 / +13.7 / +4.7 ps | release run |
+| top setup SS / TT / FF, shift | >= 0 | +4,470.2 / +4,521.7 / +4,553.2 ps | release run |
+| top hold SS / TT / FF, shift | >= 0 | +22.0 / +13.7 / +4.7 ps | release run |
+| top slew; clock-pin slew at TT | 320 ps; 60 ps | pass; 34.8 ps | release run |
+| top routing | no violation | 0 after the detailed route (640.2 mm, 957,336 vias, 40.4 min on 10 threads) and after each ECO route | release run |
+| top DRC; LVS | no violation; pass | 0 beyond 127,996 stock markers; pass | release run |
+| top static drop; power | <= 2.5% | 1.27% (8.88 mV); 109.5 mW | release run |
+| top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | release run; the two clock-gate survivors fail `scripts/gate_check.sh` |
+| top trunk spread SS / TT / FF | within 20 ps | 19.8 / 9.4 / 19.1 ps | release run, runs/clock_report.rst |
+| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 350.1 ps (missed, pending `top_clock_insertion`); 398.2 ps | same |
+| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 41.5 ps; 89.6 ps | same |
+| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 200.8 ps | same |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same |
-| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 6 of 24 checks fail: ring_out_* hold and res_ready setup on port paths, one ring path into partition 0 (-7.5 ps hold at FF flat, +5.0 ps by the view), shift setup inside the partitions 7.5 to 15.0 ps apart | `make project-checks` on the final top of e36cbfd; pending `flat_timing` |
-| SLVT share | <= 25% | partition 0%; top 0.6% (569 clock cells) | `make project-checks`, same |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of both sign-offs at a8bc478 |
+| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run, `make project-checks`; pending `flat_timing` |
+| SLVT share | <= 25% | partition 0%; top 0.6% (584 cells: clock tree and the SRAM clock buffers) | release run, `make project-checks` |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of both sign-offs of the release run |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
 
 ## Use
@@ -96,5 +102,7 @@ for `make model` only.
 - `doc/model_check.rst`: the Murphi models
 - `doc/flow.rst`, `doc/floorplan.rst`, `doc/flow_back.rst`: the flow, the top floorplan and power grid, the back end
 - `doc/integration.rst`: placement, clocks, resets, budgets, supplies, scan and views for the chip's integration team
+- `doc/release.rst`: what release 1.0 holds, its sign-off verdicts, how to rebuild its views, and its open items
+- `runs/clock_report.rst`: the per-region clock report of the release build
 - `views/`: the committed LEF and Liberty views, generated by `make handoff-views`
 - `runs/runs.rst`: the run table, with a record of each run that decided something
