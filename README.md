@@ -37,41 +37,41 @@ and the sign-off at commit 91a7f7e on that build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 passed, committed views rebuilt and equal | release run |
-| partition setup func SS / TT / FF | >= 0 | +104.8 / +191.7 / +236.5 ps | release run |
-| partition hold func SS / TT / FF | >= 0 | +32.5 / +18.8 / +10.0 ps | release run |
-| partition hold shift SS / TT / FF | >= 0 | +28.1 / +18.8 / +9.3 ps | release run |
-| partition clock-pin slew at TT | <= 60 ps | 59.6 ps | release run |
-| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | release run |
-| partition utilization (plan's count) | 58% | 57.8% | release run, `make project-checks` |
-| partition static drop | <= 0.5% | 0.17% at 3.00 mW | release run |
-| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | release run |
-| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | release run |
+| partition sign-off | SIGNOFF PASS | PASS, 29 passed, committed views rebuilt and equal | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition setup func SS / TT / FF | >= 0 | +104.8 / +191.7 / +236.5 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition hold func SS / TT / FF | >= 0 | +32.5 / +18.8 / +10.0 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition hold shift SS / TT / FF | >= 0 | +28.1 / +18.8 / +9.3 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition clock-pin slew at TT | <= 60 ps | 59.6 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition utilization (plan's count) | 58% | 57.8% | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
+| partition static drop | <= 0.5% | 0.17% at 3.00 mW | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | release run (flow of 00292eb, sign-off at 91a7f7e) |
 | top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`); PASS, 31 passed with `--release`; committed views rebuilt and equal | sign-off at 91a7f7e on the release build |
-| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | release run |
-| top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | release run |
-| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | release run (`scripts/check_floorplan.py`, `make project-checks`) |
-| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | release run, `scripts/check_floorplan.py` |
-| scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,676 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | release run, `make project-checks` |
-| top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -3.5 / -0.3 / -18.5 ps | release run, the flow's own timing |
-| top setup SS / TT / FF, func | >= 0 | +16.9 / +111.8 / +148.2 ps | release run |
-| top hold SS / TT / FF, func | >= 0 | +22.0 / +13.7 / +4.7 ps | release run |
-| top setup SS / TT / FF, shift | >= 0 | +4,470.2 / +4,521.7 / +4,553.2 ps | release run |
-| top hold SS / TT / FF, shift | >= 0 | +22.0 / +13.7 / +4.7 ps | release run |
-| top slew; clock-pin slew at TT | 320 ps; 60 ps | pass; 34.8 ps | release run |
-| top routing | no violation | 0 after the detailed route (640.2 mm, 957,336 vias, 40.4 min on 10 threads) and after each ECO route | release run |
-| top DRC; LVS | no violation; pass | 0 beyond 127,996 stock markers; pass | release run |
-| top static drop; power | <= 2.5% | 1.27% (8.88 mV); 109.5 mW | release run |
-| top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | release run; the two clock-gate survivors fail `scripts/gate_check.sh` |
-| top trunk spread SS / TT / FF | within 20 ps | 19.8 / 9.4 / 19.1 ps | release run, runs/clock_report.rst |
-| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 350.1 ps (missed, pending `top_clock_insertion`); 398.2 ps | same |
-| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 41.5 ps; 89.6 ps | same |
-| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 200.8 ps | same |
-| core_clk flops behind a regional gate | >= 95% | 99.65% | same |
-| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run, `make project-checks`; pending `flat_timing` |
-| SLVT share | <= 25% | partition 0%; top 0.6% (584 cells: clock tree and the SRAM clock buffers) | release run, `make project-checks` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of both sign-offs of the release run |
-| read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same |
+| top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top utilization, placed / final (plan's count) | 52% | 52.7% / 53.7% | release run (flow of 00292eb, sign-off at 91a7f7e) (`scripts/check_floorplan.py`, `make project-checks`) |
+| top scan chains | at most 1,750 flops, 8 chains | 1,676 to 1,683 | release run (flow of 00292eb, sign-off at 91a7f7e), `scripts/check_floorplan.py` |
+| scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,676 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
+| top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -3.5 / -0.3 / -18.5 ps | release run (flow of 00292eb, sign-off at 91a7f7e), the flow's own timing |
+| top setup SS / TT / FF, func | >= 0 | +16.9 / +111.8 / +148.2 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top hold SS / TT / FF, func | >= 0 | +22.0 / +13.7 / +4.7 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top setup SS / TT / FF, shift | >= 0 | +4,470.2 / +4,521.7 / +4,553.2 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top hold SS / TT / FF, shift | >= 0 | +22.0 / +13.7 / +4.7 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top slew; clock-pin slew at TT | 320 ps; 60 ps | pass; 34.8 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top routing | no violation | 0 after the detailed route (640.2 mm, 957,336 vias, 40.4 min on 10 threads) and after each ECO route | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top DRC; LVS | no violation; pass | 0 beyond 127,996 stock markers; pass | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top static drop; power | <= 2.5% | 1.27% (8.88 mV); 109.5 mW | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | release run (flow of 00292eb, sign-off at 91a7f7e); the two clock-gate survivors fail `scripts/gate_check.sh` |
+| top trunk spread SS / TT / FF | within 20 ps | 19.8 / 9.4 / 19.1 ps | release run (flow of 00292eb, sign-off at 91a7f7e), runs/clock_report.rst |
+| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 350.1 ps (missed, pending `top_clock_insertion`); 398.2 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
+| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 41.5 ps; 89.6 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
+| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 200.8 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
+| core_clk flops behind a regional gate | >= 95% | 99.65% | same (release run, flow of 00292eb, runs/clock_report.rst) |
+| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks`; pending `flat_timing` |
+| SLVT share | <= 25% | partition 0%; top 0.6% (584 cells: clock tree and the SRAM clock buffers) | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of both sign-offs of the release run (flow of 00292eb, sign-off at 91a7f7e) |
+| read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same (release run, flow of 00292eb, runs/clock_report.rst) |
 
 ## Use
 
