@@ -24,8 +24,9 @@ set trim_spread_limit 20.0
 # arrival of a session at FF alone, gave 21.9 ps; so that spread is held
 # to 17 ps here.
 set trim_fast_spread_limit 17.0
-# 1 ps under the plan's 350 ps for what the later repairs and routes move
-set trim_insertion_limit 349.0
+# The plan's 10 ps margin under its 350 ps. Trimmed to 349 ps, the release
+# top read 350.1 ps after the later repairs and routes.
+set trim_insertion_limit 340.0
 set trim_rounds 20
 
 # latest register or SRAM clock pin below each gate, at the slow corner

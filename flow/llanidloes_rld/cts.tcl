@@ -250,6 +250,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_$clock_flavour
 set tap_buffer BUFx12f_ASAP7_75t_$clock_flavour
 set long_branch 150.0
 set long_branch_buffer BUFx24_ASAP7_75t_$clock_flavour
+set long_branch_repeater BUFx16f_ASAP7_75t_$clock_flavour
 set root_net [$block findNet core_clk_root]
 set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach iterm $loads {
@@ -259,11 +260,18 @@ set root [new_buffer trunk_root $root_buffer $pin_x [expr {$core_north - 3 * $ro
 [$root findITerm A] connect $root_net
 set spine_net [clock_net trunk_spine]
 [$root findITerm Y] connect $spine_net
+# The centre is two drivers, one for the branches of each side. One driver
+# took 32 ps at SS with the inputs of all fifteen branch buffers on its
+# output.
 set centre [new_buffer trunk_centre $trunk_buffer $pin_x $strip_y]
 [$centre findITerm A] connect $spine_net
 set centre_net [clock_net trunk_centre_net]
 [$centre findITerm Y] connect $centre_net
-set trunk [list $root $centre]
+set centre_east [new_buffer trunk_centre_east $trunk_buffer $pin_x $strip_y]
+[$centre_east findITerm A] connect $spine_net
+set centre_east_net [clock_net trunk_centre_east_net]
+[$centre_east findITerm Y] connect $centre_east_net
+set trunk [list $root $centre $centre_east]
 
 set endpoints {}
 set ungated {}
@@ -274,10 +282,20 @@ foreach iterm $loads {
     lassign [pin_location $iterm] x y
     set master [expr {abs($x - $pin_x) + abs($y - $strip_y) > $long_branch * $dbu ? $long_branch_buffer : $trunk_buffer}]
     set branch [new_buffer trunk_branch_$index $master $pin_x $strip_y]
-    [$branch findITerm A] connect $centre_net
+    [$branch findITerm A] connect [expr {$x < $pin_x ? $centre_net : $centre_east_net}]
     set branch_net [clock_net trunk_branch_${index}_net]
     [$branch findITerm Y] connect $branch_net
     lappend trunk $branch
+    # A long branch takes a repeater halfway, which halves the wire's own
+    # RC delay (some 43 ps on 200 um of the trunk's wire at SS).
+    if {$master eq $long_branch_buffer} {
+      set repeater [new_buffer trunk_repeater_$index $long_branch_repeater \
+        [expr {($pin_x + $x) / 2}] [expr {($strip_y + $y) / 2}]]
+      [$repeater findITerm A] connect $branch_net
+      set branch_net [clock_net trunk_repeater_${index}_net]
+      [$repeater findITerm Y] connect $branch_net
+      lappend trunk $repeater
+    }
     if {[[$inst getMaster] isBlock]} {
       # The timer estimates a net into a partition's pin as a signal wire,
       # five times the trunk's resistance per micron, so the branch ends in
@@ -350,6 +368,15 @@ proc arrivals {iterms} {
   puts [format "gate arrivals %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   return $values
 }
+# A partition's pin keeps its tap buffer as the last driver, so its delay
+# cells go ahead of the tap. Behind a BUFx2 delay cell the pin had 63 ps of
+# slew at SS, where the partition's models assume the tap's.
+proc pad_point {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return $iterm
+  }
+  return [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+}
 set count 0
 set values [arrivals $endpoints]
 set target [tcl::mathfunc::max {*}$values]
@@ -359,7 +386,7 @@ foreach iterm $endpoints value $values {
   puts [format "unbalanced arrival at %-36s %.1f ps" [[$iterm getInst] getName] $value]
   set buffers {}
   for {set index 0} {$index < round(($target - $value) / $step)} {incr index} {
-    lappend buffers [delay_before $iterm trunk_delay_$count $fine_delay]
+    lappend buffers [delay_before [pad_point $iterm] trunk_delay_$count $fine_delay]
     incr count
   }
   lappend padding $buffers
@@ -375,7 +402,7 @@ for {set round 0} {$round < 6} {incr round} {
     set last [lindex $buffers end]
     set kind [expr {$last eq "" ? "" : [[$last getMaster] getName]}]
     if {$early > 0.6 * $step} {
-      lappend buffers [delay_before $iterm trunk_delay_$count $fine_delay]
+      lappend buffers [delay_before [pad_point $iterm] trunk_delay_$count $fine_delay]
       incr count
       incr changed
     } elseif {$early < -0.6 * $step && $last ne ""} {

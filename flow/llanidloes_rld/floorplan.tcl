@@ -231,7 +231,11 @@ pin_range top [expr {$die_centre - 0.5}] [expr {$die_centre + 0.5}] [get_ports c
 pin_range top [expr {$die_centre - 20}] [expr {$die_centre + 20}] [get_ports {core_rst_n scan_clk scan_en scan_mode}]
 set side_top [expr {$core_margin + $partition_height}]
 pin_range right $core_margin $side_top [get_ports {res_valid res_ready res_data[*] res_frame res_line}]
-pin_range left $core_margin $side_top [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}]
+# The ring pins face partition 0's own ring pins, 18 to 28 um above its
+# foot, so the ring master's ring_clk side stays a compact group there.
+set ring_pin_low [expr {$core_margin + 12}]
+set ring_pin_high [expr {$core_margin + 36}]
+pin_range left $ring_pin_low $ring_pin_high [get_ports {ring_clk ring_rst_n ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
 # rows and taps

@@ -57,8 +57,9 @@ proc macro_box {name} {
 # placement guidance
 # Each gated region is held together, so that the tree below its gate
 # stays short. A bank takes the column of its macro pair down to the
-# partitions, that is its channel and the strip below, and the outer banks
-# the zones beside the band as well. Its macros join its group, since the
+# partitions, that is its channel and the strip below. The outer banks
+# took the zones beside the band as well, and their trees came out 15 ps
+# longer than the other banks'. Its macros join its group, since the
 # placer sees no fixed cell inside a region that is not a member. The
 # sequencer and gate control take the trunk gap between banks 3 and 4 and
 # the centre of the strip below it. The solver and the ring master's ring_clk
@@ -112,18 +113,37 @@ puts [format "ring master: %d cells on the core side, %d on the ring side" [llen
 
 set sequencer_west [expr {[lindex [macro_box u_bank3/u_sram1/u_macro] 2] + $pair_gap / 2}]
 set sequencer_east [expr {[lindex [macro_box u_bank4/u_sram0/u_macro] 0] - $pair_gap / 2}]
-guide sequencer [concat [members {^u_(sequencer|gate_ctrl)/}] $ring_core] [list $sequencer_west $strip_bottom $sequencer_east $core_north]
+# The core reset synchronizer and the reset distribution registers join
+# them. They share the ungated clock branch with the gate control, and
+# placed 80 um east of it they made that branch's latest register 27 ps
+# later than the rest.
+set reset_registers [members {^(u_core_reset_sync/|gate_rst_n|core_rst_dist_n)}]
+guide sequencer [concat [members {^u_(sequencer|gate_ctrl)/}] $ring_core $reset_registers] [list $sequencer_west $strip_bottom $sequencer_east $core_north]
 
 for {set bank 0} {$bank < 8} {incr bank} {
   set west_macro [$block findInst u_bank$bank/u_sram0/u_macro]
   set east_macro [$block findInst u_bank$bank/u_sram1/u_macro]
-  set x0 [expr {$bank == 0 ? $core_west : [lindex [macro_box [$west_macro getName]] 0] - $pair_gap / 2}]
-  set x1 [expr {$bank == 7 ? $core_east : [lindex [macro_box [$east_macro getName]] 2] + $pair_gap / 2}]
+  set x0 [expr {[lindex [macro_box [$west_macro getName]] 0] - $pair_gap / 2}]
+  set x1 [expr {[lindex [macro_box [$east_macro getName]] 2] + $pair_gap / 2}]
   guide bank$bank [concat [members "^u_bank$bank/"] $west_macro $east_macro] [list $x0 $strip_bottom $x1 $core_north]
 }
 
-guide solver_corner [members {^u_(solver|result)/}] [list [expr {$east + $macro_halo}] $core_south $core_east $partition_top]
-guide ring_corner $ring_side [list $core_west $core_south [expr {$west - $macro_halo}] $partition_top]
+# The solver's region is the top's largest and stands furthest from the
+# trunk's centre. Spread over the whole corner (38% density), its tree set
+# the top's insertion, so it is held to the corner's north part at the
+# density of a bank's column.
+set solver_cells [members {^u_(solver|result)/}]
+set solver_height [expr {min($partition_top - $core_south, [cell_area $solver_cells] / 0.55 / ($core_east - $east - $macro_halo))}]
+guide solver_corner $solver_cells [list [expr {$east + $macro_halo}] [expr {$partition_top - $solver_height}] $core_east $partition_top]
+# The ring_clk side is a few hundred small cells, so its guide is a box
+# at the ring pins sized to half density, which keeps its wires and the
+# ring_clk tree short. The rest of the corner is left to port, repair and
+# hold buffers.
+set ring_area [expr {2.0 * [cell_area $ring_side]}]
+set ring_height 24.0
+set ring_width [expr {max(6.0, $ring_area / $ring_height)}]
+set ring_bottom [expr {$core_south + 12.0}]
+guide ring_corner $ring_side [list $core_west $ring_bottom [expr {$core_west + $ring_width}] [expr {$ring_bottom + $ring_height}]]
 
 # The placer counts every placement blockage as fixed area inside each
 # region, which leaves a small region with none and makes it diverge
