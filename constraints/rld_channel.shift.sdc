@@ -8,6 +8,13 @@ set scan_period 10000
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The scan clock reaches the pin through the top's mux and trunk, whose
+# buffers pass a fall more slowly than a rise, so its falling edge comes
+# late against the rising one (58 ps at SS and 43 ps at FF on the release
+# top, of which clock reconvergence pessimism removal gives back 50 and 29
+# ps in flat timing). That counts only on the half-cycle paths through the
+# lockup latches, which open on the falling edge.
+set_clock_latency -source -late -fall 18 [get_clocks scan_clk]
 
 # mode
 # Shift holds scan_mode and scan_en high, which opens u_core_gate through its
@@ -22,7 +29,11 @@ set_case_analysis 1 [get_ports ev_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 # environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives core_clk from a buffer of its own, as in the functional
+# mode (rld_channel.func.sdc).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_input_transition -min 10 [get_ports core_clk]
+set_input_transition -max 25 [get_ports core_clk]
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

@@ -86,9 +86,14 @@ placer out and still lets legalization put a repair buffer there.
 The row leaves 171.3 um of the core's width free, 85.7 um on each side. The
 channels do not take a share of it, because three channels could grow by
 only 6 um in all before they pass 12 um, and moving the row west would take
-partition 3 away from banks 6 and 7. The west side holds the ring master's
-``ring_clk`` side and keeps room for repair and hold buffers. The east side
-holds the solver and result stream.
+partition 3 away from banks 6 and 7. The east side holds the solver and
+result stream. The west side holds the ring master's ``ring_clk`` side, a
+compact group of some 360 small cells (51 um2) at the ring pins, which stand
+12 to 36 um above the core's foot, level with partition 0's own ring pins.
+The rest of the west side holds no logic of its own. It is left to the
+port buffers of the ring pins, the ``ring_clk`` tree's root and the repair
+and hold buffers of the paths from the ring master into partition 0, and it
+cannot be given back, because the die's width is set by the macro band.
 
 Core and die
 ~~~~~~~~~~~~
@@ -159,8 +164,8 @@ north    ``scan_in`` and ``scan_out`` bit 16 + k           the k-th eighth of th
                                                            the top's k-th chain (k = 0 to 7)
 east     ``res_valid``, ``res_ready``, ``res_data``,       beside the partition row
          ``res_frame``, ``res_line``
-west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      beside the partition row
-         ``ring_out_*``
+west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      12 to 36 um above the core's foot,
+         ``ring_out_*``                                    level with partition 0's ring pins
 ======== ================================================= ====================================
 
 Rows, halos and taps
@@ -256,8 +261,8 @@ region              members                       box
                     master's core side
 ``solver_corner``   ``u_solver``, ``u_result``    the corner east of ``u_channel3``, from the
                     (3,743 um2)                   core's south edge to the partitions' top
-``ring_corner``     the ring master's             the corner west of ``u_channel0``
-                    ``ring_clk`` side
+``ring_corner``     the ring master's             a box at the west ring pins, 24 um tall and
+                    ``ring_clk`` side (51 um2)    wide enough for half density (6 um)
 =================== ============================= ============================================
 
 The placer sees no fixed cell inside a region unless it belongs to the

@@ -7,6 +7,15 @@ parasitics, constraints and a per-region clock report, for the top and for
 its channel partition ``rld_channel``. Every figure below comes from the
 release run unless another run is named.
 
+Release 1.0 is not signed off. The block counts as signed off only when one
+``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` at both
+levels and every one of the project's own checks passes. In the release
+run two of those checks miss (the clock report's insertion at SS and flat
+timing, below), so ``make signoff`` exits with an error, and the top's own
+verdict within the run was a failure on its older committed models. Each
+level passes its own ``signoff run`` on the release build once the top's
+models of that build are committed.
+
 Release run
 -----------
 

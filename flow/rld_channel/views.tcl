@@ -30,18 +30,6 @@ foreach line $lines {
   }
   puts $handle $line
 }
-# The clock pins take the slew that the top delivers at them, from its
-# fastest edge at FF to its slowest at SS. At an ideal edge the models'
-# hold constraints came out some 12 ps kinder than flat timing where the
-# top delivered ring_clk at up to 57 ps. The figures bound the release
-# top's pins (core_clk 11 to 21 ps behind its taps, ev_clk 8 to 17 ps,
-# ring_clk 11 to 68 ps).
-puts $handle ""
-puts $handle "# clock slew at the pins, as the top delivers it"
-foreach {port fastest slowest} {core_clk 10 25 ev_clk 7 20 ring_clk 10 70} {
-  puts $handle "set_input_transition -min $fastest \[get_ports $port\]"
-  puts $handle "set_input_transition -max $slowest \[get_ports $port\]"
-}
 close $handle
 set ::clock_tree_built 1
 read_constraints $view_sdc

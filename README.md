@@ -12,21 +12,27 @@ macros in eight accumulator banks.
 
 ![routed top with its ECO stages: partitions abreast on the south edge, SRAM pairs in the north band with each bank's logic in its channel and the strip below, the sequencer and the ring master's core side in the central gap, the solver in the south-east corner, the ring master's ring_clk side in the south-west, fill and taps in grey](runs/llanidloes_rld_route.png)
 
-**Status: both levels signed off (`SIGNOFF PASS`), with two of the project's own checks listed as misses.** Release 1.0 (doc/release.rst) comes from one
-`make signoff` in a fresh clone with an empty build folder
+**Status: not signed off.** The project's definition of sign-off is one
+`make signoff` from a clean checkout that gives `SIGNOFF PASS` at both
+levels and passes every one of the project's own checks, and the run of
+release 1.0 (doc/release.rst) does not: two of the project's checks miss,
+so `make signoff` exits with an error. The clock report reads 350.1 ps of
+insertion at SS against 350 (the solver's latest register; every other
+clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
+timing differs from the levels' own figures (on the ring_out_* and
+res_ready port paths and on shift setup inside the partitions). Both stand
+in `signoff/pending` with their figures and causes.
+
+Each level's own `signoff run` passes on that build. Release 1.0 comes from
+one `make signoff` in a fresh clone with an empty build folder
 (runs/llanidloes_rld_release.rst; the clone moved from b8455d9 to 00292eb
 before the first ECO stage, a change to the ECO scripts alone, and the
-record gives why the build equals one of 00292eb): the channel partition passes its whole
-sign-off (`SIGNOFF PASS rld_channel`, 29 passed), and the top, with its
-hand-off models from that build committed, passes its whole sign-off too
-(`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e; 31 passed with the
-release bars of `signoff run --release`, which the partition passes as
-well). Two of the project's own checks miss: the clock report reads 350.1 ps of insertion at
-SS against 350 (the solver's latest register; every other clock figure
-passes at SS, TT and FF, runs/clock_report.rst), and flat timing differs
-from the levels' own figures (on the ring_out_* and res_ready port paths
-and on shift setup inside the partitions). Both stand in `signoff/pending`
-with their figures and causes, so `make signoff` fails.
+record gives why the build equals one of 00292eb). The channel partition
+passes its whole sign-off (`SIGNOFF PASS rld_channel`, 29 passed). The top
+passed its sign-off only after its hand-off models from that build were
+committed (`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e, 31 with
+the release bars of `signoff run --release`, which the partition passes as
+well); within the run itself it failed on the older committed models.
 
 ## Targets
 
