@@ -13,8 +13,10 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # late against the rising one (58 ps at SS and 43 ps at FF on the release
 # top, of which clock reconvergence pessimism removal gives back 50 and 29
 # ps in flat timing). That counts only on the half-cycle paths through the
-# lockup latches, which open on the falling edge.
-set_clock_latency -source -late -fall 18 [get_clocks scan_clk]
+# lockup latches, which open on the falling edge. Flat timing of the
+# release top read those paths 21 ps (SS) and 25 ps (FF) worse than the
+# partition alone with an even edge at its pin.
+set_clock_latency -source -late -fall 25 [get_clocks scan_clk]
 
 # mode
 # Shift holds scan_mode and scan_en high, which opens u_core_gate through its

@@ -15,7 +15,7 @@ CORNERS = ("slow", "fast")
 VIEWS = ("flat", "hier", "alone")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 CLASSES = tuple(f"{group}_{check}" for group in ("top", "inside", "ports") for check in ("setup", "hold"))
-COUNTS = ("unannotated", "partial", "crossings", "disabled", "instances")
+COUNTS = ("unannotated", "partial", "unclocked", "crossings", "disabled", "instances", "references")
 NUMBER = r"-?\d+(?:\.\d+)?"
 SUMMARY = re.compile(
     r"^mode (?P<mode>\w+) corner (?P<corner>\w+) view (?P<view>\w+)"
@@ -23,6 +23,7 @@ SUMMARY = re.compile(
     + "".join(rf" {name} (?P<{name}>{NUMBER}|none)" for name in CLASSES)
     + "".join(rf" {name} (?P<{name}>\d+)" for name in COUNTS) + "$"
 )
+REFERENCE = re.compile(rf"^(?P<clock>\S+) (?P<mean>{NUMBER}) (?P<early>{NUMBER}) (?P<late>{NUMBER}) (?P<pin>\S+)$")
 PATH_START = re.compile(r"^Startpoint: (\S+)")
 PATH_END = re.compile(r"^Endpoint: (\S+)")
 PATH_SLACK = re.compile(rf"^\s*({NUMBER})\s+slack \((?:MET|VIOLATED)\)")
@@ -41,6 +42,8 @@ def run_session(args, mode, corner, view):
     stem = f"{mode}_{corner}_{view}"
     summary = args.out / f"{stem}.summary"
     summary.unlink(missing_ok=True)
+    references = args.out / f"{stem}_reference.txt"
+    references.unlink(missing_ok=True)
     environment = dict(os.environ, MODE=mode, CORNER=corner, VIEW=view,
                        TOP_BUILD=str(args.top_build), CHANNEL_BUILD=str(args.channel_build),
                        CHANNEL_CONSTRAINTS=str(args.channel_constraints), REPORT_DIR=str(args.out))
@@ -61,6 +64,18 @@ def run_session(args, mode, corner, view):
     figures = {name: float(match[name]) for name in FIGURES}
     figures.update({name: None if match[name] == "none" else float(match[name]) for name in CLASSES})
     figures.update({name: int(match[name]) for name in COUNTS})
+    if not references.is_file():
+        raise RuntimeError(f"{stem}: no reference list {references}")
+    figures["reference"] = {}
+    for line in references.read_text().splitlines():
+        found = REFERENCE.match(line)
+        if not found or found["clock"] in figures["reference"]:
+            raise RuntimeError(f"{stem}: reference line not understood: {line}")
+        figures["reference"][found["clock"]] = (float(found["mean"]), float(found["early"]),
+                                                float(found["late"]), found["pin"])
+    if len(figures["reference"]) != figures["references"]:
+        raise RuntimeError(f"{stem}: {figures['references']} references in the summary, "
+                           f"{len(figures['reference'])} in {references}")
     return figures
 
 
@@ -125,6 +140,16 @@ def class_table(results, modes, corners):
     return columns(rows, 3)
 
 
+def reference_table(results, modes, corners):
+    rows = [("mode", "corner", "clock", "view", "register", "mean", "early", "late")]
+    for mode in modes:
+        for corner in corners:
+            for view in VIEWS:
+                for clock, (mean, early, late, pin) in sorted(results[mode, corner, view]["reference"].items()):
+                    rows.append((mode, corner, clock, view, pin, f"{mean:.1f}", f"{early:.1f}", f"{late:.1f}"))
+    return columns(rows, 5) if len(rows) > 1 else ["no port budget counts from a register"]
+
+
 def judge(results, args):
     """Rows of (mode, corner, figure, value, limit, verdict)."""
     rows = []
@@ -137,6 +162,16 @@ def judge(results, args):
                 value = flat[f"{check}_wns"]
                 rows.append((mode, corner, f"flat {check} WNS", f"{value:.1f}", f"at least {args.min_slack:g}",
                              value >= args.min_slack))
+            rows.append((mode, corner, "flat registers without their clock edge", str(flat["unclocked"]), "none",
+                         flat["unclocked"] == 0))
+            for clock in sorted(set(flat["reference"]) | set(hier["reference"])):
+                label = f"reference {clock}, flat - hier"
+                limit = f"within {args.agreement:g}"
+                if clock not in flat["reference"] or clock not in hier["reference"]:
+                    rows.append((mode, corner, label, "missing", limit, False))
+                    continue
+                difference = flat["reference"][clock][0] - hier["reference"][clock][0]
+                rows.append((mode, corner, label, f"{difference:+.1f}", limit, abs(difference) <= args.agreement))
             pairs = (("top", "flat - hier", flat, hier), ("inside", "flat - alone", flat, alone))
             for group, label, first, second in pairs:
                 name = "top" if group == "top" else "partition"
@@ -201,6 +236,9 @@ def main():
     lines += whole_table(results, args.modes, args.corners)
     lines += ["", "worst slack by path class in ps (partition: paths that start and end in one copy)"]
     lines += class_table(results, args.modes, args.corners)
+    lines += ["", "clock arrival that the port budgets count from in ps (mean over the top's own registers, "
+              "or the partition's alone, and the register nearest it)"]
+    lines += reference_table(results, args.modes, args.corners)
     lines.append("")
     for mode in args.modes:
         for corner in args.corners:
@@ -208,6 +246,7 @@ def main():
                 figures = results[mode, corner, view]
                 lines.append(f"{mode} {corner} {view}: {figures['instances']} instances, "
                              f"{figures['unannotated']} drivers without parasitics, {figures['partial']} partly annotated, "
+                             f"{figures['unclocked']} registers without their clock edge, "
                              f"{figures['crossings']} partition crossing exceptions, "
                              f"{figures['disabled']} mux scan arcs disabled")
     lines.append("")

@@ -225,10 +225,85 @@ if {$view eq "flat" && $mode eq "func"} {
   }
 }
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves the gated registers untimed in shift. As in the flow's ECO stages,
+# SE is held at 0 on the gates' pins alone, which times them through the
+# same arcs.
+if {$mode eq "shift"} {
+  without_warnings {set_case_analysis 0 [get_pins -hierarchical */u_icg/SE]}
+}
+
 # constraints
+# The SDC counts its port budgets from the register nearest the mean clock
+# arrival (at_mean_arrival of /opt/signoff/sdc.tcl). Sign-off reads the
+# partitions and SRAMs as block masters and leaves them out of that mean,
+# whereas sta takes their timing models for registers, and the flat view
+# adds the partitions' own registers. While the SDC is read, the register
+# list is therefore cut to the top's own registers.
+set block_masters [list $sram_master rld_channel]
+rename ::sta::all_registers ::sta::all_registers_everywhere
+proc ::sta::all_registers {args} {
+  global block_masters partitions
+  if {$args ne "-clock_pins"} {
+    error "flat_timing: all_registers $args while the SDC is read"
+  }
+  set own {}
+  foreach pin [all_registers_everywhere -clock_pins] {
+    set instance [$pin instance]
+    if {[[$instance cell] name] in $block_masters} {
+      continue
+    }
+    if {[lindex [split [get_full_name $instance] /] 0] in $partitions} {
+      continue
+    }
+    lappend own $pin
+  }
+  return $own
+}
+
 set ::clock_tree_built 1
-read_constraints $sdc
+set failed [catch {read_constraints $sdc} result]
+# registers that at_mean_arrival picked
+set references {}
+if {!$failed && [array exists ::clock_arrival::chosen]} {
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set mean [mean_clock_arrival $clock]
+    lappend references [list $clock $mean [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_everywhere ::sta::all_registers
+if {$failed} {
+  error $result
+}
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+if {[regexp {at_mean_arrival} $text] && ![llength $references]} {
+  error "flat_timing: $sdc uses at_mean_arrival and no reference register was found"
+}
 set_propagated_clock [all_clocks]
+
+# registers without their clock edge
+# A register whose active clock edge never arrives has neither a check nor a
+# launch, and no path report shows it, as befell every gated register in
+# shift while SE was held high.
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $block_masters} {
+    continue
+  }
+  set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+  if {$edge eq ""} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
 
 # partition crossings
 # The top's constraints see each partition through its timing model, so they
@@ -275,9 +350,8 @@ if {$view eq "flat"} {
 }
 
 # path classes
-# Paths from and to the ports form a class of their own, because the SDC
-# hangs their delays on the register nearest the mean clock arrival, and
-# the flat view averages over the partitions' registers as well. Paths that
+# Paths from and to the ports form a class of their own, because their
+# delays count from a reference register's clock arrival. Paths that
 # start and end in one copy of the partition are its own, and the rest are
 # the top's, the paths across a partition's boundary among them. OpenSTA
 # also files a path under its clock or exception group, so only these
@@ -344,6 +418,17 @@ report_checks -path_delay min {*}$path_options > ${prefix}_hold.rpt
 set handle [open ${prefix}_crossings.txt w]
 puts $handle [join [concat $crossings [lmap cell $disabled {list set_disable_timing -from B1 -to Y $cell}]] \n]
 close $handle
+set handle [open ${prefix}_unclocked.txt w]
+foreach pin $unclocked {
+  puts $handle $pin
+}
+close $handle
+set handle [open ${prefix}_reference.txt w]
+foreach reference $references {
+  lassign $reference clock mean pin early late
+  puts $handle [format "%s %.1f %.1f %.1f %s" $clock $mean $early $late $pin]
+}
+close $handle
 set handle [open ${prefix}_classes.txt w]
 dict for {key found} $classes {
   lassign [split $key ,] class side
@@ -366,8 +451,9 @@ foreach class {top inside ports} {
     lappend figures ${class}_$name $value
   }
 }
-lappend figures unannotated $unannotated partial $partial crossings [llength $crossings] disabled [llength $disabled]
-lappend figures instances [llength [get_cells -hierarchical *]]
+lappend figures unannotated $unannotated partial $partial unclocked [llength $unclocked]
+lappend figures crossings [llength $crossings] disabled [llength $disabled]
+lappend figures instances [llength [get_cells -hierarchical *]] references [llength $references]
 set summary [join $figures " "]
 set handle [open ${prefix}.summary w]
 puts $handle $summary
