@@ -24,18 +24,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from B1 -to Y [get_cells {u_ev_clk_mux/u_mux u_ring_clk_mux/u_mux}]
 
 # environment
-# The top drives each clock pin from a buffer of its own, so the clock pins
-# take the slew that the top delivers there, from its fastest edge at FF to
-# its slowest at SS, in place of a driving cell, whose delay would also move
-# the clock's arrival. The figures bound the release top's pins (core_clk 11
-# to 21 ps behind its taps, ev_clk 8 to 17 ps, ring_clk 11 to 68 ps). At an
-# ideal edge the models' hold constraints at the ring ports came out some
-# 10 ps kinder than flat timing.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-foreach {port fastest slowest} {core_clk 10 25 ev_clk 7 20 ring_clk 10 70} {
-  set_input_transition -min $fastest [get_ports $port]
-  set_input_transition -max $slowest [get_ports $port]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

@@ -14,9 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # top, of which clock reconvergence pessimism removal gives back 50 and 29
 # ps in flat timing). That counts only on the half-cycle paths through the
 # lockup latches, which open on the falling edge. Flat timing of the
-# release top read those paths 21 ps (SS) and 25 ps (FF) worse than the
-# partition alone with an even edge at its pin.
-set_clock_latency -source -late -fall 25 [get_clocks scan_clk]
+# release top read those paths 13.9 ps (SS) and 18.2 ps (FF) worse than
+# the partition alone.
+set_clock_latency -source -late -fall 18.5 [get_clocks scan_clk]
 
 # mode
 # Shift holds scan_mode and scan_en high, which opens u_core_gate through its
@@ -31,11 +31,7 @@ set_case_analysis 1 [get_ports ev_rst_n]
 set_case_analysis 1 [get_ports ring_rst_n]
 
 # environment
-# The top drives core_clk from a buffer of its own, as in the functional
-# mode (rld_channel.func.sdc).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_input_transition -min 10 [get_ports core_clk]
-set_input_transition -max 25 [get_ports core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

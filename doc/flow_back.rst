@@ -306,10 +306,14 @@ script                     holds                                       seen to f
 ``flat_timing.py``         flat setup and hold slack in both modes at  the routed top before its ECOs (setup -29.0 ps
                            SS and FF, the top's paths against the      at SS, shift hold -190.3 ps inside the
                            views and the partition's paths against     partitions against +35.0 ps alone); a
-                           the partition timed alone                   partition netlist with neither a ``scan_clk``
-                                                                       pin nor clock muxes; a missing SPEF; the
-                                                                       partition's SPEF read as the top's; a loaded
-                                                                       net without parasitics
+                           the partition timed alone, the port         partition netlist with neither a ``scan_clk``
+                           budgets' reference, registers without a     pin nor clock muxes; a missing SPEF; the
+                           clock edge                                  partition's SPEF read as the top's; a loaded
+                                                                       net without parasitics; a copy that counts
+                                                                       the partitions' registers into the reference
+                                                                       (ring_out hold -15.4 ps flat, reference 24.1
+                                                                       ps apart); shift with SE held at 1 (29,268
+                                                                       registers without a clock edge)
 ``level_metrics.py``       utilization against the plan, SLVT share,   the top at a margin of 1 point (53.6% against
                            routing layers                              52%); a top layer of M5 for the partition; a
                                                                        copy with every third cell swapped to SLVT
@@ -339,9 +343,26 @@ same top timed with the partition's Liberty views, and the partition's class
 within 5 ps with the partition timed alone under its own SDC for the mode, in
 a session of the script. The partition's sign-off report is not used for
 this, because its figures include its port paths. Port paths are judged by
-the slack limit only, since their delays count from the register nearest the
-mean clock arrival and the flat view takes that mean over the partitions'
-registers as well.
+the slack limit only.
+
+The top's port delays count from its register nearest the mean clock
+arrival (``at_mean_arrival``). Sign-off reads the partitions and the SRAMs
+as block masters and leaves them out of that mean, while sta takes the
+models' and SRAMs' clock pins for registers and the flat view adds the
+partitions' own registers. While the SDC is read, each session therefore
+sees only the top's own registers, so that the flat and hierarchical views
+count from the same register as sign-off. Counted over the partitions'
+registers as well, the reference moved by 24 ps (``core_clk``) and 176 ps
+(``ring_clk``) at SS, and the ring_out ports read -15.4 ps of hold flat
+against +46.4 ps with the views. The reference of each clock, mode and
+corner is printed, and the flat and hierarchical references must agree
+within 5 ps.
+
+In the shift mode the case analysis holds every gate's SE at 1, and OpenSTA
+then passes no rising edge through the kit's ICG, so the gated registers
+would have no check at all. As in the ECO stages, each session holds SE at 0
+on the gates' pins alone. A register whose active edge never arrives is
+counted, and there must be none.
 
 In the functional mode ``core_clk`` reaches the scan input B1 of
 ``u_ev_clk_mux/u_mux`` and ``u_ring_clk_mux/u_mux`` in each copy, so the flat

@@ -30,8 +30,8 @@ south    ``ev_clk<q>``, ``ev_rst_n<q>``, ``ev_data<q>``,       under partition `
          ``ev_valid<q>``, ``ev_credit<q>``                     quadrant 0 at the west
 east     ``res_valid``, ``res_ready``, ``res_data``,           beside the partition row
          ``res_frame``, ``res_line``
-west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,          beside the partition row
-         ``ring_out_*``
+west     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,          14 to 38 um above the south edge,
+         ``ring_out_*``                                        level with partition 0's ring pins
 ======== ===================================================== =====================================
 
 Inside, the four partitions stand abreast on the south edge over their event
@@ -156,6 +156,14 @@ clock pin. The other references are the clock edge at the register whose
 insertion lies nearest the mean of that clock's registers in the block
 (``at_mean_arrival``), so the budgets of the result stream and the ring
 leave out the block's clock insertion.
+
+That mean is taken over the top level's own registers, which leaves out
+the partitions' registers and the SRAMs' clock pins, because sign-off
+reads the partitions and SRAMs as block masters. A chip that times the
+block flat must take the same reference. Counted over the partitions'
+registers as well, the reference moved by 24 ps (``core_clk``) and 176 ps
+(``ring_clk``) at SS on the release build, and the ``ring_out`` ports
+read -15.4 ps of hold flat where sign-off passed them with +46.4 ps.
 
 The raw resets have no budget of their own. Each is bounded by one period
 of the fastest clock it meets inside (941 ps for ``core_rst_n`` and
@@ -283,25 +291,27 @@ The top's models read the partition's model of the same corner.
 
 The partition's models give each input's setup and hold against its clock
 pin as one number: OpenSTA's ``write_timing_model`` writes scalar
-constraints, computed with the ideal edge that the partition alone sees at
-its clock pins. At the top the edge is slower and differs by copy: on the
-top of e36cbfd a hierarchical timing session at FF read 10.9 to 57.4 ps of
-slew at the four ``ring_clk`` pins, 11.4 to 31.4 ps at the ``core_clk``
-pins and 7.9 ps at the ``ev_clk`` pins (47.7 to 62.4 ps at SS). A slower
-edge delays the partition's own clock tree, which the model cannot show:
-for ``ring_in_valid`` of ``u_channel0`` the model's hold constraint at FF
-is 14.9 ps, while flat timing of the same paths gives 28.9 ps (149.7 ps
-of clock from the pin to the register and 4.6 ps of hold, against 125.4 ps
-of data from the pin), so the ring master's ``out_valid`` into that node
-reads +5.0 ps of hold with the model and -7.5 ps flat (``make
-project-checks``, runs/llanidloes_rld_clock_third.rst). A chip flow that
-times the block through the partition's models therefore misses that
-hold. The project's flat timing check (``make flat-timing``) shows it;
-sign-off times the top through the models. In the release build the top's
-own paths, those into the partitions among them, read the same hold flat
-and with the models (+22.0 and +4.7 ps at SS and FF), but the models'
-limit stands, and the item stays open in ``signoff/pending`` under
-``flat_timing``.
+constraints, computed with the edge that the partition's SDC puts on its
+clock pins. A slower edge delays the partition's own clock tree, which the
+model cannot show once written. The partition's SDC of each mode therefore
+gives its clock pins the slew that the top delivers there, from the fastest
+edge at FF (``-min``) to the slowest at SS (``-max``), in place of a driving
+cell. The release top delivered 11 to 21 ps at the ``core_clk`` pins behind
+their taps, 8 to 17 ps at the ``ev_clk`` pins and 11 to 68 ps at the
+``ring_clk`` pins, and the SDC bounds them by 10 to 25 ps, 7 to 20 ps and
+10 to 70 ps. With the ideal edge used before, the model's hold constraint
+of ``ring_in_valid`` at FF was 14.9 ps where flat timing of the same paths
+gave 28.9 ps, and the ring master's ``out_valid`` into partition 0 read
++5.0 ps of hold with the model and -7.5 ps flat (top of e36cbfd,
+runs/llanidloes_rld_clock_third.rst). A chip that drives the block's clock
+pins with slower edges than these must time the block flat.
+
+In shift, the scan clock reaches each partition's ``core_clk`` pin through
+the top's mux and trunk, whose buffers pass a fall more slowly than a rise,
+and its falling edge arrives late against half a period after the rising
+one. Only the half-cycle paths through the partition's lockup latches see
+it. The partition's shift SDC gives the falling edge a late source latency
+of 25 ps for it.
 
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow that reads them must provide that file, or

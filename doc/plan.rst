@@ -379,6 +379,52 @@ insertion at the latest partition flop 595 ps       398.0 ps           398.2 ps
 skew between top and partition flops   100 ps       95.2 ps            89.6 ps
 ====================================== ============ ================== ==================
 
+Fourth attempt
+~~~~~~~~~~~~~~
+
+The release build's clock report, read stage by stage at SS, gave the
+causes of its 350.1 ps. The trunk's common part took 98 ps to the branch
+buffers, 32 ps of it in the centre buffer driving the inputs of all fifteen
+branch buffers. The far branches (the solver's 227 um, the outer banks' and
+partitions' 190 um) spent 37 to 52 ps in their wire alone. The solver's
+region, spread over the whole south-east corner at 38% density, needed a
+tree one level deeper than a bank's, and its trunk was the latest. The
+outer banks' regions also took the zones beside the band, and their trees
+came out some 15 ps longer than the other banks'. The ungated branch's
+latest register was the reset distribution's ``gate_rst_n``, 80 um east of
+the gate control. The sequencer's gate, beside the trunk's centre, was
+padded to the latest arrival with RVT delay cells, whose delay scales
+more from FF to SS than the far branches' wire does, which is what held
+the spread at FF.
+
+The tree is now built as follows:
+
+* The centre is two drivers, one for each side's branches.
+* A branch of more than 150 um takes a repeater halfway.
+* A partition pin keeps its tap as its last driver; delay cells go ahead of
+  the tap, so that the partition's models see the tap's slew.
+* The solver and result stream are held to the corner's north part at 55%
+  density, the outer banks to their own columns, and the core reset
+  synchronizer and reset distribution registers to the central column.
+* The clock trim of the electrical ECO aims at 340 ps, the plan's margin.
+
+Each idea was judged on the placed top after the tree with the clock report
+(``--stages``, placement estimates at SS, which read some 20 to 45 ps above
+the routed figures). Splitting the solver's region between two gates on the
+same enable was tried along both axes and left out: the far half's trunk
+grew by as much as its tree shrank. A second ungated tap for the reset
+registers put them later still.
+
+====================================== =============== ==============
+figure at SS, tree stage               release build   fourth attempt
+====================================== =============== ==============
+latest top register (solver)           394.6 ps        371.6 ps
+latest bank register                   361.4 ps        348.7 ps
+latest ungated register                378.0 ps        361.9 ps
+latest partition flop                  401.9 ps        396.1 ps
+skew between top and partition flops   88.0 ps         96.3 ps
+====================================== =============== ==============
+
 Floorplan and sizes
 -------------------
 

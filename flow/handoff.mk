@@ -59,9 +59,11 @@ $(HANDOFF_DIR)/$(1)/handoff.stamp: $(HANDOFF_DIR)/$(1)/$(1).views.sdc handoff-in
 # cell, which write_timing_model would count into every arc, and with
 # scan_en free so that the scan ports keep their arcs. scan_mode stays at 0,
 # because the clock muxes would otherwise join core_clk to the other clocks.
-$(HANDOFF_DIR)/$(1)/$(1).views.sdc: $(HANDOFF_CONSTRAINTS)/$(1).func.sdc
+# The partition's clock pins take the edges that the top delivers there.
+$(HANDOFF_DIR)/$(1)/$(1).views.sdc: $(HANDOFF_CONSTRAINTS)/$(1).func.sdc $(wildcard $(HANDOFF_CONSTRAINTS)/$(1).clock_pins.sdc)
 	@mkdir -p $$(@D)
 	grep -Ev '^\s*(set_driving_cell\s|set_case_analysis\s.*scan_en\])' $$< > $$@
+	$(if $(wildcard $(HANDOFF_CONSTRAINTS)/$(1).clock_pins.sdc),cat $(HANDOFF_CONSTRAINTS)/$(1).clock_pins.sdc >> $$@)
 
 $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_CONSTRAINTS)/$(1).%.sdc
 	@mkdir -p $$(@D)

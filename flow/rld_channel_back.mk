@@ -94,7 +94,7 @@ $(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco.odb $(CHANNEL_FLOW)/eco_
 # abstract and timing models, one corner a session
 $(CHANNEL_VIEWS)/views.stamp: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef channel-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef \
-	  $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC)
+	  $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC) constraints/rld_channel.clock_pins.sdc
 
 $(CHANNEL_VIEWS)/rld_channel_%.lib: $(CHANNEL_VIEWS)/views.stamp
 	$(call channel_back_openroad,views,views_$*,CORNER=$*)

@@ -19,6 +19,7 @@ read_db [file join $build_dir 6_final.odb]
 # u_ring_clk_mux, and the model would time the event and ring ports against
 # core_clk as well, a relation that exists only in shift and would stand as
 # false ev_clk and ring_clk crossings at the top in the functional mode.
+# The clock pins take the edges that the top delivers (clock_pins.sdc).
 set handle [open $func_sdc]
 set lines [split [read $handle] \n]
 close $handle
@@ -30,6 +31,9 @@ foreach line $lines {
   }
   puts $handle $line
 }
+set handle_in [open [file join [file dirname $func_sdc] $design.clock_pins.sdc]]
+puts $handle [read $handle_in]
+close $handle_in
 close $handle
 set ::clock_tree_built 1
 read_constraints $view_sdc
