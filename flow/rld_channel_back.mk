@@ -92,7 +92,10 @@ $(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco.odb $(CHANNEL_FLOW)/eco_
 	touch $@
 
 # abstract and timing models, one corner a session
-$(CHANNEL_VIEWS)/views.stamp: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef channel-back-inputs
+# The shift ECO rewrites the final database in place, so the views wait for
+# it: in a parallel make they were otherwise written from the database
+# before the ECO.
+$(CHANNEL_VIEWS)/views.stamp: $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef $(CHANNEL_BUILD)/6_1_eco.done channel-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $(CHANNEL_BUILD)/6_final.odb $(CHANNEL_BUILD)/6_final.spef \
 	  $(CHANNEL_FLOW)/views.tcl $(CHANNEL_COMMON) $(CHANNEL_FUNC_SDC) constraints/rld_channel.clock_pins.sdc
 

@@ -17,7 +17,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  if {[regexp {^(trunk_spine|trunk_centre_net|trunk_branch_[0-9]+_net|core_clk_root)$} [$net getName]]} {
+  if {[regexp {^(trunk_spine|trunk_centre_net|trunk_centre_east_net|trunk_branch_[0-9]+_net|trunk_repeater_[0-9]+_net|core_clk_root)$} [$net getName]]} {
     assign_ndr -ndr trunk_rule -net [$net getName]
     lappend trunk_nets [$net getName]
   } else {
