@@ -5,7 +5,14 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below is a fault that was shown with a failing case, the
 change made to the plan, and the test or run that covers it. Rows C1 to C5
 come from a second round, which worked the corrections made after the first
-full pass against the budgets. Runs of the testbench are named by their
+full pass against the budgets. Rows C6 to C8 come from a third round,
+which worked the fourth clock attempt (plan, section Fourth attempt)
+against the plan's budget and the requirements, with the clock report of
+the placed top after the tree (SS, placement estimates) and the release
+build's own reports. The SLVT share, the utilization and the regions'
+densities, the pin sides, the ring master's placement and hold at the ring
+ports, scan shift and the partition's models with the top's clock slews gave
+no failing case in that round. Runs of the testbench are named by their
 ``+test=`` argument.
 
 ======= ================================================ ======== ================================================ ==================================
@@ -78,4 +85,29 @@ C5      170 ps of trunk and 40 ps from pin to gate put   low      trunk at most 
         partition's gate stands under its pin and its             partition's own 192 ps after its pin             (scripts/clock_report.py)
         tree is 192 ps, and top trees cut to 130 ps
         raise top-to-partition skew to about 90 ps
+C6      the global route gives the trunk's rule (M6 and  serious  the global route's pattern names every trunk net the global route's log, which
+        M7 at twice the width and spacing) to the trunk           that the tree step makes, the second centre      lists the trunk nets; the clock
+        nets by name and routes every other clock net as          driver's and the repeaters' among them           report's trunk hops on the routed
+        a signal; the second centre driver's net and the                                                           top
+        repeater nets of banks 0 and 7 and the solver
+        (99.3, 99.4 and 126.4 um on the placed top) did
+        not match, and the solver's 126.4 um has about
+        27 to 31 ps of Elmore delay on M4 or M5 at
+        minimum width against about 8 ps under the rule
+C7      on the placed top after the tree the skew        moderate none in this attempt: the trunk balance and the  clock report on the final top at
+        between top and partition flops reads 96.3 ps at          trim judge the trunk spreads and the regions'    SS, TT and FF, judged by ``make
+        SS against 100 ps (88.0 ps on the release build           latest registers, not this skew                  signoff``
+        at that stage); a register of bank 7 hangs on a
+        level-2 buffer 13.5 ps ahead of every other
+        bank, and the sequencer's tree lost a level
+        (116.3 ps to its earliest register, 144.4 ps
+        before), the case of C5
+C8      the trim makes an endpoint earlier only by       moderate none in this attempt: the solver's margin rests  clock report on the final top
+        stepping the buffers that drive it alone towards          on the drop from placement estimates to the      (insertion at SS against 350 ps
+        SLVT; the solver's branch buffer and repeater             routed top                                       and the flow's aim of 340 ps)
+        are SLVT already and no pad cell follows its
+        gate, so the trim cannot bring the solver (371.6
+        ps after the tree, 22.9 ps after the latest
+        bank) earlier, and the ungated branch is not
+        among its figures
 ======= ================================================ ======== ================================================ ==================================
