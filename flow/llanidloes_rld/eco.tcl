@@ -60,9 +60,9 @@ if {$mode eq "func"} {
 
 # hold repair
 eco_begin
-set sram_leaves {}
+set moved_clock_nets {}
 if {$mode eq "func"} {
-  set sram_leaves [sram_clock_buffers]
+  set moved_clock_nets [concat [sram_clock_buffers] [stray_registers]]
 }
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
@@ -71,4 +71,4 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
 
-eco_route $mode $prefix $sram_leaves $::env(ECO_TARGET)
+eco_route $mode $prefix $moved_clock_nets $::env(ECO_TARGET)

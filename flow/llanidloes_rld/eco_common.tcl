@@ -214,3 +214,67 @@ proc sram_clock_buffers {} {
   }
   return $leaves
 }
+
+# registers that the tree builder hung on an inner level of a region's tree
+# A register beside a branching buffer's output is clocked a level early
+# (bank 7's update_delta[50] stood 13.5 ps ahead of every other bank, which
+# set the top's earliest register). Each moves to the nearest leaf below
+# that buffer. Both nets are returned for the reroute.
+proc stray_registers {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaves {}
+    set strays {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set leaf 1
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
+            set leaf 0
+          }
+        }
+        if {$leaf} {
+          lappend leaves [$iterm getInst]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend strays $iterm
+      }
+    }
+    if {![llength $strays] || ![llength $leaves]} {
+      continue
+    }
+    foreach iterm $strays {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach buffer $leaves {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend nets $net $leaf_net
+      puts [format "%s: clock pin moved from %s to the leaf of %s" [[$iterm getInst] getName] [$net getName] [$best getName]]
+    }
+  }
+  return [lsort -unique $nets]
+}
