@@ -395,7 +395,10 @@ latest register was the reset distribution's ``gate_rst_n``, 80 um east of
 the gate control. The sequencer's gate, beside the trunk's centre, was
 padded to the latest arrival with RVT delay cells, whose delay scales
 more from FF to SS than the far branches' wire does, which is what held
-the spread at FF.
+the spread at FF. The skew between top and partition flops, 89.6 ps at SS
+against 100, rests on the top's earliest register and the partitions'
+latest flop, and the partitions' flops come some 8 ps later once their
+clock pins take the edge that the top delivers instead of an ideal one.
 
 The tree is now built as follows:
 
@@ -406,14 +409,21 @@ The tree is now built as follows:
 * The solver and result stream are held to the corner's north part at 55%
   density, the outer banks to their own columns, and the core reset
   synchronizer and reset distribution registers to the central column.
-* The clock trim of the electrical ECO aims at 340 ps, the plan's margin.
+* The functional ECO moves any register that the tree builder hung beside
+  an inner buffer of a region's tree to the nearest leaf below it.
+* The clock trim of the electrical ECO aims at 340 ps, the plan's margin,
+  and also holds the skew between top and partition flops to 95 ps.
 
 Each idea was judged on the placed top after the tree with the clock report
 (``--stages``, placement estimates at SS, which read some 20 to 45 ps above
 the routed figures). Splitting the solver's region between two gates on the
 same enable was tried along both axes and left out: the far half's trunk
 grew by as much as its tree shrank. A second ungated tap for the reset
-registers put them later still.
+registers put them later still. Near branches made as long in wire as the
+farthest one, with a repeater at their far end, evened the corners (trunk
+spread 10.5 and 16.2 ps at SS and FF after the tree, against 26.0 and
+32.7 ps) but made every endpoint some 35 ps later, so they were left out
+too.
 
 ====================================== =============== ==============
 figure at SS, tree stage               release build   fourth attempt
