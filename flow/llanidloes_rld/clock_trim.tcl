@@ -67,11 +67,12 @@ proc trim_region_latest {gate_name} {
   return $latest
 }
 
-# earliest register or SRAM clock pin below each gate, at the slow corner
-proc trim_region_earliest {gate_name} {
+# earliest register or SRAM clock pin below a gate, or below the ungated
+# branch's tap, at the slow corner
+proc trim_region_earliest {gate_name {pin GCLK}} {
   set gate [[ord::get_db_block] findInst $gate_name]
   set earliest ""
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list [[$gate findITerm $pin] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -158,6 +159,11 @@ proc trim_skew {endpoints measure} {
       set top_index $index
     }
     incr index
+  }
+  # The ungated branch counts among the top's registers, though no step of
+  # the trim moves it.
+  if {[[ord::get_db_block] findInst trunk_tap_ungated] ne "NULL"} {
+    set top_low [expr {min($top_low, [trim_region_earliest trunk_tap_ungated Y])}]
   }
   return [list [expr {$partition_high - $top_low}] $partition_index $top_index]
 }

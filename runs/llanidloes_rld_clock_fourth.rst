@@ -1,0 +1,120 @@
+Top clock, fourth attempt
+=========================
+
+The release build (runs/llanidloes_rld_release.rst) missed the top's
+insertion by 0.1 ps at SS (350.1 ps at the solver's latest register), with
+no margin left under the plan's 350 ps. This record covers the causes read
+from that build, the ideas judged on the placed top after the tree, and the
+working build of both levels that carries the chosen ones (commits 60363cd
+to 82fc3bd, ``make -j2 signoff THREADS=4 ROUTE_THREADS=10`` in the working
+checkout; the partition's layout is that of the release build, since its
+functional SDC is unchanged).
+
+Causes read from the release build
+----------------------------------
+
+Clock report of the final top at SS, hop by hop (``scripts/clock_report.py
+--stages``):
+
+- The trunk's common part took 98 ps to the branch buffers: the root mux
+  32 ps, the root 22 ps, the spine 11 ps and the centre buffer 32 ps, the
+  last with the inputs of all fifteen branch buffers on its output.
+- The far branches spent most of their delay in wire: 52.1 ps on the
+  solver's 226.9 um, 36.9 and 42.3 ps on the outer banks' 192 um.
+- The solver's region (3,672 registers over the whole south-east corner at
+  38% density) had the top's latest trunk arrival (184.8 ps) and a tree of
+  165.3 ps to its latest register; the outer banks' regions, which also took
+  the zones beside the band, 156.4 and 157.0 ps, the other banks 140 to
+  147 ps.
+- The ungated branch's latest register was ``gate_rst_n``, which stood with
+  the core reset synchronizer 80 um east of the gate control.
+- The sequencer's gate, beside the centre, reached the latest arrival
+  through two RVT delay cells; cells scale more from FF to SS than the far
+  branches' wire, so it was the latest endpoint at SS (200.8 ps) and among
+  the earliest at FF.
+
+Ideas judged after the tree
+---------------------------
+
+Each idea ran the tree step on a placed top and was read with the clock
+report (placement estimates, which read 20 to 45 ps above the routed
+figures; the partition with the release build's views), latest registers
+and trunk arrivals at SS in ps, trunk spreads at SS and FF. The release
+build's own tree is the first row. A to F ran on the placement with the
+compact ring master alone, G and H on placements of their own, J on H's;
+D was read at SS alone.
+
+========== ====================================================== ======== ======== ======== ======== ======== ========
+run        change                                                 solver   bank 0   ungated  trunk    spread   spread
+                                                                  latest   latest   latest   range    SS       FF
+========== ====================================================== ======== ======== ======== ======== ======== ========
+release    .                                                      394.6    361.4    378.0    188-219  30.8     48.2
+A          centre in two drivers, repeater halfway on branches    371.8    346.5    361.2    182-209  26.5     33.9
+           over 150 um, partition pads ahead of the tap
+B          A and the solver's region split between two gates      .        .        .        .        .        .
+           along x (means 322.2 and 332.7 ps, A's 332.0 ps)
+C          A and the split along y                                381.6    347.3    372.6    189-223  33.9     43.5
+D          A and a second ungated tap for the reset registers     371.8    351.8    361.2    183-209  25.7     .
+F          D without taking out the root buffer of a region over  .        .        .        .        .        .
+           150 ps (solver mean 334.5 ps against 332.0 ps)
+G          A and the solver held to the corner's north part, the  369.4    353.4    376.5    184-208  23.4     32.5
+           outer banks to their columns
+H          G and the reset registers in the central column        371.6    348.7    361.9    181-207  26.0     32.7
+J          H and near branches as long in wire as the farthest    395.3    385.9    389.2    237-248  10.5     16.2
+========== ====================================================== ======== ======== ======== ======== ======== ========
+
+H was kept. The splits moved the far half's gate further from the centre by
+as much as its tree gained; J evened the corners but made every endpoint
+some 35 ps later. A tree of the solver's region with larger sink clusters,
+built by a second call of the tree builder, stopped with CTS-0065 (a delay
+table out of range) at both cluster sizes tried.
+
+Working build
+-------------
+
+The partition was built first with the top's clock slews in its functional
+SDC. Its tree came out with 61.2 ps of clock-pin slew at TT on two
+synchronizer flops of ``u_ingest`` (limit 60 ps; the signed-off partition
+has 59.6 ps), and its views step stopped on it. The partition therefore
+keeps its signed-off SDC and layout, and the slews stand in
+``constraints/rld_channel.clock_pins.sdc`` for its models alone (c9cb9a6).
+Its final database in this build is byte for byte the release build's.
+
+The design review of the change (doc/design_review.rst, C6 to C8) found the
+new trunk nets outside the global route's pattern, which would have routed
+them as signals (fixed in 7c16f3f before the route), and the skew between
+top and partition flops at 96.3 ps at SS after the tree, which led to the
+functional ECO's move of registers off inner tree levels and the trim's
+skew term (82fc3bd).
+
+Tree, with the partition's views of this build (SS, placement estimates):
+latest top register 369.9 ps (solver), trunk 181 to 208 ps, skew between
+top and partition flops 104.1 ps (the partition's flops 8 ps later with the
+top's clock edge at their pins), setup +27.3 ps, hold +9.7 / +7.1 ps at
+SS / FF, 3,381 hold buffers. Global route: 0 overflow, 808.0 mm, 20 trunk
+nets on the trunk's rule, setup +22.5 ps, hold +12.1 / +1.3 ps.
+Detailed route: 0 violations after 37.8 min on 10 threads (peak 23.5 GB),
+645.0 mm, 961,598 vias. Extracted (``5_3_fill``): setup +1.1 ps at SS,
+hold +10.4 / -2.8 ps at SS / FF (the release build: -18.5 ps, -2.1 /
+-18.6 ps).
+
+Clock report of the routed top before the ECO stages (SPEF of
+``5_3_fill``), against the release build's final top:
+
+=========================================== ======== =================== ===================
+figure                                      limit    SS / TT / FF        release, final
+=========================================== ======== =================== ===================
+trunk arrival at the gate inputs            .        159-185 ps at SS    181-201 ps at SS
+trunk spread                                20 ps    25.1 / 22.2 / 22.6  19.8 / 9.4 / 19.1
+insertion, top flops and SRAM clock pins    350 ps   342.1 / 275.1 /     350.1 / 281.6 /
+                                                     239.9               245.0
+skew within the top                         80 ps    71.8 / 61.7 / 69.4  41.5 / 52.5 / 64.4
+skew between top and partition flops        100 ps   121.2 / 87.4 / 79.6 89.6 / 81.1 / 80.0
+=========================================== ======== =================== ===================
+
+The solver now sets the insertion at 342.1 ps, 8 ps below the release
+build's final figure before any trim. The skew between top and partition
+flops is set by bank 7's register on an inner tree level (270.3 ps, the
+move of the functional ECO takes it off) and then by the sequencer's
+earliest register (285.6 ps) against partition 2's latest flop (391.5 ps,
+which includes the 8 ps of the top's clock edge at the partition's pin).
