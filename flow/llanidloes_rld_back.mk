@@ -115,12 +115,20 @@ $(TOP_BUILD)/6_3_eco_electrical.stamp: $(TOP_BUILD)/6_2_eco_shift.odb top-back-i
 $(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp
 	$(call top_eco_openroad,eco_electrical,6_3_eco_electrical,$@,ECO_SOURCE=$(TOP_BUILD)/6_2_eco_shift.odb)
 
+# functional hold once more, on the electrical ECO's extracted result
+$(TOP_BUILD)/6_4_eco_hold.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_3_eco_electrical.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp
+	$(call top_eco_openroad,eco,6_4_eco_hold,$@,MODE=hold ECO_SOURCE=$(TOP_BUILD)/6_3_eco_electrical.odb)
+
 # final database, netlist, parasitics and reports
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_3_eco_electrical.odb FINISH_TARGET=6_final)
+	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_4_eco_hold.odb FINISH_TARGET=6_final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

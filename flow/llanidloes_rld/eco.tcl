@@ -6,12 +6,16 @@ set_thread_count $thread_count
 # The flow repairs hold after the tree on placement parasitics. Routing
 # moves the clock latencies, so the misses are taken here on the extracted
 # parasitics. The shift SDC cannot be read after the functional one in a
-# session, so each mode has a session of its own.
+# session, so each mode has a session of its own. The last session (mode
+# hold) repairs the functional hold once more after the electrical ECO,
+# whose slew repair times the nets it splits on their old parasitics: a
+# bank's register whose scan output shared a net with its logic loads kept
+# its hold only through that load, and once split off read -19.2 ps at FF.
 set mode $::env(MODE)
 set source_db $::env(ECO_SOURCE)
 set source_spef [file rootname $source_db].spef
 set ::clock_tree_built 1
-if {$mode eq "func"} {
+if {$mode in {func hold}} {
   set corners {slow fast}
   set sdc $func_sdc
 } else {
@@ -41,7 +45,7 @@ source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-set prefix [file join $report_dir 6_1_eco_$mode]
+set prefix [file join $report_dir [file rootname [file tail $::env(ECO_TARGET)]]]
 report_checks -path_delay min -format end -group_path_count 20 > ${prefix}_hold_before.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
