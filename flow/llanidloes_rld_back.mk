@@ -117,7 +117,8 @@ $(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp
 
 # functional hold once more, on the electrical ECO's extracted result
 $(TOP_BUILD)/6_4_eco_hold.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_3_eco_electrical.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_3_eco_electrical.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl \
+	  $(TOP_FLOW)/trunk_balance.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp

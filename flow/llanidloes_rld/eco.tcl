@@ -62,6 +62,19 @@ if {$mode eq "func"} {
   trunk_balance
 }
 
+# clock trim once more
+# The trim of the electrical ECO reads the FF spread from the earliest
+# arrivals of a session with both corners, which on the working build of
+# the fourth attempt gave 16.6 ps where the clock report, with the latest
+# arrivals of a session at FF alone, gave 20.0 ps against its limit of 20.
+# The last session trims again with that spread held to 15 ps.
+if {$mode eq "hold"} {
+  source [file join [file dirname [info script]] trunk_balance.tcl]
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  set trim_fast_spread_limit 15.0
+  clock_trim
+}
+
 # hold repair
 eco_begin
 set moved_clock_nets {}
