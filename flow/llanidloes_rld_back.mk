@@ -117,12 +117,12 @@ $(TOP_BUILD)/6_3_eco_electrical.odb: $(TOP_BUILD)/6_3_eco_electrical.stamp
 
 # functional hold once more, on the electrical ECO's extracted result
 $(TOP_BUILD)/6_4_eco_hold.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-inputs
-	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_3_eco_electrical.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_common.tcl \
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_3_eco_electrical.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_common.tcl \
 	  $(TOP_FLOW)/trunk_balance.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp
-	$(call top_eco_openroad,eco,6_4_eco_hold,$@,MODE=hold ECO_SOURCE=$(TOP_BUILD)/6_3_eco_electrical.odb)
+	$(call top_eco_openroad,eco_hold,6_4_eco_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_3_eco_electrical.odb)
 
 # final database, netlist, parasitics and reports
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs

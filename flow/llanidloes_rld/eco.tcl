@@ -6,16 +6,12 @@ set_thread_count $thread_count
 # The flow repairs hold after the tree on placement parasitics. Routing
 # moves the clock latencies, so the misses are taken here on the extracted
 # parasitics. The shift SDC cannot be read after the functional one in a
-# session, so each mode has a session of its own. The last session (mode
-# hold) repairs the functional hold once more after the electrical ECO,
-# whose slew repair times the nets it splits on their old parasitics: a
-# bank's register whose scan output shared a net with its logic loads kept
-# its hold only through that load, and once split off read -19.2 ps at FF.
+# session, so each mode has a session of its own.
 set mode $::env(MODE)
 set source_db $::env(ECO_SOURCE)
 set source_spef [file rootname $source_db].spef
 set ::clock_tree_built 1
-if {$mode in {func hold}} {
+if {$mode eq "func"} {
   set corners {slow fast}
   set sdc $func_sdc
 } else {
@@ -45,7 +41,7 @@ source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-set prefix [file join $report_dir [file rootname [file tail $::env(ECO_TARGET)]]]
+set prefix [file join $report_dir 6_1_eco_$mode]
 report_checks -path_delay min -format end -group_path_count 20 > ${prefix}_hold_before.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
@@ -60,19 +56,6 @@ report_worst_slack -max -digits 1
 if {$mode eq "func"} {
   source [file join [file dirname [info script]] trunk_balance.tcl]
   trunk_balance
-}
-
-# clock trim once more
-# The trim of the electrical ECO reads the FF spread from the earliest
-# arrivals of a session with both corners, which on the working build of
-# the fourth attempt gave 16.6 ps where the clock report, with the latest
-# arrivals of a session at FF alone, gave 20.0 ps against its limit of 20.
-# The last session trims again with that spread held to 15 ps.
-if {$mode eq "hold"} {
-  source [file join [file dirname [info script]] trunk_balance.tcl]
-  source [file join [file dirname [info script]] clock_trim.tcl]
-  set trim_fast_spread_limit 15.0
-  clock_trim
 }
 
 # hold repair
