@@ -28,6 +28,9 @@ hold ECO         ``eco.tcl``              ``6_1_eco_func.odb``,              tru
 slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         slew repair with the scan nets free,
                                                                              setup repair at SS, incremental route,
                                                                              fill and extraction
+last hold ECO    ``eco_hold.tcl``         ``6_4_eco_hold.odb``               clock trim with the FF spread at 15 ps,
+                                                                             functional hold at SS and FF on the
+                                                                             electrical ECO's extracted result
 final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
                                           ``.spef``                          reports
 stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the
@@ -160,14 +163,15 @@ ECO (``6_final``), named by ``FINISH_SOURCE`` and ``FINISH_TARGET``.
 ECO stages
 ----------
 
-Three stages edit the routed and extracted top, each in a session of its
+Four stages edit the routed and extracted top, each in a session of its
 own: ``6_1_eco_func`` and ``6_2_eco_shift`` (``eco.tcl``, hold in each
 mode; ``MODE=func`` with SS and FF loaded, ``MODE=shift`` at FF, since the
 shift SDC cannot be read after the functional one) and
 ``6_3_eco_electrical`` (``eco_electrical.tcl``, slew and capacitance with
-the scan nets free, post-gate pads of regions beyond 350 ps, setup at SS).
-In shift, ``SE`` of every regional gate is held at 0 on the gate's pin, so
-that OpenSTA times the gated registers.
+the scan nets free, post-gate pads of regions beyond 350 ps, setup at SS),
+and ``6_4_eco_hold`` (``eco_hold.tcl``). In shift, ``SE`` of every regional
+gate is held at 0 on the gate's pin, so that OpenSTA times the gated
+registers.
 
 The functional stage first balances the trunk on the extracted parasitics
 (``trunk_balance.tcl``). Each of the 14 endpoints owns the buffers between
@@ -201,15 +205,35 @@ same ladder, on the figures beyond their limits (the trunk spread at SS,
 20 ps; the trunk spread at FF, held to 17 ps because the session reads the
 earliest arrivals there, which gave 19.6 ps where the clock report gave
 21.9 ps; the latest register or SRAM clock pin below each gate at SS,
-349 ps, 1 ps under the plan's limit), and keeps a step only if the sum of
-the excesses falls. A region's own delay cells after its gate may step
-before its trunk buffers, since they move its registers and not the trunk.
+340 ps, the plan's margin under its 350 ps; the skew between the
+partitions' latest flop and the top's earliest register, gated or not, at
+SS, 95 ps), and keeps a step only if the sum of the excesses falls. A
+region's own delay cells after its gate may step before its trunk buffers,
+since they move its registers and not the trunk. The skew takes the
+partitions' latest flop as its pin's arrival plus 215.1 ps, the figure of
+the partition's own run with its models' clock edge, and moves the latest
+partition a step earlier or the earliest region a step later.
 Run after the slew repair instead, the trim judged the repaired nets by
 estimates, and its figures did not hold on the final database (18.3 ps and
 350.0 ps in the session, 25.0 ps and 353.1 ps after). Slew is then
 repaired, setup at SS, and hold again at SS and FF with the 5 ps margin of
 the hold stages, since the trim moves clock arrivals by a few picoseconds
 after the functional hold ECO.
+
+The electrical stage's repairs time a net that the slew repair splits on
+the net's old extracted load. On the working build of the fourth clock
+attempt a bank register's output fed its logic and, without a wire, the
+solver's scan input; the slew repair moved the logic loads behind a new
+buffer, the register became faster, and the hold that the load had given
+the scan hop (5 ps in the session) read -19.2 ps at FF once routed and
+extracted. The last stage therefore repairs functional hold at SS and FF on
+the electrical stage's extracted result. It first trims the clock once more
+with the FF spread held to 15 ps, since the electrical stage's 16.6 ps read
+20.0 ps in the clock report.
+
+The functional stage also moves any register that the tree builder hung
+beside an inner buffer of a region's tree to the nearest leaf below that
+buffer (``stray_registers``), and reroutes both nets.
 
 The shared procedures (``eco_common.tcl``) remove the fillers, open the
 global router for incremental use, legalize only the new or resized cells
