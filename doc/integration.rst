@@ -311,7 +311,9 @@ the top's mux and trunk, whose buffers pass a fall more slowly than a rise,
 and its falling edge arrives late against half a period after the rising
 one. Only the half-cycle paths through the partition's lockup latches see
 it. The partition's shift SDC gives the falling edge a late source latency
-of 25 ps for it.
+of 18.5 ps for it. The top's figure differs between SS and FF, and on the
+working build of the fourth clock attempt the partition alone still reads
+those paths 18.6 ps kinder than flat timing at SS (4.4 ns of slack).
 
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow that reads them must provide that file, or
@@ -348,7 +350,6 @@ figure and cause. The keys at the time of writing are the following.
 ==================================================== ==========================================================
 key                                                  open item
 ==================================================== ==========================================================
-``top_clock_insertion``                              350.1 ps of insertion at SS at the solver's latest register,
-                                                     against 350 ps
-``flat_timing``                                      flat timing with violations or off the levels' own figures
+``flat_timing``                                      shift setup inside the partitions 18.6 ps worse flat than
+                                                     alone at SS, from the top trunk's rise and fall difference
 ==================================================== ==========================================================

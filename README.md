@@ -34,6 +34,16 @@ committed (`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e, 31 with
 the release bars of `signoff run --release`, which the partition passes as
 well); within the run itself it failed on the older committed models.
 
+The flow has moved on since release 1.0 (fourth clock attempt,
+runs/llanidloes_rld_clock_fourth.rst). A working build of the flow of
+commit f5191cc, not from a clean checkout, gives a project clock report
+that passes at SS, TT and FF (insertion 341.9 ps at SS against 350, trunk
+spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS) and
+`SIGNOFF PASS rld_channel` (29 passed) with the partition's new models;
+the top's sign-off and flat timing of that build are given in the run
+record. Release 1.1 is one `make signoff` of that flow from a clean
+checkout, which has not run yet. The table below is release 1.0's.
+
 ## Targets
 
 Unless a row names another run, every figure comes from the release run:
