@@ -45,6 +45,11 @@ llanidloes_rld_release.rst      top        00292eb   glob. rt. -0.3   -0.3      
 llanidloes_rld_release.rst      top        00292eb   routed    -18.5  -89.0         -2.1/-18.6  0     0            .
 llanidloes_rld_release.rst      top        00292eb   final     +20.3  0             +22.0/+4.7  0     0            .
 llanidloes_rld_release.rst      top        91a7f7e   sign-off  +16.9  0             +22.0/+4.7  0     0            12,893
+llanidloes_rld_clock_fourth.rst top        60363cd   clock     +27.3  0             +9.7/+7.1   .     .            .
+llanidloes_rld_clock_fourth.rst top        7c16f3f   glob. rt. +22.5  0             +12.1/+1.3  0     .            .
+llanidloes_rld_clock_fourth.rst top        7c16f3f   routed    +1.1   0             +10.4/-2.8  0     0            .
+llanidloes_rld_clock_fourth.rst top        f5191cc   final     +26.3  0             +21.4/+5.0  0     0            .
+llanidloes_rld_clock_fourth.rst channel    f5191cc   sign-off  +104.8 0             +32.5/+10.0 0     0            3,635
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build

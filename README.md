@@ -20,8 +20,9 @@ so `make signoff` exits with an error. The clock report reads 350.1 ps of
 insertion at SS against 350 (the solver's latest register; every other
 clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
 timing differs from the levels' own figures (on the ring_out_* and
-res_ready port paths and on shift setup inside the partitions). Both stand
-in `signoff/pending` with their figures and causes.
+res_ready port paths and on shift setup inside the partitions). Of the
+two, only flat timing still stands in `signoff/pending`, with the figure of
+the current flow's working build (below).
 
 Each level's own `signoff run` passes on that build. Release 1.0 comes from
 one `make signoff` in a fresh clone with an empty build folder
