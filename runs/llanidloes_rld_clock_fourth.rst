@@ -184,3 +184,17 @@ since the trim has no step that makes the solver earlier (design review,
 C8). The partitions' figures include the 8 ps that their flops take with
 the top's clock edge at their pins, which the release build's report did
 not count.
+
+Layout
+------
+
+.. image:: llanidloes_rld_clock_fourth.png
+
+The final top of the working build (``scripts/layout_picture.py`` on
+``6_final.odb``). The ring master's ``ring_clk`` side stands as a compact
+group at the west ring pins (390 of its cells in the 6 x 24 um box), with a
+few of its cells left in the corner and beside partition 0's ring pins; its
+core side stands in the central column. The solver and result stream fill
+the north part of the south-east corner, and the outer banks keep to their
+columns, so the zones beside the band and the rest of the west corner hold
+only fill.
