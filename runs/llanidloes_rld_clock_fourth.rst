@@ -198,3 +198,38 @@ core side stands in the central column. The solver and result stream fill
 the north part of the south-east corner, and the outer banks keep to their
 columns, so the zones beside the band and the rest of the west corner hold
 only fill.
+
+Flat timing
+-----------
+
+``make project-checks`` on the working build (the check now takes the port
+budgets' reference from the top's own registers, times every register in
+shift and counts any without a clock edge): 33 of 34 checks pass. Worst
+slack by class, flat against the levels' own figures (ps):
+
+====== ====== ====== ============ ============ ================= ===============
+mode   corner check  top flat /   partition    partition alone   ports flat /
+                     with views   flat                           with views
+====== ====== ====== ============ ============ ================= ===============
+func   SS     setup  37.6 / 37.6  104.8        104.8             23.6 / 23.6
+func   SS     hold   21.4 / 21.4  32.5         32.5              39.2 / 39.2
+func   FF     setup  393.6 /      397.1        395.1             167.0 / 167.0
+                     393.6
+func   FF     hold   5.0 / 5.0    10.0         10.0              8.9 / 8.9
+shift  SS     setup  4,412.7 /    4,365.1      4,383.7           7,329.0 /
+                     4,412.7                                     7,307.3
+shift  SS     hold   21.4 / 21.4  32.5         28.1              19.8 / 19.8
+shift  FF     setup  4,528.8 /    4,520.3      4,525.2           7,485.4 /
+                     4,528.8                                     7,513.4
+shift  FF     hold   5.0 / 5.0    9.2          9.3               6.0 / 6.0
+====== ====== ====== ============ ============ ================= ===============
+
+The port and reference checks that failed on the release build now agree
+flat and with the views (the ring_out ports' hold +39.2 / +8.9 ps). The one
+miss is shift setup inside the partitions at SS, 18.6 ps worse flat than
+alone (on the lockup latches' half-cycle paths), against 4.9 ps at FF: the
+late fall latency of 18.5 ps in the partition's shift SDC was set from the
+release top, whose trunk passed a fall 13.9 ps (SS) and 18.2 ps (FF) more
+slowly than the partition alone assumed; on this top the SS figure grew to
+some 37 ps while the FF figure stayed near 23 ps, and no single latency
+brings both corners within 5 ps.
