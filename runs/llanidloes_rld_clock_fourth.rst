@@ -233,3 +233,24 @@ release top, whose trunk passed a fall 13.9 ps (SS) and 18.2 ps (FF) more
 slowly than the partition alone assumed; on this top the SS figure grew to
 some 37 ps while the FF figure stayed near 23 ps, and no single latency
 brings both corners within 5 ps.
+
+Sign-off of the working build
+-----------------------------
+
+With the models of this build committed (7e41b20, 014637c):
+
+- ``signoff run signoff/rld_channel.toml``: SIGNOFF PASS rld_channel, 29
+  passed (setup func +104.8 / +236.5 ps at SS / FF, hold func +32.5 /
+  +10.0 ps, hold shift +28.1 / +9.3 ps, setup shift +3,324.0 ps at SS).
+- ``signoff run signoff/llanidloes_rld.toml``: SIGNOFF FAIL, 29 passed,
+  failed ``levels`` and ``record``. Every timing, electrical, clock, DRC,
+  LVS, power, IR and function check passed: setup func +23.6 / +122.3 /
+  +167.0 ps at SS / TT / FF, hold func +21.4 / +13.0 / +5.0 ps, setup shift
+  +4,412.7 / +4,488.1 / +4,528.8 ps, hold shift +19.8 / +12.5 / +5.0 ps,
+  clock-pin slew 33.4 ps at TT, 645.3 mm and 963,493 vias, DRC 0 beyond
+  128,460 stock markers, static drop 1.72% (12.05 mV) at 97.5 mW, mutants
+  90% (control 100%). ``record`` failed on the power (97.5 mW against the
+  release build's recorded 109.45 mW); ``levels`` found no passing run of
+  the partition on its GDS, because the partition's run was started beside
+  the top's rather than before it. Both are renewed by a run of those
+  checks with ``--record`` after the partition's run (below).
