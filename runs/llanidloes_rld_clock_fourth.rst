@@ -249,8 +249,13 @@ With the models of this build committed (7e41b20, 014637c):
   +4,412.7 / +4,488.1 / +4,528.8 ps, hold shift +19.8 / +12.5 / +5.0 ps,
   clock-pin slew 33.4 ps at TT, 645.3 mm and 963,493 vias, DRC 0 beyond
   128,460 stock markers, static drop 1.72% (12.05 mV) at 97.5 mW, mutants
-  90% (control 100%). ``record`` failed on the power (97.5 mW against the
-  release build's recorded 109.45 mW); ``levels`` found no passing run of
-  the partition on its GDS, because the partition's run was started beside
-  the top's rather than before it. Both are renewed by a run of those
-  checks with ``--record`` after the partition's run (below).
+  90% (control 100%). The partition's run had been started beside the
+  top's instead of before it, and the top's run found no report of it:
+  ``levels`` found no passing run of the partition on its GDS, and the
+  power counted the four partitions at nothing (97.5 mW, which ``record``
+  failed against the release build's 109.45 mW). The static drop of that
+  run (1.72%) rests on the same power.
+- ``signoff run signoff/llanidloes_rld.toml --only levels,power,record
+  --record --out build/signoff_rec6``, after the partition's run: levels
+  PASS, power 109.52 mW with each partition at its own run's 3.004 mW,
+  written to ``runs/signoff.csv``.
