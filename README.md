@@ -24,7 +24,7 @@ res_ready port paths and on shift setup inside the partitions). Of the
 two, only flat timing still stands in `signoff/pending`, with the figure of
 the current flow's working build (below).
 
-Each level's own `signoff run` passes on that build. Release 1.0 comes from
+Each level's own `signoff run` passes on the release 1.0 build, which comes from
 one `make signoff` in a fresh clone with an empty build folder
 (runs/llanidloes_rld_release.rst; the clone moved from b8455d9 to 00292eb
 before the first ECO stage, a change to the ECO scripts alone, and the
@@ -40,9 +40,10 @@ runs/llanidloes_rld_clock_fourth.rst). A working build of the flow of
 commit f5191cc, not from a clean checkout, gives a project clock report
 that passes at SS, TT and FF (insertion 341.9 ps at SS against 350, trunk
 spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS) and
-`SIGNOFF PASS rld_channel` (29 passed) with the partition's new models;
-the top's sign-off and flat timing of that build are given in the run
-record. Release 1.1 is one `make signoff` of that flow from a clean
+`SIGNOFF PASS rld_channel` (29 passed) with the partition's new models,
+and flat timing that fails 1 of 34 checks (shift setup inside the
+partitions at SS, listed in `signoff/pending`); the top's sign-off of that
+build is given in the run record. Release 1.1 is one `make signoff` of that flow from a clean
 checkout, which has not run yet. The table below is release 1.0's.
 
 ## Targets
