@@ -39,11 +39,12 @@ The flow has moved on since release 1.0 (fourth clock attempt,
 runs/llanidloes_rld_clock_fourth.rst). A working build of the flow of
 commit f5191cc, not from a clean checkout, gives a project clock report
 that passes at SS, TT and FF (insertion 341.9 ps at SS against 350, trunk
-spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS) and
+spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS),
 `SIGNOFF PASS rld_channel` (29 passed) with the partition's new models,
-and flat timing that fails 1 of 34 checks (shift setup inside the
-partitions at SS, listed in `signoff/pending`); the top's sign-off of that
-build is given in the run record. Release 1.1 is one `make signoff` of that flow from a clean
+`SIGNOFF PASS llanidloes_rld` (30 passed, recorded in `runs/signoff.csv`)
+with the top's models of that build committed, and flat timing that fails
+1 of 34 checks (shift setup inside the partitions at SS, listed in
+`signoff/pending`). Release 1.1 is one `make signoff` of that flow from a clean
 checkout, which has not run yet. The table below is release 1.0's.
 
 ## Targets
