@@ -15,7 +15,7 @@ macros in eight accumulator banks.
 **Status: not signed off.** The project's definition of sign-off is one
 `make signoff` from a clean checkout that gives `SIGNOFF PASS` at both
 levels and passes every one of the project's own checks, and the run of
-release 1.0 (doc/release.rst) does not: two of the project's checks miss,
+release 1.0 (flow of 00292eb, doc/release.rst) does not: two of the project's checks miss,
 so `make signoff` exits with an error. The clock report reads 350.1 ps of
 insertion at SS against 350 (the solver's latest register; every other
 clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
@@ -37,7 +37,10 @@ well); within the run itself it failed on the older committed models.
 
 The flow has moved on since release 1.0 (fourth clock attempt,
 runs/llanidloes_rld_clock_fourth.rst). A working build of the flow of
-commit f5191cc, not from a clean checkout, gives a project clock report
+commit f5191cc, not from a clean checkout (project checks at b576bf4,
+partition sign-off at 014637c, top sign-off with `--record` at a808d50;
+only documents, views and records change between those commits), gives
+a project clock report
 that passes at SS, TT and FF (insertion 341.9 ps at SS against 350, trunk
 spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS),
 `SIGNOFF PASS rld_channel` (29 passed) with the partition's new models,
