@@ -8,15 +8,18 @@ set scan_period 10000
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-# The scan clock reaches the pin through the top's mux and trunk, whose
-# buffers pass a fall more slowly than a rise, so its falling edge comes
-# late against the rising one (58 ps at SS and 43 ps at FF on the release
-# top, of which clock reconvergence pessimism removal gives back 50 and 29
-# ps in flat timing). That counts only on the half-cycle paths through the
-# lockup latches, which open on the falling edge. Flat timing of the
-# release top read those paths 13.9 ps (SS) and 18.2 ps (FF) worse than
+# The scan clock reaches the pin through the top's port path, mux and trunk,
+# whose buffers pass a fall more slowly than a rise, so its falling edge
+# comes late against the rising one. That counts only on the half-cycle
+# paths through the lockup latches, which open on the falling edge. The top
+# builds the scan clock's port path from inverter pairs (its cts.tcl), which
+# leaves a lag of the fall behind the rise at the pin of some 14 ps at both
+# SS and FF, against 28.9 ps (SS) and 18.4 ps (FF) with the port path's
+# buffers. With that path and this latency, flat timing of the routed top
+# of f5191cc, its two wire buffers swapped for inverters in the timing
+# session, read those paths 1.5 ps worse (SS) and 2.2 ps better (FF) than
 # the partition alone.
-set_clock_latency -source -late -fall 18.5 [get_clocks scan_clk]
+set_clock_latency -source -late -fall 21 [get_clocks scan_clk]
 
 # mode
 # Shift holds scan_mode and scan_en high, which opens u_core_gate through its

@@ -234,6 +234,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the scan clock's port path in inverter pairs
+# The port buffer and the wire buffers that repair_design puts on scan_clk
+# pass a fall more slowly than a rise, by an amount that differs between
+# corners (11.3 ps at SS and 3.2 ps at FF of the 28.9 and 18.4 ps by which
+# the falling edge reached a partition's pin behind the rising one on the
+# working build of f5191cc). The partitions' lockup latches open on the
+# falling edge, and one late fall latency in the partition's shift SDC
+# could not bound that shift at both corners. An inverter passes each edge
+# of the clock once as a rise and once as a fall at the next, so the chain's
+# buffers become inverters of the same flavour in pairs from its end; the
+# port buffer stays where their number is odd. Swapped on the routed
+# working build, the pair took the fall's lag at the pin to 14.3 ps at SS
+# and 13.9 ps at FF.
+# The inverters' delay follows their input slew more than a buffer's, so
+# the early and late arrivals spread wider (at the mux 21.3 ps against
+# 15.0 ps at FF), which the scan ports' hold repair in shift meets.
+set scan_path {}
+set net [[$block findBTerm scan_clk] getNet]
+while {1} {
+  set net_loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $net_loads] != 1} {
+    break
+  }
+  set inst [[lindex $net_loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend scan_path $inst
+  set net [[$inst findITerm Y] getNet]
+}
+set inverted [lrange $scan_path [expr {[llength $scan_path] % 2}] end]
+if {[llength $inverted] < 2} {
+  error "scan_clk port path: [llength $scan_path] buffers, no pair to turn into inverters"
+}
+foreach inst $inverted {
+  regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
+  $inst swapMaster [$db findMaster INVx13_ASAP7_75t_$flavour]
+}
+puts "scan_clk port path: [llength $inverted] of [llength $scan_path] buffers now inverters ([join [lmap inst $inverted {$inst getName}] {, }])"
+
 # trunk
 # A spine runs down the trunk gap from the root buffer under the pin to a
 # driver at the centre of the strip. That driver feeds one branch buffer for
