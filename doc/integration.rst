@@ -307,13 +307,25 @@ runs/llanidloes_rld_clock_third.rst). A chip that drives the block's clock
 pins with slower edges than these must time the block flat.
 
 In shift, the scan clock reaches each partition's ``core_clk`` pin through
-the top's mux and trunk, whose buffers pass a fall more slowly than a rise,
-and its falling edge arrives late against half a period after the rising
-one. Only the half-cycle paths through the partition's lockup latches see
-it. The partition's shift SDC gives the falling edge a late source latency
-of 18.5 ps for it. The top's figure differs between SS and FF, and on the
-working build of the fourth clock attempt the partition alone still reads
-those paths 18.6 ps kinder than flat timing at SS (4.4 ns of slack).
+the top's port path, root mux and trunk. A buffer passes a fall more slowly
+than a rise, so the falling edge arrives late against half a period after
+the rising one, and only the half-cycle paths through the partition's
+lockup latches see it. On the port path (the port buffer and the wire
+buffers between the ``scan_clk`` port and the root muxes) that lag grew with
+the corner: 11.3 ps at SS and 3.2 ps at FF of a lag of 28.9 and 18.4 ps at
+the pin on the fourth attempt's working build, so that no one latency in
+the partition's SDC came within 5 ps of flat timing at both corners. The
+top's tree step therefore turns the port path's buffers into inverters in
+pairs, each pair passing an edge once as a rise and once as a fall, and
+the lag left at the pin, from the mux and the trunk, is about 14 ps at both
+corners (the routed working build timed with its two wire buffers swapped
+for inverters). The partition's shift SDC gives the falling edge a late
+source latency of 21 ps for it. On the build of 89883e3 from a clean
+clone, flat timing reads those paths 1.4 ps worse than the partition
+alone at SS and 2.8 ps better at FF (runs/llanidloes_rld_scan_clock.rst).
+The inverters' arrivals spread wider between early and late than the
+buffers' did, which the scan ports' hold in shift pays for: 0.4 ps at FF
+on that build in sign-off's reference, against 6.0 ps before.
 
 Both SDC files of each level source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow that reads them must provide that file, or

@@ -562,6 +562,13 @@ flops. In shift, ``scan_clk`` reaches the top's flops through the root muxes
 and a partition's flops through its ``core_clk`` pin, as given in section
 Clocks, resets and modes.
 
+A buffer passes a fall more slowly than a rise, and the partitions' lockup
+latches open on the scan clock's falling edge. The buffers that repair puts
+on the long net from the ``scan_clk`` port to the root muxes made that lag
+differ between SS and FF by more than the partition's shift SDC could bound
+with one figure, so the tree step turns them into inverters in pairs
+(integration document, section Views).
+
 RTL freeze
 ----------
 

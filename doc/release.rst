@@ -153,11 +153,21 @@ own checks; the second copies the LEF and Liberty views into ``views/``.
 The detailed router's result depends on its thread count, so the counts
 above are those of the release; with others the layout differs and the
 committed views no longer match (sign-off's ``rebuilt`` check).
+The machine must not be oversubscribed either. In a clean clone of 89883e3
+started beside an eight-thread test run, the partition's tree step came
+out with two cells mirrored the other way (the placer's mirroring step),
+and every later stage differs from there; started alone, the same
+clone's top placement equalled, byte for byte, a second run of that stage
+from the working checkout.
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure and cause.
+These are release 1.0's open items, with its figures. Both pass on a build
+of the flow after it, from a clean clone of 89883e3 (the clock report at
+341.9 ps of insertion at SS, flat timing in all 34 checks;
+runs/llanidloes_rld_scan_clock.rst), and have left ``signoff/pending``;
+release 1.1 has not yet run.
 
 ``top_clock_insertion``
     The project's clock report of the release build reads 350.1 ps of

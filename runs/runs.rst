@@ -50,6 +50,11 @@ llanidloes_rld_clock_fourth.rst top        7c16f3f   glob. rt. +22.5  0         
 llanidloes_rld_clock_fourth.rst top        7c16f3f   routed    +1.1   0             +10.4/-2.8  0     0            .
 llanidloes_rld_clock_fourth.rst top        f5191cc   final     +26.3  0             +21.4/+5.0  0     0            .
 llanidloes_rld_clock_fourth.rst channel    f5191cc   sign-off  +104.8 0             +32.5/+10.0 0     0            3,635
+llanidloes_rld_scan_clock.rst   channel    89883e3   sign-off  +104.8 0             +32.5/+10.0 0     0            3,635
+llanidloes_rld_scan_clock.rst   top        89883e3   clock     +27.3  0             +9.7/+7.1   .     .            .
+llanidloes_rld_scan_clock.rst   top        89883e3   glob. rt. +7.0   0             +11.4/+1.3  0     .            .
+llanidloes_rld_scan_clock.rst   top        89883e3   routed    -1.2   -1.2          +12.2/-2.9  0     0            .
+llanidloes_rld_scan_clock.rst   top        89883e3   final     +6.9   0             +20.4/+5.0  0     0            .
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build

@@ -20,9 +20,8 @@ so `make signoff` exits with an error. The clock report reads 350.1 ps of
 insertion at SS against 350 (the solver's latest register; every other
 clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
 timing differs from the levels' own figures (on the ring_out_* and
-res_ready port paths and on shift setup inside the partitions). Of the
-two, only flat timing still stands in `signoff/pending`, with the figure of
-the current flow's working build (below).
+res_ready port paths and on shift setup inside the partitions). Both pass
+on a build of the current flow (below), and `signoff/pending` is empty.
 
 Each level's own `signoff run` passes on the release 1.0 build, which comes from
 one `make signoff` in a fresh clone with an empty build folder
@@ -35,20 +34,21 @@ committed (`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e, 31 with
 the release bars of `signoff run --release`, which the partition passes as
 well); within the run itself it failed on the older committed models.
 
-The flow has moved on since release 1.0 (fourth clock attempt,
-runs/llanidloes_rld_clock_fourth.rst). A working build of the flow of
-commit f5191cc, not from a clean checkout (project checks at b576bf4,
-partition sign-off at 014637c, top sign-off with `--record` at a808d50;
-only documents, views and records change between those commits), gives
-a project clock report
-that passes at SS, TT and FF (insertion 341.9 ps at SS against 350, trunk
-spread 19.2 / 16.1 / 19.5 ps, skew to the partitions 94.1 ps at SS),
-`SIGNOFF PASS rld_channel` (29 passed) with the partition's new models,
-`SIGNOFF PASS llanidloes_rld` (30 passed, recorded in `runs/signoff.csv`)
-with the top's models of that build committed, and flat timing that fails
-1 of 34 checks (shift setup inside the partitions at SS, listed in
-`signoff/pending`). Release 1.1 is one `make signoff` of that flow from a clean
-checkout, which has not run yet. The table below is release 1.0's.
+The flow has moved on since release 1.0: the fourth clock attempt
+(runs/llanidloes_rld_clock_fourth.rst, flow of f5191cc) closed the clock
+report, and the scan clock's port path in inverter pairs
+(runs/llanidloes_rld_scan_clock.rst, flow of 89883e3) closed the last
+flat timing miss. A build of the flow of 89883e3 from one `make -j2 signoff
+THREADS=4 ROUTE_THREADS=10` in a fresh clone with an empty build folder
+gives a clock report that passes at SS, TT and FF (insertion 341.9 ps at
+SS against 350, skew to the partitions 97.6 ps against 100), flat timing
+that passes all 34 checks, `SIGNOFF PASS rld_channel` (28 passed) and, at
+the top, `SIGNOFF FAIL` on `rebuilt` alone (29 passed): the committed
+models were those of the earlier working build, and the models of this
+build are now committed (a43dc7f).
+Release 1.1 is one such `make signoff` that passes as a whole, with the
+views of that flow committed beforehand; it has not run yet. The table
+below is release 1.0's.
 
 ## Targets
 
