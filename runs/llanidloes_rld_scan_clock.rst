@@ -184,9 +184,45 @@ Sign-off within the run
   func +32.5 / +10.0 ps, setup shift +3,324.0 ps, hold shift +28.1 / +9.3
   ps. The partition's views came out byte for byte as committed.
 - ``signoff run signoff/llanidloes_rld.toml``: SIGNOFF FAIL llanidloes_rld,
-  29 passed, failed ``rebuilt`` alone: the top's LEF matched, its three
+  29 passed (``lock`` not applicable likewise), failed ``rebuilt`` alone:
+  the top's LEF matched, its three
   Liberty models (those of the working build of f5191cc) did not (636,
   588 and 615 entries at FF, SS and TT). ``record`` passed against the
   working build's runs/signoff.csv.
 
+The project's own checks, run by ``make signoff`` after both sign-offs,
+all pass: the clock report, level metrics of both levels, flat timing (34 of
+34, the figures above), scan shift of every chain (24 of 24 at the block's
+pins, 4 of 4 in the partition alone), the four-state reset and the clock
+gate check. ``make signoff`` therefore exited with an error on the top's
+``rebuilt`` alone.
+
 The top's models of this build are committed (a43dc7f).
+
+Sign-off at aee0af4
+-------------------
+
+On the same build, from a fresh clone of aee0af4 in which the lock check
+applies:
+
+- ``signoff run signoff/rld_channel.toml``: SIGNOFF PASS rld_channel, 29
+  passed.
+- ``signoff run signoff/llanidloes_rld.toml --record``: SIGNOFF PASS
+  llanidloes_rld, 30 passed (runs/signoff.csv written from it); setup func
+  +6.8 / +108.2 / +165.0 ps at SS / TT / FF, TNS 0; hold func +20.4 / +12.9
+  / +5.0 ps; setup shift +4,433.4 / +4,497.3 / +4,532.3 ps; hold shift +9.5
+  / +5.5 / +0.4 ps; clock-pin slew 31.4 ps at TT; DRC 0 beyond 128,578 stock
+  markers; LVS pass; static drop 1.73% (12.08 mV) at 109.5 mW; 645.3 mm,
+  963,024 vias; mutants 90% (27 of 30), control 100%.
+
+Open
+----
+
+- Release 1.1: this was a clean clone, but its ``make signoff`` failed on
+  the top's older models; one more ``make signoff`` from a clean clone, with
+  these models committed and nothing else running beside it, is the
+  release.
+- The scan ports' hold in shift at FF is +0.4 ps in sign-off (the flow's
+  own timing reads +5.0 ps, see Flat timing), and the functional setup at
+  SS +6.8 ps at the ports (+23.6 ps on the working build of f5191cc).
+- The skew between top and partition flops at SS is 97.6 ps against 100.

@@ -55,6 +55,7 @@ llanidloes_rld_scan_clock.rst   top        89883e3   clock     +27.3  0         
 llanidloes_rld_scan_clock.rst   top        89883e3   glob. rt. +7.0   0             +11.4/+1.3  0     .            .
 llanidloes_rld_scan_clock.rst   top        89883e3   routed    -1.2   -1.2          +12.2/-2.9  0     0            .
 llanidloes_rld_scan_clock.rst   top        89883e3   final     +6.9   0             +20.4/+5.0  0     0            .
+llanidloes_rld_scan_clock.rst   top        aee0af4   sign-off  +6.8   0             +20.4/+5.0  0     0            12,935
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build

@@ -42,10 +42,15 @@ flat timing miss. A build of the flow of 89883e3 from one `make -j2 signoff
 THREADS=4 ROUTE_THREADS=10` in a fresh clone with an empty build folder
 gives a clock report that passes at SS, TT and FF (insertion 341.9 ps at
 SS against 350, skew to the partitions 97.6 ps against 100), flat timing
-that passes all 34 checks, `SIGNOFF PASS rld_channel` (28 passed) and, at
+that passes all 34 checks (all eight project checks pass within the
+run), `SIGNOFF PASS rld_channel` (28 passed) and, at
 the top, `SIGNOFF FAIL` on `rebuilt` alone (29 passed): the committed
-models were those of the earlier working build, and the models of this
-build are now committed (a43dc7f).
+models were those of the earlier working build. With the models of this
+build committed (a43dc7f), the top's `signoff run --record` at aee0af4 on
+the same build gives `SIGNOFF PASS llanidloes_rld` (30 passed, recorded in
+`runs/signoff.csv`; setup +6.8 ps at SS, hold +5.0 ps functional and
++0.4 ps in shift at FF), and the partition's `SIGNOFF PASS rld_channel`
+(29 passed).
 Release 1.1 is one such `make signoff` that passes as a whole, with the
 views of that flow committed beforehand; it has not run yet. The table
 below is release 1.0's.
