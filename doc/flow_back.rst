@@ -60,6 +60,14 @@ above. Left where the placer had put it, that cell once drove 34 fF and made
 the enable path 485 ps long. The ring clock mux's select inverter is placed
 beside its clock cell.
 
+The buffers on the net from the ``scan_clk`` port to the root muxes, which
+repair puts there in placement, become ``INVx13`` of their flavour in pairs
+from the chain's end (the port buffer stays where their number is odd), so
+that the scan clock's falling edge lags its rising one by about as much at
+FF as at SS; the partitions' lockup latches open on that edge
+(doc/integration.rst, Views; runs/llanidloes_rld_scan_clock.rst). The step
+stops the stage where the chain holds fewer than two buffers to turn.
+
 The trunk is a star of placed, fixed SLVT buffers.
 
 ==================== ============================ ==============================================
