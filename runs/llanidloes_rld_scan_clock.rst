@@ -34,8 +34,8 @@ trunk to the tap                     8.0       5.9
 at the tap                           28.9      18.4
 ==================================== ========= =========
 
-The port path's three buffers gave 11.3 ps at SS and 3.2 ps at FF, the
-difference between the corners. The partition's shift SDC stands for the lag
+The port path's three buffers gave 11.3 ps at SS and 3.2 ps at FF, most of
+the difference between the corners (8.1 of 10.5 ps). The partition's shift SDC stands for the lag
 with one late fall latency (18.5 ps), and flat timing needed 32 to 42 ps of
 it at SS and 19 to 29 ps at FF to come within 5 ps of the partition alone.
 
@@ -44,7 +44,9 @@ Probe
 
 The same session, with the two wire buffers swapped for inverters by
 ``replace_cell`` after the constraints were read (the routed wires and their
-parasitics unchanged), gave at the tap:
+parasitics unchanged), gave at the tap the figures below. The probe ran in
+copies of ``scripts/flat_timing.tcl`` with the swap and a report of the
+arrivals added; those copies are not in the repository.
 
 ====================================== =========== =========== =================
 port path                              lag SS/FF   spread FF   root mux late SS
