@@ -166,8 +166,8 @@ Open items
 These are release 1.0's open items, with its figures. Both pass on a build
 of the flow after it, from a clean clone of 89883e3 (the clock report at
 341.9 ps of insertion at SS, flat timing in all 34 checks;
-runs/llanidloes_rld_scan_clock.rst), and have left ``signoff/pending``;
-release 1.1 has not yet run.
+runs/llanidloes_rld_scan_clock.rst), and have left ``signoff/pending``,
+where the release run of that flow (``make_signoff``) stands until it passes.
 
 ``top_clock_insertion``
     The project's clock report of the release build reads 350.1 ps of

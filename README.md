@@ -21,7 +21,8 @@ insertion at SS against 350 (the solver's latest register; every other
 clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
 timing differs from the levels' own figures (on the ring_out_* and
 res_ready port paths and on shift setup inside the partitions). Both pass
-on a build of the current flow (below), and `signoff/pending` is empty.
+on a build of the current flow (below); `signoff/pending` now lists only
+the release run of that flow, which has not yet passed as a whole.
 
 Each level's own `signoff run` passes on the release 1.0 build, which comes from
 one `make signoff` in a fresh clone with an empty build folder
