@@ -451,6 +451,7 @@ module llanidloes_rld (
   logic result_line_end;
   logic result_ready;
   logic solver_busy;
+  logic solver_computing;
   logic result_busy;
 
   rld_sequencer u_sequencer (
@@ -476,6 +477,7 @@ module llanidloes_rld (
     .pixel_first(pixel_first),
     .pixel_line_end(pixel_line_end),
     .pixel_ready(pixel_ready),
+    .solver_computing(solver_computing),
     .busy(sequencer_busy)
   );
 
@@ -497,6 +499,7 @@ module llanidloes_rld (
     .out_first(result_first),
     .out_line_end(result_line_end),
     .out_ready(result_ready),
+    .computing(solver_computing),
     .busy(solver_busy)
   );
 

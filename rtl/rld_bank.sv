@@ -340,4 +340,18 @@ module rld_bank (
       busy <= entry_valid | (|slot_valid) | (|pipeline_busy) | request_pending | (credit_owed != 4'd0) | token_pending | evict_credit | token_applied | read_valid;
   end
 
+  // protocol checks, armed once the bank has seen its reset: a record never
+  // arrives while the input entry is still full, and the eviction credits
+  // owed never pass the queue's eight
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      assert (!evict_valid || !entry_valid || entry_allocate || entry_take_token);
+      assert (credit_owed <= CREDITS);
+    end
+  end
+
 endmodule

@@ -159,17 +159,23 @@ module rld_ring_node #(
   // copy the request fields when the request is first seen, while the ring
   // side still holds them, because a ring reset clears them before the
   // synchronized request falls
+  // A core reset clears an access that has not raised the acknowledge, which
+  // is then executed again after the reset. A raised acknowledge may already
+  // be on its way through u_acknowledge_sync, so the reset keeps it and the
+  // response in reg_wdata until the request falls, and no access starts while
+  // it is high.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       wait_count_q <= 3'd0;
       reg_valid <= 1'b0;
       capture_q <= 1'b0;
-      acknowledge_q <= 1'b0;
+      acknowledge_q <= acknowledge_q & request_sync;
       reg_write <= 1'b0;
       reg_addr <= 8'd0;
-      reg_wdata <= 16'd0;
+      if (!acknowledge_q)
+        reg_wdata <= 16'd0;
     end else begin
-      reg_valid <= request_sync && wait_count_q == ISSUE_COUNT;
+      reg_valid <= request_sync && !acknowledge_q && wait_count_q == ISSUE_COUNT;
       capture_q <= reg_valid;
 
       if (!request_sync)
@@ -177,7 +183,7 @@ module rld_ring_node #(
       else if (wait_count_q <= ISSUE_COUNT)
         wait_count_q <= wait_count_q + 3'd1;
 
-      if (request_sync && wait_count_q == 3'd0) begin
+      if (request_sync && !acknowledge_q && wait_count_q == 3'd0) begin
         reg_write <= request_write_q;
         reg_addr <= packet_q[23:16];
         reg_wdata <= packet_q[15:0];

@@ -21,6 +21,7 @@ module rld_sequencer (
   output logic             pixel_first,
   output logic             pixel_line_end,
   input  logic             pixel_ready,
+  input  logic             solver_computing,
   output logic             busy
 );
 
@@ -132,8 +133,11 @@ module rld_sequencer (
         if (last_handoff)
           state_next = STATE_FINISH;
       end
+      // the read-out ends when the flush handshakes are at rest and the
+      // solver holds no pixel of it, so that a register write that the
+      // read-out's end allows reaches no pixel of the frame
       default: begin
-        if (handshake_idle)
+        if (handshake_idle && !solver_computing)
           state_next = STATE_IDLE;
       end
     endcase
@@ -300,6 +304,19 @@ module rld_sequencer (
       endcase
     end else begin
       reg_rdata <= '0;
+    end
+  end
+
+  // protocol checks, armed once the sequencer has seen its reset: at most one
+  // bank returns in a cycle, and only to an entry that awaits a return
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
+      assert ((read_valid & (read_valid - 8'd1)) == 8'd0);
+      assert (!return_valid || entry_pending[return_entry]);
     end
   end
 

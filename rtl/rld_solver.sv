@@ -16,6 +16,7 @@ module rld_solver (
   output logic        out_first,
   output logic        out_line_end,
   input  logic        out_ready,
+  output logic        computing,
   output logic        busy
 );
 
@@ -480,6 +481,17 @@ module rld_solver (
   assign moment_bad = numerator[33] || numerator == '0 || numerator >= 34'(denominator);
   assign slope_bad = slope[20] || slope == '0;
   assign flag_slot = slot_ring[RING_FLAGS];
+
+  // a pixel handed over reads the configuration registers until its last
+  // result is written; computing is high from the cycle after the hand-off
+  // until after that write, so that the sequencer ends a read-out only when
+  // no pixel of it is left to read them
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      computing <= 1'b0;
+    else
+      computing <= in_valid || input_full || (|pixel_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
