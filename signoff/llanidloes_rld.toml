@@ -93,7 +93,7 @@ reason = "request fields held by the ring side from the raised request until the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_node.reg_wdata"]
-reason = "read data held by the core side from the raised acknowledge until the request drops"
+reason = "response data held by the core side from the raised acknowledge until the request drops, through a core reset as well"
 
 # supply bumps, 50 um apart on each rail, each a 16 um pad over its M9 strap;
 # the points are those that flow/llanidloes_rld/pdn.tcl writes to reports/3_pdn_sources.toml

@@ -144,7 +144,7 @@ reason = "request fields held by the ring side from the raised request until the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.reg_wdata"]
-reason = "read data held by the core side from the raised acknowledge until the request drops"
+reason = "response data held by the core side from the raised acknowledge until the request drops, through a core reset as well"
 
 # committed hand-off views, checked against the ones make handoff builds
 [[rebuilt]]
