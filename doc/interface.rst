@@ -169,8 +169,11 @@ read-and-clear against an update   the order is free; the update counts in exact
 to the same word                   of the two frames
 two frame-end commands             the second is refused while the first read-out runs
 ring access to a gated region      the region is woken; the outcome is as if awake
-ring access during a core reset    a request held at the core reset is executed after
-                                   the reset ends
+ring access during a core reset    a request not yet acknowledged is executed after
+                                   the reset ends; one whose acknowledge was raised
+                                   keeps it, is not repeated, and its response carries
+                                   that access's data (the request's data for a write,
+                                   the value read before the reset)
 event during the core reset        discarded, its credit returned after the reset
 saturating update                  the whole record goes to its maximum and stays there
                                    until cleared

@@ -104,9 +104,10 @@ The ring side and the core side of a node exchange a four-phase handshake.
    (``core_free_clk``). The synchronized request drives the node's ``wake``
    output, so a sleeping region is woken before the core side can see it.
 #. On the region's gated clock, the core side copies the request fields into
-   its bus registers in the first cycle in which it sees the request. It
-   waits four cycles, issues exactly one cycle of ``reg_valid``, samples
-   ``reg_rdata`` in the following cycle and raises ``acknowledge``.
+   its bus registers in the first cycle in which it sees the request with
+   ``acknowledge`` low. It waits four cycles, issues exactly one cycle of
+   ``reg_valid``, samples ``reg_rdata`` in the following cycle and raises
+   ``acknowledge``. No access starts while ``acknowledge`` is high.
 #. The ring side synchronizes ``acknowledge`` on ``ring_clk``, drops
    ``request``, loads the response into the packet register and starts to
    send it.
@@ -115,8 +116,10 @@ The ring side and the core side of a node exchange a four-phase handshake.
 The read value is returned through the ``reg_wdata`` register, which already
 holds the written value for a write. ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` are therefore valid only while ``reg_valid`` is high. They
-change when a request is first seen and, after a read, when the read value is
-captured. No unit may use them without ``reg_valid``.
+change when a request is first seen, after a read when the read value is
+captured, and at a core reset, which clears them but leaves ``reg_wdata``
+alone while ``acknowledge`` is high. No unit may use them without
+``reg_valid``.
 
 ``wake`` is the synchronized request ORed with ``acknowledge``. The
 acknowledge term keeps the region clocked until the core side has seen the
@@ -142,10 +145,20 @@ sequencer and solver gates open in the same cycle. Both units therefore see
 five clock edges before ``reg_valid`` rises.
 
 The signals that cross between the clocks are ``request`` and
-``acknowledge``, each through its own ``rld_sync``. The request fields
-(``packet_q[23:0]`` and ``request_write_q``) and the returned ``reg_wdata``
-are held stable by the handshake whenever they are sampled, so they need no
-synchronizer.
+``acknowledge``, each through its own ``rld_sync``. The other signals need
+no synchronizer, because the handshake holds them stable whenever they are
+sampled:
+
+* The request fields (``packet_q[23:0]`` and ``request_write_q``) are loaded
+  one ``ring_clk`` cycle before ``request`` rises and are held until the ring
+  side sees the synchronized acknowledge. The core side copies them in its
+  first cycle that sees the request high and ``acknowledge`` low, and again
+  only after a core reset. A ring reset clears them earlier, which the copy
+  covers (see Resets).
+* ``reg_wdata`` takes its last value in the cycle in which ``acknowledge``
+  rises and keeps it until the request falls, through a core reset as well.
+  The ring side loads it into the response only once it sees the
+  synchronized acknowledge.
 
 Resets
 ^^^^^^
@@ -160,8 +173,11 @@ reset alone   ring side                            core side
 ring reset    packets on the links and in the      an access not yet issued is
               nodes are lost, ``request`` falls    abandoned, one already issued
                                                    completes, then ``acknowledge`` falls
-core reset    keeps ``request`` high and waits     cleared, then executes the held
-                                                   request again after the reset
+core reset    keeps ``request`` high and waits,    an access without ``acknowledge`` is
+              then sends the response, which       cleared and executed again after the
+              carries that access's data           reset; a raised ``acknowledge`` is
+                                                   kept with the response in
+                                                   ``reg_wdata`` until ``request`` falls
 ============= ==================================== ======================================
 
 After a ring reset the host sees no response to a request in flight and
@@ -183,9 +199,12 @@ time. An access is abandoned only when its core side cannot run, for example
 while it is held in a core reset.
 
 After a core reset the gates are held open until the banks have cleared
-their memories, so a held request is executed during that time. If the ring
-side had already seen the acknowledge before the reset, the response leaves
-normally and the access is not repeated.
+their memories, so a held request is executed during that time. Its
+response carries the request's data for a write and the value read after
+the reset for a read. A core reset that meets an acknowledge already raised
+keeps the acknowledge and the response in ``reg_wdata`` until the ring side
+drops the request. The response then carries that access's data (the written
+value, or the value read before the reset), and the access is not repeated.
 
 The ring reset must be asserted for at least 8 ``ring_clk`` cycles, which
 covers the four stages of every node's synchronizer with margin. The host
