@@ -114,9 +114,15 @@ address name          access reset   function
 
 A frame-end command is refused, and REFUSED counts it, while a read-out or
 the memory clear after a core reset is in progress. A read-out is in
-progress from the command until the sequencer has handed the frame's last
-pixel to the solver, so the results of the frame's last pixels can still be
-on their way to the result port when the next command is accepted.
+progress (STATUS bit 0) from the command until the sequencer has handed the
+frame's last pixel to the solver and every flush handshake is back at rest,
+and until the solver holds no pixel of the frame, which is when every pixel
+handed over has written its last result into the solver's 16-entry result
+queue. Results still in that queue or at the result port do not keep the
+read-out in progress, so they can still be on their way to the result port
+when the next command is accepted. When the result port holds back so that
+the last pixel waits in the solver's input register, the read-out stays in
+progress until the port takes results again.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,8 +19,8 @@ address name            access meaning
 ======= =============== ====== ============================================================
 0x00    ID              RO     0x52D1
 0x01    CONTROL         WO     a write with bit 0 set is a frame-end command, reads 0
-0x02    STATUS          RO     bit 0 read-out in progress (flush or sweep), bit 1 memory
-                               clear in progress (some ``bank_init_done`` low)
+0x02    STATUS          RO     bit 0 read-out in progress (flush, sweep or finish), bit 1
+                               memory clear in progress (some ``bank_init_done`` low)
 0x03    REFUSED         RO     refused frame-end commands, 16 bits, saturating at 0xFFFF;
                                a write of any value clears it
 0x04    FRAME_COUNT     RO     completed read-outs, 16 bits, wrapping
@@ -43,10 +43,21 @@ idle      a frame-end command is accepted; ``flush[3:0]`` rises and the token re
 flush     every bank has pulsed ``token_applied`` since the command
 sweep     the last pixel has been handed to the solver; FRAME_COUNT increments
 finish    the flush handshake is back at rest (``flush`` and ``flushed`` low in every partition)
+          and the solver holds no pixel of the frame (``solver_computing`` low)
 ========= ===================================================================================
 
 ``busy`` is a register that is 1 in every state but idle, and it keeps every
-bank, the solver and the sequencer itself clocked.
+bank, the solver and the sequencer itself clocked. It is STATUS bit 0.
+
+The solver's ``computing`` output, taken here as ``solver_computing``, falls
+once every pixel handed over has written its last result into the solver's
+result queue. While that queue has room, the read-out therefore ends 123 to
+130 cycles after the last hand-off, counted from the RTL as 1 to 8 cycles
+until the pixel leaves the solver's input register at slot 0, the 120
+cycles of its schedule, and the ``computing`` and state registers. Results still in the queue or at the
+result port do not hold the finish state. When the port holds back and the
+last pixel waits in the solver's input register, the read-out stays in
+progress until the port takes results again.
 
 Flush and tokens
 ^^^^^^^^^^^^^^^^
@@ -132,7 +143,9 @@ token entry register, sticky bit and state change               3
 first to last request                                           65,528
 last request to its hand-off (request flop, bank 4 to 6, entry  about 11
 register, buffer entry, output register)
-solver and result stream latency                                tens
+last hand-off to the end of the finish state (see Frame-end     123 to 130
+command); ``res_valid`` of the last result rises two cycles
+before that end
 =============================================================== ==============
 
 The self-check with idle partitions answering the flush within 20 cycles

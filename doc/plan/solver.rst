@@ -52,6 +52,9 @@ port             width direction meaning
 ``out_first``    1     out       ``first`` of the pixel
 ``out_line_end`` 1     out       ``line_end`` of the pixel
 ``out_ready``    1     in        the result stream takes the result
+``computing``    1     out       registered, high from the cycle after a
+                                 pixel is offered until every pixel taken
+                                 has written its last result into the queue
 ``busy``         1     out       a pixel, a result or a register access is
                                  in the unit
 ================ ===== ========= ============================================
@@ -63,8 +66,10 @@ The registers are read and written on the register bus. Addresses 0x15 to
 0x1F read as 0 and ignore writes, and no other address returns data. The
 reset values suit gate A at [0x400, 0x800), gate B at [0x800, 0xC00) and the
 background window at [0, 0x400). Every register must be written while no
-read-out is in progress, because pixels already in the pipeline read the
-registers as they go.
+read-out is in progress (STATUS bit 0 low). A pixel reads the registers at
+every slot of its schedule, and a read-out ends only when every pixel handed
+over has written its last result, so a register written then reaches only
+pixels of later read-outs.
 
 ======= =================== ================== ======== ===================================================
 address name                format             reset    value
