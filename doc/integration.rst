@@ -293,18 +293,19 @@ The partition's models give each input's setup and hold against its clock
 pin as one number: OpenSTA's ``write_timing_model`` writes scalar
 constraints, computed with the edge that the partition's SDC puts on its
 clock pins. A slower edge delays the partition's own clock tree, which the
-model cannot show once written. The partition's SDC of each mode therefore
-gives its clock pins the slew that the top delivers there, from the fastest
-edge at FF (``-min``) to the slowest at SS (``-max``), in place of a driving
-cell. The release top delivered 11 to 21 ps at the ``core_clk`` pins behind
-their taps, 8 to 17 ps at the ``ev_clk`` pins and 11 to 68 ps at the
-``ring_clk`` pins, and the SDC bounds them by 10 to 25 ps, 7 to 20 ps and
-10 to 70 ps. With the ideal edge used before, the model's hold constraint
-of ``ring_in_valid`` at FF was 14.9 ps where flat timing of the same paths
-gave 28.9 ps, and the ring master's ``out_valid`` into partition 0 read
-+5.0 ps of hold with the model and -7.5 ps flat (top of e36cbfd,
-runs/llanidloes_rld_clock_third.rst). A chip that drives the block's clock
-pins with slower edges than these must time the block flat.
+model cannot show once written. The SDC from which the partition's views
+are written therefore gives its clock pins the slew that the top delivers
+there (``constraints/rld_channel.clock_pins.sdc``), from the fastest edge at
+FF (``-min``) to the slowest at SS (``-max``). The release top delivered
+11 to 21 ps at the ``core_clk`` pins behind their taps, 8 to 17 ps at the
+``ev_clk`` pins and 11 to 68 ps at the ``ring_clk`` pins, and the SDC
+bounds them by 10 to 25 ps, 7 to 20 ps and 10 to 70 ps. With the ideal
+edge used before, the model's hold constraint of ``ring_in_valid`` at FF was
+14.9 ps where flat timing of the same paths gave 28.9 ps, and the ring
+master's ``out_valid`` into partition 0 read +5.0 ps of hold with the model
+and -7.5 ps flat (top of e36cbfd, runs/llanidloes_rld_clock_third.rst). A
+chip that drives the block's clock pins with slower edges than these must
+time the block flat.
 
 In shift, the scan clock reaches each partition's ``core_clk`` pin through
 the top's port path, root mux and trunk. A buffer passes a fall more slowly

@@ -21,7 +21,8 @@ scan_mode          in    1      static    scan mode, forces every regional gate 
 scan_in            in    24     scan_clk  chain inputs, bits 4q + 3 to 4q for u_channel<q>,
                                           bits 23 to 16 for the top's own chains
 scan_out           out   24     scan_clk  chain outputs, numbered as scan_in
-ev_clk<q>          in    1      .         quadrant q event clock, 2.0 ns
+ev_clk<q>          in    1      .         quadrant q event clock, 2.0 ns, timed;
+                                          1.6 ns in the capacity test only
 ev_rst_n<q>        in    1      async     quadrant q link reset, active low
 ev_data<q>         in    64     ev_clk<q> two events, event 0 in bits 31:0
 ev_valid<q>        in    1      ev_clk<q> ev_data<q> holds a word

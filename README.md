@@ -98,7 +98,7 @@ and the sign-off at commit 91a7f7e on that build.
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same (release run, flow of 00292eb, runs/clock_report.rst) |
 | flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks`; pending `flat_timing` |
 | SLVT share | <= 25% | partition 0%; top 0.6% (584 cells: clock tree and the SRAM clock buffers) | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 | bench of both sign-offs of the release run (flow of 00292eb, sign-off at 91a7f7e) |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 with ev_clk at 1.6 ns; at 2.0 ns the port carries 941 events per 1,000 cycles | bench of both sign-offs of the release run (flow of 00292eb, sign-off at 91a7f7e) |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same (release run, flow of 00292eb, runs/clock_report.rst) |
 
 ## Use
