@@ -102,14 +102,15 @@ Resets
 Each reset is active low, asserted asynchronously and released through a
 synchronizer in its own clock. The minimum assertion covers the
 synchronizer's four stages, the distribution registers and, for an ev
-reset, the clearing of the FIFO's read side in ``core_clk``.
+reset, the clearing of the FIFO's read side in ``core_clk``. A core reset
+must also cover the FIFO write side's synchronizer in each ``ev_clk<q>``.
 
 ================= ========================== ======================================= =====================
 reset             clears                     leaves alone                            minimum assertion
 ================= ========================== ======================================= =====================
-``core_rst_n``    every core_clk register,   ingest FIFO pointers, ev_clk credit     12 core_clk cycles
-                  combining entries, queues, state, ring nodes
-                  bank memories (cleared
+``core_rst_n``    every core_clk register,   ingest FIFO pointers, ev_clk credit     12 core_clk cycles,
+                  combining entries, queues, state, ring nodes                       and at least 4 cycles
+                  bank memories (cleared                                             of every ev_clk<q>
                   after release), solver
                   and result stream
 ``ev_rst_n<q>``   quadrant q's ingest FIFO   all other core_clk state                16 ev_clk<q> cycles

@@ -51,6 +51,12 @@ one per word. After an ev reset the partition returns eight credits on eight
 consecutive cycles. It never returns more than the FIFO holds, so a sender
 that counts correctly never holds more than eight.
 
+``ev_credit<q>`` can still pulse in the first 4 ``ev_clk<q>`` cycles of an
+ev reset. The sender ignores it while ``ev_rst_n<q>`` is low and starts from
+none when it rises. An ev reset discards the words still in the FIFO and
+event 1 of a word whose event 0 has already been read, and their events
+count nowhere.
+
 A word sent during an ev reset is ignored and costs no credit. Words sent
 before or during a core reset are discarded by the partition, and their
 credits come back after the core reset ends. The core reset reaches the
@@ -89,15 +95,16 @@ The top node executes a request whose node field is 0 and forwards every
 other packet unchanged. A partition node executes a request whose node field
 is 1, and decrements a non-zero node field of every packet that it forwards.
 An executed request leaves its node as the response, with op OR 0x8, node 0,
-and as data the written value (write) or the register's value (read). Every
-response therefore leaves ``ring_out`` with node 0. A request for a node
-beyond 4 leaves ``ring_out`` unexecuted with its node field reduced by 4.
-Packets of any other op are forwarded like those for another node.
+and as data the request's 16 data bits (write), also where the register is
+narrower or read-only, or the register's value (read). Every response
+therefore leaves ``ring_out`` with node 0. A request for a node beyond 4
+leaves ``ring_out`` unexecuted with its node field reduced by 4. Packets of
+any other op are forwarded like those for another node.
 
-A write to a read-only register is ignored, and its response still carries
-the written value. A read of an unmapped address returns 0. A ring access to a
-region whose clock is gated wakes the region first, so the access and its
-response are the same as for an awake region, only later.
+A write to a read-only register is ignored. A read of an unmapped address
+returns 0. A ring access to a region whose clock is gated wakes the region
+first, so the access and its response are the same as for an awake region,
+only later.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -156,6 +163,9 @@ rejected. A gate A or gate B event adds 1 to its gate count and t - A_START
 background count. A rejected event only counts in REJECT_COUNT, and an event
 with present = 0 counts nowhere.
 
+A register written while events arrive takes effect at one event. Every
+earlier event uses the old value and every later one the new.
+
 Where requests meet
 -------------------
 
@@ -171,7 +181,10 @@ flush against ingest               ingest continues; an event that entered the
                                    combining buffer before the flush belongs to the
                                    frame being read, a later one to that frame if its
                                    record reaches the word before the word's
-                                   read-and-clear, else to the next frame
+                                   read-and-clear, else to the next frame. An event
+                                   whose word was sent before the command's first
+                                   nibble entered ``ring_in`` belongs to the frame
+                                   that the command reads out.
 read-and-clear against an update   the order is free; the update counts in exactly one
 to the same word                   of the two frames
 two frame-end commands             the second is refused while the first read-out runs
@@ -187,7 +200,8 @@ saturating update                  the whole record goes to its maximum and stay
 ================================== ===================================================
 
 Every event accepted at an event port is counted exactly once: in the
-read-out of the frame it belongs to, in REJECT_COUNT, or nowhere (present = 0).
+read-out of the frame it belongs to, in REJECT_COUNT, or nowhere (present = 0,
+or discarded by an ev reset).
 A core reset discards the counts of the frame in progress.
 
 Partition ports

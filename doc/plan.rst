@@ -150,9 +150,9 @@ therefore leaves reset in the same cycle.
 ======== ================================ =========================================== ===========================
 reset    clears                           leaves alone                                minimum assertion
 ======== ================================ =========================================== ===========================
-core     every core_clk register, every   ingest FIFO pointers, ev_clk credit state,  12 core_clk cycles
-         combining entry, queue, bank     ring nodes
-         memory (cleared after release),
+core     every core_clk register, every   ingest FIFO pointers, ev_clk credit state,  12 core_clk cycles, and at
+         combining entry, queue, bank     ring nodes                                  least 4 cycles of every
+         memory (cleared after release),                                              ev_clk<q>
          solver and result stream
 ev<q>    quadrant q's ingest FIFO on both all core_clk state but the FIFO read side   16 ev_clk cycles
          sides and its credit state
@@ -163,7 +163,10 @@ The minimum lengths cover the synchronizer (four stages), the distribution
 registers, the regional gate's enable register and latch, and for an ev reset
 the path of the synchronized reset into core_clk and the wake of the
 partition's gate, so that the read side is cleared before the write side
-leaves reset.
+leaves reset. The FIFO's write side sees a core reset only through its
+synchronizer in ev_clk<q>, and a core reset shorter than 4 ev_clk<q> cycles
+can let a word sent during it into a combining record instead of discarding
+it. The 12 core_clk cycles cover this while ev_clk<q> is 2.8 ns or faster.
 
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset ``ev_credit`` stays low and the quadrant's ingest FIFO keeps its

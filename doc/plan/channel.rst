@@ -132,8 +132,14 @@ arrives during the flush and adds into an entry not yet walked belongs to the
 frame being read. An entry allocated behind the walk belongs to the next
 frame. Each event is held by exactly one record.
 
-A walk with no stall takes ``COMBINE_ENTRIES`` cycles, and ``ctl_flushed``
-rises about four cycles after the walk ends.
+A walk with no stall takes ``COMBINE_ENTRIES`` cycles. With neither queue
+stalled, ``ctl_flushed`` rises at most ``COMBINE_ENTRIES`` + 8 cycles after
+``ctl_flush`` rises (24 at 16 entries): two ``ctl_flush`` registers, the
+state change, the walk, the token's lookup, read and write stages and the
+``ctl_flushed`` register, and one cycle more while the partition's gate
+opens. It falls 3 cycles after ``ctl_flush`` falls. Both counts are derived
+from the RTL, with cycles counted from the ``core_clk`` edge that changes
+``ctl_flush``.
 
 Backpressure
 ^^^^^^^^^^^^

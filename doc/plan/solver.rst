@@ -75,7 +75,10 @@ pixels of later read-outs.
 address name                format             reset    value
 ======= =================== ================== ======== ===================================================
 0x10    ``RLD_SCALE``       unsigned, 1/16     0x5C56   16 x delta_t / ln 2, with delta_t the start of
-                            TDC step                    gate B minus the start of gate A
+                            TDC step                    gate B minus the start of gate A; the reset
+                                                        value 0x5C56 (23,638) is one step above the
+                                                        formula's 23,637 for the reset gates
+                                                        (delta_t = 1,024)
 0x11    ``BG_GATE_SCALE``   unsigned Q4.12     0x1000   g, gate width over background window width
 0x12    ``BG_WINDOW_SCALE`` unsigned Q4.12     0x2000   h, T over background window width
 0x13    ``WINDOW``          unsigned, bits     0x0800   T = B_END - A_START in TDC steps (bits 15:12
@@ -321,7 +324,12 @@ record and configuration (``reference()`` in the model), on noise-free
 records built from a truncated exponential with 1,000 to 16,000 photons,
 background rates of 0 to 0.5 per TDC step, gate widths of 256 to 2,000
 steps, background windows of 128 to 1,024 steps and IRF centroids of 0 to
-20 steps, 20,000 records per range.
+20 steps, 20,000 records per range. ``reference()`` takes the register
+values, not the exact scales, so the rounding of the registers is not part
+of the error. How the records were rounded to whole counts and moments, and
+whether the gate widths are those of each gate or of the window T, are not
+known, and no script in the tree produces the table. The table is a
+measurement of the model on those records, not a limit.
 
 ===================== ========================= =========================
 tau                   worst RLD error           worst CoM error
