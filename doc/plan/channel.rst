@@ -134,12 +134,12 @@ frame. Each event is held by exactly one record.
 
 A walk with no stall takes ``COMBINE_ENTRIES`` cycles. With neither queue
 stalled, ``ctl_flushed`` rises at most ``COMBINE_ENTRIES`` + 8 cycles after
-``ctl_flush`` rises (24 at 16 entries): two ``ctl_flush`` registers, the
-state change, the walk, the token's lookup, read and write stages and the
-``ctl_flushed`` register, and one cycle more while the partition's gate
-opens. It falls 3 cycles after ``ctl_flush`` falls. Both counts are derived
-from the RTL, with cycles counted from the ``core_clk`` edge that changes
-``ctl_flush``.
+``ctl_flush`` rises (24 at the built 16 entries), one cycle fewer when the
+partition's gate is already open. The cycles are the two ``ctl_flush``
+registers, the state change, the walk, the token's lookup, read and write
+stages, the ``ctl_flushed`` register and the gate's opening. ``ctl_flushed``
+falls 3 cycles after ``ctl_flush`` falls. Both counts are derived from the
+RTL and counted from the ``core_clk`` edge that changes ``ctl_flush``.
 
 Backpressure
 ^^^^^^^^^^^^

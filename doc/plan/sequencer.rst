@@ -49,15 +49,16 @@ finish    the flush handshake is back at rest (``flush`` and ``flushed`` low in 
 ``busy`` is a register that is 1 in every state but idle, and it keeps every
 bank, the solver and the sequencer itself clocked. It is STATUS bit 0.
 
-The solver's ``computing`` output, taken here as ``solver_computing``, falls
-once every pixel handed over has written its last result into the solver's
+The solver's ``computing`` output (``solver_computing`` here) falls once
+every pixel handed over has written its last result into the solver's
 result queue. While that queue has room, the read-out therefore ends 123 to
-130 cycles after the last hand-off, counted from the RTL as 1 to 8 cycles
-until the pixel leaves the solver's input register at slot 0, the 120
-cycles of its schedule, and the ``computing`` and state registers. Results still in the queue or at the
-result port do not hold the finish state. When the port holds back and the
-last pixel waits in the solver's input register, the read-out stays in
-progress until the port takes results again.
+130 cycles after the last hand-off. The count, taken from the RTL, is 1 to 8
+cycles until the pixel leaves the solver's input register at slot 0, the
+120 cycles of its schedule, and the ``computing`` and state registers.
+Results still in the queue or at the result port do not hold the finish
+state. When the port holds back and the last pixel waits in the solver's
+input register, the read-out stays in progress until the port takes results
+again.
 
 Flush and tokens
 ^^^^^^^^^^^^^^^^
