@@ -21,7 +21,8 @@ scan_mode          in    1      static    scan mode, forces every regional gate 
 scan_in            in    24     scan_clk  chain inputs, bits 4q + 3 to 4q for u_channel<q>,
                                           bits 23 to 16 for the top's own chains
 scan_out           out   24     scan_clk  chain outputs, numbered as scan_in
-ev_clk<q>          in    1      .         quadrant q event clock, 2.0 ns
+ev_clk<q>          in    1      .         quadrant q event clock, 2.0 ns, timed;
+                                          1.6 ns in the capacity test only
 ev_rst_n<q>        in    1      async     quadrant q link reset, active low
 ev_data<q>         in    64     ev_clk<q> two events, event 0 in bits 31:0
 ev_valid<q>        in    1      ev_clk<q> ev_data<q> holds a word
@@ -49,6 +50,12 @@ one word per cycle with ``ev_valid<q>`` while it holds a credit, and spends
 one per word. After an ev reset the partition returns eight credits on eight
 consecutive cycles. It never returns more than the FIFO holds, so a sender
 that counts correctly never holds more than eight.
+
+``ev_credit<q>`` can still pulse in the first 4 ``ev_clk<q>`` cycles of an
+ev reset. The sender ignores it while ``ev_rst_n<q>`` is low and starts from
+none when it rises. An ev reset discards the words still in the FIFO and
+event 1 of a word whose event 0 has already been read, and their events
+count nowhere.
 
 A word sent during an ev reset is ignored and costs no credit. Words sent
 before or during a core reset are discarded by the partition, and their
@@ -88,15 +95,16 @@ The top node executes a request whose node field is 0 and forwards every
 other packet unchanged. A partition node executes a request whose node field
 is 1, and decrements a non-zero node field of every packet that it forwards.
 An executed request leaves its node as the response, with op OR 0x8, node 0,
-and as data the written value (write) or the register's value (read). Every
-response therefore leaves ``ring_out`` with node 0. A request for a node
-beyond 4 leaves ``ring_out`` unexecuted with its node field reduced by 4.
-Packets of any other op are forwarded like those for another node.
+and as data the request's 16 data bits (write), also where the register is
+narrower or read-only, or the register's value (read). Every response
+therefore leaves ``ring_out`` with node 0. A request for a node beyond 4
+leaves ``ring_out`` unexecuted with its node field reduced by 4. Packets of
+any other op are forwarded like those for another node.
 
-A write to a read-only register is ignored, and its response still carries
-the written value. A read of an unmapped address returns 0. A ring access to a
-region whose clock is gated wakes the region first, so the access and its
-response are the same as for an awake region, only later.
+A write to a read-only register is ignored. A read of an unmapped address
+returns 0. A ring access to a region whose clock is gated wakes the region
+first, so the access and its response are the same as for an awake region,
+only later.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -114,9 +122,15 @@ address name          access reset   function
 
 A frame-end command is refused, and REFUSED counts it, while a read-out or
 the memory clear after a core reset is in progress. A read-out is in
-progress from the command until the sequencer has handed the frame's last
-pixel to the solver, so the results of the frame's last pixels can still be
-on their way to the result port when the next command is accepted.
+progress (STATUS bit 0) from the command until the sequencer has handed the
+frame's last pixel to the solver and every flush handshake is back at rest,
+and until the solver holds no pixel of the frame, which is when every pixel
+handed over has written its last result into the solver's 16-entry result
+queue. Results still in that queue or at the result port do not keep the
+read-out in progress, so they can still be on their way to the result port
+when the next command is accepted. When the result port holds back so that
+the last pixel waits in the solver's input register, the read-out stays in
+progress until the port takes results again.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,6 +163,9 @@ rejected. A gate A or gate B event adds 1 to its gate count and t - A_START
 background count. A rejected event only counts in REJECT_COUNT, and an event
 with present = 0 counts nowhere.
 
+A register written while events arrive takes effect at one event. Every
+earlier event uses the old value and every later one the new.
+
 Where requests meet
 -------------------
 
@@ -164,20 +181,27 @@ flush against ingest               ingest continues; an event that entered the
                                    combining buffer before the flush belongs to the
                                    frame being read, a later one to that frame if its
                                    record reaches the word before the word's
-                                   read-and-clear, else to the next frame
+                                   read-and-clear, else to the next frame. An event
+                                   whose word was sent before the command's first
+                                   nibble entered ``ring_in`` belongs to the frame
+                                   that the command reads out.
 read-and-clear against an update   the order is free; the update counts in exactly one
 to the same word                   of the two frames
 two frame-end commands             the second is refused while the first read-out runs
 ring access to a gated region      the region is woken; the outcome is as if awake
-ring access during a core reset    a request held at the core reset is executed after
-                                   the reset ends
+ring access during a core reset    a request not yet acknowledged is executed after
+                                   the reset ends; one whose acknowledge was raised
+                                   keeps it, is not repeated, and its response carries
+                                   that access's data (the request's data for a write,
+                                   the value read before the reset)
 event during the core reset        discarded, its credit returned after the reset
 saturating update                  the whole record goes to its maximum and stays there
                                    until cleared
 ================================== ===================================================
 
 Every event accepted at an event port is counted exactly once: in the
-read-out of the frame it belongs to, in REJECT_COUNT, or nowhere (present = 0).
+read-out of the frame it belongs to, in REJECT_COUNT, or nowhere (present = 0,
+or discarded by an ev reset).
 A core reset discards the counts of the frame in progress.
 
 Partition ports
