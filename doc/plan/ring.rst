@@ -35,7 +35,7 @@ op             code  meaning
 ============== ===== ================================================
 OP_WRITE       0x1   write request
 OP_READ        0x2   read request
-OP_WRITE_DONE  0x9   response to a write, data is the written value
+OP_WRITE_DONE  0x9   response to a write, data as in the request
 OP_READ_DATA   0xA   response to a read, data is the register value
 ============== ===== ================================================
 
@@ -54,14 +54,14 @@ unchanged.
 
 An executed request leaves its node as the response, with node field 0, the
 op with bit 3 set and the address of the request. The data field holds the
-written value for a write and the register value for a read. Every response
-therefore leaves ``ring_out`` with node field 0, and a request for a node
-beyond 4 leaves ``ring_out`` unexecuted with its node field reduced by 4.
+request's 16 data bits for a write, also where the register is narrower or
+read-only, and the register value for a read. Every response therefore
+leaves ``ring_out`` with node field 0, and a request for a node beyond 4
+leaves ``ring_out`` unexecuted with its node field reduced by 4.
 
-A write to a read-only register is ignored, and its response still carries
-the written value. A read of an unmapped address returns 0. The top node
-issues its accesses on the top register bus, where the sequencer owns
-addresses 0x00 to 0x0F and the solver 0x10 to 0x1F.
+A write to a read-only register is ignored. A read of an unmapped address
+returns 0. The top node issues its accesses on the top register bus, where
+the sequencer owns addresses 0x00 to 0x0F and the solver 0x10 to 0x1F.
 
 The host sends one request and waits for a packet to leave ``ring_out``
 before it sends the next. At most one packet is then on the ring.
