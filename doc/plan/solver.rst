@@ -319,27 +319,101 @@ that ``reg_rdata`` returns to 0 before the gate closes.
 Accuracy
 ^^^^^^^^
 
-The accuracy was measured against the real-valued answer for the same
-record and configuration (``reference()`` in the model), on noise-free
-records built from a truncated exponential with 1,000 to 16,000 photons,
-background rates of 0 to 0.5 per TDC step, gate widths of 256 to 2,000
-steps, background windows of 128 to 1,024 steps and IRF centroids of 0 to
-20 steps, 20,000 records per range. ``reference()`` takes the register
-values, not the exact scales, so the rounding of the registers is not part
-of the error. How the records were rounded to whole counts and moments, and
-whether the gate widths are those of each gate or of the window T, are not
-known, and no script in the tree produces the table. The table is a
-measurement of the model on those records, not a limit.
+The accuracy is measured against the real-valued answer for the same record
+and configuration (``reference()`` in ``model/solver.py``). ``reference()``
+takes the register values, not the exact scales, so the rounding of the
+registers is not part of the error. The tables below are the output of
+``python3 model/accuracy.py`` with its fixed seed 1 and 20,000 records per
+range of tau, which takes about 13 s on one core. They are a measurement of
+the model on these records, not a limit.
 
-===================== ========================= =========================
-tau                   worst RLD error           worst CoM error
-===================== ========================= =========================
-T/50 to T/3           0.13%                     0.29%
-T/3 to T              0.02%                     0.39%
-T to 3.3 T            0.02%                     6.8%
-T/120 to T/50         0.13%                     0.72% (0.4% reserved by
-                                                the 1/r >= 128 rule)
-===================== ========================= =========================
+Every record is noise-free. Gate A is w = 256 to 2,000 TDC steps wide and
+gate B of the same width follows it directly, so T = 2w is 512 to 4,000
+steps and the reset gates of 1,024 steps lie inside the range. The
+background window, W_G = 128 to 1,024 steps wide, holds background only and
+is placed at [0, W_G) with A_START = W_G. The signal is 1,000 to 16,000
+photons in T, the background rate 0 to 0.5 per TDC step and the IRF
+centroid c 0 to 20 steps. tau / T is drawn log-uniformly over the range and
+every other value uniformly.
 
-Beyond tau = T the CoM error grows because k(x) is of order x^2 (1/2 - r)
-and is formed as a difference of terms of order 1.
+The signal is a decay from A_START that ends at B_END, so A / B is
+e^(w / tau) before background, and every signal photon adds c and its time
+in the decay to the moment. The reference therefore returns the drawn tau
+except for the rounding of the record and the registers. A, B, G and M are
+the expected values rounded to whole numbers by round(y), with the
+background spread evenly over each window. ``config_for_windows()`` sets the
+registers from the three windows and c.
+
+A draw that the registers or the record cannot hold is replaced by a new
+draw and counted in the second table. h = T / W_G reaches 16 for a
+background window shorter than T / 16 and does not fit ``BG_WINDOW_SCALE``,
+which ``config_for_windows()`` would clip to 0xFFFF. A B_END beyond 0xFFF
+does not fit the channel's 12-bit window registers, and a gate A count
+above 16,383 would saturate the record. The configurations are thus
+uniform over those the chip can be set to.
+
+============= =============== ===============
+tau           worst RLD error worst CoM error
+============= =============== ===============
+T/50 to T/3   0.12%           0.28%
+T/3 to T      0.020%          0.23%
+T to 3.3 T    0.027%          6.3%
+T/120 to T/50 0.15%           0.82%
+============= =============== ===============
+
+============= ====== ============= ====================== ========== ======= ================
+tau           draws  scale clipped windows beyond 12 bits field full records reference failed
+============= ====== ============= ====================== ========== ======= ================
+T/50 to T/3   24,211 975           3,202                  34         20,000  0
+T/3 to T      24,165 941           3,224                  0          20,000  0
+T to 3.3 T    24,269 933           3,336                  0          20,000  0
+T/120 to T/50 24,223 925           3,238                  60         20,000  0
+============= ====== ============= ====================== ========== ======= ================
+
+============= ======== ======== ======== ============= =========== ==========
+tau           lifetime compared reserved beyond 0xFFFF no lifetime model only
+============= ======== ======== ======== ============= =========== ==========
+T/50 to T/3   RLD      16,617   0        0             3,383       0
+T/50 to T/3   CoM      20,000   0        0             0           0
+T/3 to T      RLD      20,000   0        0             0           0
+T/3 to T      CoM      20,000   0        0             0           0
+T to 3.3 T    RLD      12,509   1        7,490         0           0
+T to 3.3 T    CoM      12,495   19       7,486         0           0
+T/120 to T/50 RLD      9,927    0        0             10,073      0
+T/120 to T/50 CoM      19,992   8        0             0           0
+============= ======== ======== ======== ============= =========== ==========
+
+================ ==========================================================
+outcome          meaning
+================ ==========================================================
+compared         the model and the reference both give a lifetime, also a
+                 reference above 0xFFFF, and only these records enter the
+                 worst errors
+reserved         the model returns 0xFFFF for a reference below 0xFFFF
+beyond 0xFFFF    the model returns 0xFFFF for a reference at or above
+                 0xFFFF (4,096 TDC steps)
+no lifetime      neither gives a lifetime
+model only       the model gives a lifetime that the reference does not
+reference failed ``reference()`` raised OverflowError, which it does for a
+                 corrected mean below T/237, and the record enters neither
+                 lifetime
+================ ==========================================================
+
+In the two short ranges the largest relative errors fall on the shortest
+lifetimes, where the rounding of the output to 1/16 TDC step alone is up to
+half an LSB, 0.3% of a lifetime of 10 steps. Where gate B holds little
+more than background, B' <= 0 and there is no RLD lifetime. Beyond tau = T
+the CoM error grows because k(x) is of order x^2 (1/2 - r) and is formed as
+a difference of terms of order 1. In T to 3.3 T the lifetimes of the longer
+windows pass 0xFFFF, and the reserved records lie just below 0xFFFF, where
+the model's own error carries the result over it. The reserved CoM
+lifetimes of T/120 to T/50 fall under the 1/r >= 128 rule. They were drawn
+close to T/120 with few photons, and the rounding of G up to a whole count
+lowers their corrected mean below T/128.
+
+Seeds 2 to 4 (``--seed``) move the worst errors by up to 0.15 percentage
+points, most in the short ranges, because there the worst case depends on
+how close a draw comes to the shortest lifetime. ``--range LOW HIGH``
+measures another range of tau / T. The script exits with an error instead
+of a table when a range has no compared record for either lifetime or when
+a model result is missing.
