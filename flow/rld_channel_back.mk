@@ -82,8 +82,22 @@ $(CHANNEL_BUILD)/6_final_pre_eco.odb: $(CHANNEL_BUILD)/6_final.stamp | $(CHANNEL
 $(CHANNEL_BUILD)/6_1_eco.stamp: $(CHANNEL_BUILD)/6_final_pre_eco.odb channel-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_BUILD)/6_final_pre_eco.spef $(CHANNEL_FLOW)/eco.tcl $(CHANNEL_COMMON) $(CHANNEL_SHIFT_SDC) --note threads=$(THREADS)
 
+# A run that stops on a pin without an access point ends with exit code 3
+# after listing the instance in 6_1_eco.access, and runs again from its
+# source, up to four times. The list is removed before the first run.
 $(CHANNEL_BUILD)/6_1_eco.odb: $(CHANNEL_BUILD)/6_1_eco.stamp
-	$(call channel_back_openroad,eco,6_1_eco)
+	@mkdir -p $(CHANNEL_BUILD)/logs
+	@rm -f $(CHANNEL_BUILD)/6_1_eco.access
+	@for attempt in 1 2 3 4; do \
+	  BUILD_DIR=$(CHANNEL_BUILD) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    $(CHANNEL_FLOW)/eco.tcl > $(CHANNEL_BUILD)/logs/6_1_eco.log 2>&1; \
+	  status=$$?; \
+	  cp $(CHANNEL_BUILD)/logs/6_1_eco.log $(CHANNEL_BUILD)/logs/6_1_eco.attempt$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -n 30 $(CHANNEL_BUILD)/logs/6_1_eco.log; exit 1; fi; \
+	  echo "6_1_eco: run $$attempt stopped on a pin without an access point, running again"; \
+	done; \
+	tail -n 30 $(CHANNEL_BUILD)/logs/6_1_eco.log; exit 1
 
 $(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco.odb $(CHANNEL_FLOW)/eco_finish.tcl $(CHANNEL_FUNC_SDC)
 	$(call channel_back_openroad,eco_finish,6_1_eco_finish)

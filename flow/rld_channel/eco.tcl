@@ -60,7 +60,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $new_insts] new cells"
+
+# A new cell abutted to a flop can leave that flop's scan input without an
+# access point (DRT-1231), so new cells keep a site free on either side.
+set new_names [lmap inst $new_insts {$inst getName}]
+if {[llength $new_names]} {
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+}
 detailed_placement
+if {[llength $new_names]} {
+  set_placement_padding -instances [get_cells $new_names] -left 0 -right 0
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_status $name]} {
@@ -69,9 +79,23 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# reroute the touched nets
+# reroute the touched nets, and every net of the instances on which an
+# earlier run of this stage stopped with a pin without an access point
+set access_file [file join $build_dir 6_1_eco.access]
+set access_insts {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [lsearch -all -inline -not [split [read $handle] \n] {}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name from $access_file"
+    }
+    lappend access_insts $inst
+  }
+  close $handle
+}
 set touched {}
-foreach inst $new_insts {
+foreach inst [concat $new_insts $access_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
@@ -85,9 +109,31 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $touched] nets to reroute"
+puts "eco: [llength $touched] nets to reroute, [llength $access_insts] instances from earlier runs' pin access misses"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
+
+# On DRT-1231 the instance is listed and the session ends with exit code 3,
+# so that the make recipe runs the stage again with its nets rerouted too.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1} result]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name for DRT-1231"
+    }
+    set handle [open $access_file a]
+    puts $handle [$inst getName]
+    close $handle
+    puts "eco: detailed route stopped on a pin of [$inst getName] without an access point (DRT-1231); listed in $access_file for the next run"
+    exit 3
+  }
+  error "detailed route: $result"
+}
 
 set handle [open ${prefix}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
