@@ -929,8 +929,9 @@ module llanidloes_rld_tb;
   endtask
 
   // The port holds back the last 17 or 18 results of a read-out. The result
-  // register, the 16 queue entries and the solver's input register hold 18,
-  // so the sweep has handed over its last pixel and the queue is full.
+  // register and the 16 queue entries hold 17, so the read-out has ended. With
+  // 18 the last pixel waits in the solver's input register and the read-out
+  // lasts until it has been computed.
   logic [15:0] held_refused;
 
   task automatic hold_readout(input int frame, input int held, input int status_gap);
@@ -957,6 +958,9 @@ module llanidloes_rld_tb;
     core_wait(300);
     if (results_seen != ready_stop)
       fail($sformatf("%0d results passed a held port", results_seen - ready_stop));
+  endtask
+
+  task automatic expect_readout_ended();
     ring_expect(0, TOP_STATUS, 16'h0000, "top status with the last results held back");
     ring_read(0, TOP_REFUSED, held_refused);
   endtask
@@ -1350,6 +1354,7 @@ module llanidloes_rld_tb;
     // second frame end meets the first read-out's last results held back
     wait_marks(1, 200000.0);
     hold_readout(0, 17, STATUS_GAP);
+    expect_readout_ended();
     settle();
     check_reject_counts(0);
     release_readout(0);
@@ -1374,6 +1379,8 @@ module llanidloes_rld_tb;
   endtask
 
   task automatic run_stalls();
+    logic [15:0] refused;
+    real command_time;
     load_scripts("stalls");
     load_values("stalls");
     load_expected(0, {CASES, "stalls_f0.hex"});
@@ -1385,6 +1392,20 @@ module llanidloes_rld_tb;
     ready_mode = 1;
     ready_percent = int'(values[4]);
     hold_readout(0, 18, 0);
+
+    // the last pixel waits in the solver's input register, so the read-out
+    // goes on and a frame end is refused
+    ring_expect(0, TOP_STATUS, 16'h0001, "top status with the last pixel in the solver's input register");
+    ring_read(0, TOP_REFUSED, refused);
+    frame_end(command_time);
+    ring_expect(0, TOP_REFUSED, refused + 16'd1, "frame end with the last pixel in the solver");
+
+    // 17 results held back from here, once the last pixel has been computed
+    ready_mode = 0;
+    ready_stop = FRAME_PIXELS - 17;
+    core_wait(200);
+    expect_readout_ended();
+    ready_mode = 1;
     release_readout(0);
     wait_readout(1, 200000.0);
     check_frame(1);
