@@ -592,12 +592,48 @@ def case_stalls():
     case.configure_solver("BG_GATE_SCALE", 0x0E00)
     case.configure_solver("BG_WINDOW_SCALE", 0x2400)
     case.configure_solver("WINDOW", 0x0780)
+
+    # the frame's last 16 pixels, on line 63, get a decay that starts at gate A
+    # and a little background, so that both lifetimes are valid
+    tail = [rm.pixel_of(column, rm.ROWS - 1) for column in range(48, rm.COLUMNS)]
     for q in range(rm.QUADRANTS):
-        case.send(q, pair_words(scene_events(case, scene, q, 8000)))
-        case.scripts[q].end()
+        events = scene_events(case, scene, q, 8000)
+        if q == 3:
+            for pixel in tail:
+                tau = case.rng.uniform(400, 700)
+                for _ in range(300):
+                    if case.rng.random() < 0.05:
+                        tdc = case.rng.randrange(4096)
+                    else:
+                        tdc = min(4095, 0x400 + int(case.rng.expovariate(1.0 / tau)))
+                    events.append(rm.make_event(pixel, tdc))
+            case.rng.shuffle(events)
+        case.send(q, pair_words(events))
+        case.scripts[q].stop()
     case.reject_values()
     case.values[4] = 60
-    case.exact_frame()
+    records = case.chip.records()
+    results = case.exact_frame()
+
+    # solver writes at the end of the read-out, WINDOW first because a pixel
+    # uses it last, and each of them moves the last pixel's result
+    written = (("WINDOW", 0x06A0), ("RLD_SCALE", 0x5400), ("BG_GATE_SCALE", 0x1300),
+               ("BG_WINDOW_SCALE", 0x1C00), ("IRF_CENTROID", 0x0028))
+    last = rm.FRAME_PIXELS - 1
+    if solver.INVALID in results[last][:2]:
+        raise ValueError("the last pixel has no valid lifetime")
+    for index, (name, value) in enumerate(written):
+        changed = dict(case.chip.solver_config, **{name: value})
+        if solver.solve(rm.pack_record(records[last]), changed) == results[last]:
+            raise ValueError("a write of %s leaves the last pixel's result alone" % name)
+        case.values[8 + index] = rm.make_packet(0, rm.OP_WRITE, solver.REGISTERS[name], value)
+    for name, value in written:
+        case.chip.solver_config[name] = value
+
+    # the next frame's events arrive while the port holds the last results back
+    for q in range(rm.QUADRANTS):
+        case.send(q, pair_words(scene_events(case, scene, q, 3000)))
+        case.scripts[q].end()
     case.exact_frame()
     return case
 

@@ -1378,7 +1378,26 @@ module llanidloes_rld_tb;
     expect_idle_status();
   endtask
 
+  // One result is let through, and the last pixel leaves the solver's input
+  // register at a slot 0, 2 to 9 cycles after the transfer. It writes its CoM
+  // lifetime at t = 119, and STATUS bit 0 reads 0 from t = 123, at most 132
+  // cycles after the transfer. The write's first nibble goes out at the next
+  // ring edge and executes 132 to 135 cycles after the transfer, so at the
+  // latest slot phase it is the first access that STATUS allows.
+  task automatic release_with_write(input logic [31:0] packet);
+    @(posedge ring_clk);
+    fork
+      ring_write(0, packet[23:16], packet[15:0]);
+      begin
+        @(posedge core_clk);
+        #0.2;
+        ready_stop = ready_stop + 1;
+      end
+    join
+  endtask
+
   task automatic run_stalls();
+    logic [15:0] status;
     logic [15:0] refused;
     real command_time;
     load_scripts("stalls");
@@ -1388,25 +1407,43 @@ module llanidloes_rld_tb;
     startup(1'b0);
     apply_config("stalls");
     go_all();
-    settle();
+    for (int q = 0; q < QUADRANTS; q++)
+      wait_stopped(q, 1, 100000.0);
+    wait_credits(20000.0);
+    core_wait(200);
     ready_mode = 1;
     ready_percent = int'(values[4]);
     hold_readout(0, 18, 0);
 
-    // the last pixel waits in the solver's input register, so the read-out
-    // goes on and a frame end is refused
-    ring_expect(0, TOP_STATUS, 16'h0001, "top status with the last pixel in the solver's input register");
-    ring_read(0, TOP_REFUSED, refused);
-    frame_end(command_time);
-    ring_expect(0, TOP_REFUSED, refused + 16'd1, "frame end with the last pixel in the solver");
+    // the next frame's events, all behind the last read-and-clear
+    go_all();
+    settle();
 
-    // 17 results held back from here, once the last pixel has been computed
+    // The solver registers are rewritten from the first cycle that STATUS
+    // allows, WINDOW first, and the frame read out must keep the old values.
+    // While the last pixel waits in the input register a frame end is refused.
+    // STATUS itself is judged after the frame, so that a read-out that ends
+    // too early shows first in the results it changes.
     ready_mode = 0;
+    ring_read(0, TOP_STATUS, status);
+    if (status[0]) begin
+      ring_read(0, TOP_REFUSED, refused);
+      frame_end(command_time);
+      ring_expect(0, TOP_REFUSED, refused + 16'd1, "frame end with the last pixel in the solver");
+      release_with_write(values[8][31:0]);
+    end else
+      ring_write(0, values[8][23:16], values[8][15:0]);
+    for (int i = 9; i < 13; i++)
+      ring_write(0, values[i][23:16], values[i][15:0]);
+
+    // 17 results held back from here
     ready_stop = FRAME_PIXELS - 17;
-    core_wait(200);
     expect_readout_ended();
     ready_mode = 1;
     release_readout(0);
+    if (status !== 16'h0001)
+      fail($sformatf("top status %04h with the last pixel in the solver's input register", status));
+
     wait_readout(1, 200000.0);
     check_frame(1);
     ready_mode = 0;
