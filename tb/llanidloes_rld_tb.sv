@@ -23,6 +23,7 @@ module llanidloes_rld_tb;
   localparam logic [7:0] TOP_REFUSED = 8'h03;
   localparam logic [7:0] TOP_FRAME_COUNT = 8'h04;
   localparam logic [7:0] SOLVER_RLD_SCALE = 8'h10;
+  localparam logic [7:0] SOLVER_WINDOW = 8'h13;
   localparam logic [7:0] CH_A_START = 8'h40;
   localparam logic [7:0] CH_A_END = 8'h41;
   localparam logic [7:0] CH_B_START = 8'h42;
@@ -1103,6 +1104,64 @@ module llanidloes_rld_tb;
 
   bit ring_done;
 
+  // core reset of minimum length, asserted a given number of core_clk cycles
+  // after the request's first nibble is put on ring_in
+  task automatic ring_access_reset(input logic [31:0] request, input int delay, output logic [31:0] response);
+    fork
+      ring_access(request, response);
+      begin
+        @(posedge ring_clk);
+        #1.0;
+        repeat (delay) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b0;
+        repeat (12) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The node's core side is in reset from the fifth core_clk edge after the
+  // pin falls. The delays start that reset at every edge from the request's
+  // rise, 11 ring cycles after the first nibble and 10 more per node ahead,
+  // to the first edge after the response is loaded, on the third ring edge
+  // after an acknowledge that takes up to 10 core_clk cycles (11 in the
+  // sleeping top). Writes step up through the delays and reads down, each
+  // read reading back the write before it, so that a write executed again
+  // after its reset is read back before the read's own reset. Every read
+  // carries a data field unlike the register's value.
+  task automatic reset_sweep(input int node, input logic [7:0] address, input logic [15:0] reset_value);
+    int cycle_ps;
+    int ring_ps;
+    int response_edge;
+    int first;
+    int last;
+    logic [15:0] held;
+    logic [31:0] response;
+    cycle_ps = core_high_ps + core_low_ps;
+    ring_ps = 2 * ring_half_ps;
+    response_edge = 14 + 10 * node + ((node == 0 ? 11 : 10) * cycle_ps) / ring_ps;
+    first = ((11 + 10 * node) * ring_ps - 1000) / cycle_ps - 4;
+    last = (response_edge * ring_ps - 1000) / cycle_ps - 4;
+    ring_check_latency = 1'b0;
+
+    for (int step = 0; step <= last - first; step++) begin
+      held = 16'h0100 + 16'(first + step);
+      ring_access_reset({4'(node), OP_WRITE, address, held}, first + step, response);
+      if (response !== {4'h0, OP_WRITE_DONE, address, held})
+        fail($sformatf("node %0d write %02h=%04h, core reset %0d cycles after the first nibble answered %08h",
+                       node, address, held, first + step, response));
+      ring_access_reset({4'(node), OP_READ, address, ~held}, last - step, response);
+      if (response[31:16] !== {4'h0, OP_READ_DATA, address} ||
+          (response[15:0] !== held && response[15:0] !== reset_value))
+        fail($sformatf("node %0d read %02h after %04h, core reset %0d cycles after the first nibble answered %08h",
+                       node, address, held, last - step, response));
+    end
+    ring_expect(node, address, reset_value, "register after a read with a core reset");
+    ring_check_latency = 1'b1;
+  endtask
+
   task automatic run_reset_core();
     real release_time;
     load_scripts("reset_core");
@@ -1178,6 +1237,10 @@ module llanidloes_rld_tb;
     ring_expect(0, TOP_FRAME_COUNT, 16'd1, "completed read-outs");
     expect_idle_status();
     check_frame(0);
+
+    // core resets of minimum length during an access, at the top and in a partition
+    reset_sweep(0, SOLVER_WINDOW, 16'h0800);
+    reset_sweep(1, CH_A_END, 16'h0800);
   endtask
 
   // ev resets stepped over one link cycle, one quadrant at a time
