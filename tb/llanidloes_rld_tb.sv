@@ -23,6 +23,7 @@ module llanidloes_rld_tb;
   localparam logic [7:0] TOP_REFUSED = 8'h03;
   localparam logic [7:0] TOP_FRAME_COUNT = 8'h04;
   localparam logic [7:0] SOLVER_RLD_SCALE = 8'h10;
+  localparam logic [7:0] SOLVER_WINDOW = 8'h13;
   localparam logic [7:0] CH_A_START = 8'h40;
   localparam logic [7:0] CH_A_END = 8'h41;
   localparam logic [7:0] CH_B_START = 8'h42;
@@ -929,8 +930,9 @@ module llanidloes_rld_tb;
   endtask
 
   // The port holds back the last 17 or 18 results of a read-out. The result
-  // register, the 16 queue entries and the solver's input register hold 18,
-  // so the sweep has handed over its last pixel and the queue is full.
+  // register and the 16 queue entries hold 17, so the read-out has ended. With
+  // 18 the last pixel waits in the solver's input register and the read-out
+  // lasts until it has been computed.
   logic [15:0] held_refused;
 
   task automatic hold_readout(input int frame, input int held, input int status_gap);
@@ -957,6 +959,9 @@ module llanidloes_rld_tb;
     core_wait(300);
     if (results_seen != ready_stop)
       fail($sformatf("%0d results passed a held port", results_seen - ready_stop));
+  endtask
+
+  task automatic expect_readout_ended();
     ring_expect(0, TOP_STATUS, 16'h0000, "top status with the last results held back");
     ring_read(0, TOP_REFUSED, held_refused);
   endtask
@@ -1099,6 +1104,64 @@ module llanidloes_rld_tb;
 
   bit ring_done;
 
+  // core reset of minimum length, asserted a given number of core_clk cycles
+  // after the request's first nibble is put on ring_in
+  task automatic ring_access_reset(input logic [31:0] request, input int delay, output logic [31:0] response);
+    fork
+      ring_access(request, response);
+      begin
+        @(posedge ring_clk);
+        #1.0;
+        repeat (delay) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b0;
+        repeat (12) @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The node's core side is in reset from the fifth core_clk edge after the
+  // pin falls. The delays start that reset at every edge from the request's
+  // rise, 11 ring cycles after the first nibble and 10 more per node ahead,
+  // to the first edge after the response is loaded, on the third ring edge
+  // after an acknowledge that takes up to 10 core_clk cycles (11 in the
+  // sleeping top). Writes step up through the delays and reads down, each
+  // read reading back the write before it, so that a write executed again
+  // after its reset is read back before the read's own reset. Every read
+  // carries a data field unlike the register's value.
+  task automatic reset_sweep(input int node, input logic [7:0] address, input logic [15:0] reset_value);
+    int cycle_ps;
+    int ring_ps;
+    int response_edge;
+    int first;
+    int last;
+    logic [15:0] held;
+    logic [31:0] response;
+    cycle_ps = core_high_ps + core_low_ps;
+    ring_ps = 2 * ring_half_ps;
+    response_edge = 14 + 10 * node + ((node == 0 ? 11 : 10) * cycle_ps) / ring_ps;
+    first = ((11 + 10 * node) * ring_ps - 1000) / cycle_ps - 4;
+    last = (response_edge * ring_ps - 1000) / cycle_ps - 4;
+    ring_check_latency = 1'b0;
+
+    for (int step = 0; step <= last - first; step++) begin
+      held = 16'h0100 + 16'(first + step);
+      ring_access_reset({4'(node), OP_WRITE, address, held}, first + step, response);
+      if (response !== {4'h0, OP_WRITE_DONE, address, held})
+        fail($sformatf("node %0d write %02h=%04h, core reset %0d cycles after the first nibble answered %08h",
+                       node, address, held, first + step, response));
+      ring_access_reset({4'(node), OP_READ, address, ~held}, last - step, response);
+      if (response[31:16] !== {4'h0, OP_READ_DATA, address} ||
+          (response[15:0] !== held && response[15:0] !== reset_value))
+        fail($sformatf("node %0d read %02h after %04h, core reset %0d cycles after the first nibble answered %08h",
+                       node, address, held, last - step, response));
+    end
+    ring_expect(node, address, reset_value, "register after a read with a core reset");
+    ring_check_latency = 1'b1;
+  endtask
+
   task automatic run_reset_core();
     real release_time;
     load_scripts("reset_core");
@@ -1174,6 +1237,10 @@ module llanidloes_rld_tb;
     ring_expect(0, TOP_FRAME_COUNT, 16'd1, "completed read-outs");
     expect_idle_status();
     check_frame(0);
+
+    // core resets of minimum length during an access, at the top and in a partition
+    reset_sweep(0, SOLVER_WINDOW, 16'h0800);
+    reset_sweep(1, CH_A_END, 16'h0800);
   endtask
 
   // ev resets stepped over one link cycle, one quadrant at a time
@@ -1350,6 +1417,7 @@ module llanidloes_rld_tb;
     // second frame end meets the first read-out's last results held back
     wait_marks(1, 200000.0);
     hold_readout(0, 17, STATUS_GAP);
+    expect_readout_ended();
     settle();
     check_reject_counts(0);
     release_readout(0);
@@ -1373,7 +1441,28 @@ module llanidloes_rld_tb;
     expect_idle_status();
   endtask
 
+  // One result is let through, and the last pixel leaves the solver's input
+  // register at a slot 0, 2 to 9 cycles after the transfer. It writes its CoM
+  // lifetime at t = 119, and STATUS bit 0 reads 0 from t = 123, at most 132
+  // cycles after the transfer. The write's first nibble goes out at the next
+  // ring edge and executes 132 to 135 cycles after the transfer, so at the
+  // latest slot phase it is the first access that STATUS allows.
+  task automatic release_with_write(input logic [31:0] packet);
+    @(posedge ring_clk);
+    fork
+      ring_write(0, packet[23:16], packet[15:0]);
+      begin
+        @(posedge core_clk);
+        #0.2;
+        ready_stop = ready_stop + 1;
+      end
+    join
+  endtask
+
   task automatic run_stalls();
+    logic [15:0] status;
+    logic [15:0] refused;
+    real command_time;
     load_scripts("stalls");
     load_values("stalls");
     load_expected(0, {CASES, "stalls_f0.hex"});
@@ -1381,11 +1470,43 @@ module llanidloes_rld_tb;
     startup(1'b0);
     apply_config("stalls");
     go_all();
-    settle();
+    for (int q = 0; q < QUADRANTS; q++)
+      wait_stopped(q, 1, 100000.0);
+    wait_credits(20000.0);
+    core_wait(200);
     ready_mode = 1;
     ready_percent = int'(values[4]);
     hold_readout(0, 18, 0);
+
+    // the next frame's events, all behind the last read-and-clear
+    go_all();
+    settle();
+
+    // The solver registers are rewritten from the first cycle that STATUS
+    // allows, WINDOW first, and the frame read out must keep the old values.
+    // While the last pixel waits in the input register a frame end is refused.
+    // STATUS itself is judged after the frame, so that a read-out that ends
+    // too early shows first in the results it changes.
+    ready_mode = 0;
+    ring_read(0, TOP_STATUS, status);
+    if (status[0]) begin
+      ring_read(0, TOP_REFUSED, refused);
+      frame_end(command_time);
+      ring_expect(0, TOP_REFUSED, refused + 16'd1, "frame end with the last pixel in the solver");
+      release_with_write(values[8][31:0]);
+    end else
+      ring_write(0, values[8][23:16], values[8][15:0]);
+    for (int i = 9; i < 13; i++)
+      ring_write(0, values[i][23:16], values[i][15:0]);
+
+    // 17 results held back from here
+    ready_stop = FRAME_PIXELS - 17;
+    expect_readout_ended();
+    ready_mode = 1;
     release_readout(0);
+    if (status !== 16'h0001)
+      fail($sformatf("top status %04h with the last pixel in the solver's input register", status));
+
     wait_readout(1, 200000.0);
     check_frame(1);
     ready_mode = 0;
