@@ -258,6 +258,12 @@ times; each run destroys the wires of every net of the listed instances as
 well, so that the router computes their access anew. The list is removed
 before a stage's first run.
 
+The partition's shift-mode hold ECO (``flow/rld_channel/eco.tcl``) keeps a
+free site on either side of its new cells and stops and runs again in the
+same way, with ``6_1_eco.access`` as its list. On the first layout of the
+repaired ring node, its route stopped on the scan input of
+``u_ring_node/reg_wdata[14]`` and passed with 0 violations on the second run.
+
 Stream-out
 ----------
 
