@@ -108,6 +108,59 @@ while {[llength $stack]} {
     lappend stack $source
   }
 }
+
+# Logic that carries core-side registers only to other units joins the core
+# side as well. The inverter behind the QN of u_node's reg_valid, left on
+# the ring side, took the register bus to the west corner and back (setup
+# -103.6 ps at SS after the tree).
+set ring_cone [dict create]
+set stack [lmap inst [members {^u_ring/}] {expr {[[$inst getMaster] isSequential] && ![dict exists $visited [$inst getName]] ? $inst : [continue]}}]
+while {[llength $stack]} {
+  set inst [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[dict exists $ring_cone [$source getName]] || ![string match u_ring/* [$source getName]] || [[$source getMaster] isSequential]} {
+      continue
+    }
+    dict set ring_cone [$source getName] 1
+    lappend stack $source
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [members {^u_ring/}] {
+    set name [$inst getName]
+    if {[dict exists $visited $name] || [dict exists $ring_cone $name] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set core_driven 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $visited [[$driver getInst] getName]]} {
+        set core_driven 0
+        break
+      }
+    }
+    if {$core_driven} {
+      dict set visited $name 1
+      lappend ring_core $inst
+      set changed 1
+    }
+  }
+}
+
 set ring_side [lmap inst [members {^u_ring/}] {expr {[dict exists $visited [$inst getName]] ? [continue] : $inst}}]
 puts [format "ring master: %d cells on the core side, %d on the ring side" [llength $ring_core] [llength $ring_side]]
 
