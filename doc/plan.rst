@@ -580,8 +580,8 @@ were synthesized from it. From then on, every change to ``rtl/`` names in its
 commit message the report, review finding or failing test that calls for it,
 and the partition and top are taken through the flow and sign-off again.
 
-The first full pass called for three changes, and the freeze otherwise
-stands.
+The first full pass called for three changes, and three more came at
+b411c41. The freeze otherwise stands.
 
 #. The partition takes the scan clock through its ``core_clk`` pin. Its
    ``scan_clk`` pin is removed, and ``u_ev_clk_mux`` and a new
@@ -598,3 +598,17 @@ stands.
 #. The top has 24 scan ports (``scan_in[23:0]``, ``scan_out[23:0]``). With
    four of the 20 ports, the top's chains held up to 3,365 flops against
    1,750 (runs/llanidloes_rld_signoff.rst).
+#. The ring node's core side keeps a raised acknowledge, and the response
+   in ``reg_wdata``, through a core reset until the request falls, and
+   starts no access while it is high (Register ring, Resets). A 12-cycle
+   core reset placed in the acknowledge's synchronization answered a write
+   of 0x195 with data 0, and a read with its own data field (``reset_core``
+   in the testbench).
+#. The solver gives ``computing``, and the sequencer's finish state waits
+   for it, so a read-out lasts until the solver holds no pixel of the
+   frame. A write of WINDOW just after the last hand-off, which the
+   documents allowed, changed the frame's last 15 CoM lifetimes
+   (``stalls``).
+#. The bank's and sequencer's protocol assertions are back, armed by a
+   flag that the unit's own reset sets, so that they stay quiet before the
+   first reset in runs from a random state.

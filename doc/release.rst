@@ -16,6 +16,15 @@ verdict within the run was a failure on its older committed models. Each
 level passes its own ``signoff run`` on the release build once the top's
 models of that build are committed.
 
+The RTL has changed since release 1.0, at both levels (b411c41): a core
+reset keeps a ring acknowledge already on its way, with its response data,
+a read-out lasts until the solver holds no pixel of the frame, and the
+bank's and sequencer's protocol assertions are back. Release 1.0's layout
+and views are of the earlier RTL, and no release of the current RTL exists
+yet. Its first ``make signoff`` and what it reached stand in
+runs/llanidloes_rld_repairs.rst, and ``signoff/pending`` holds the row
+``make_signoff`` until one passes.
+
 Release run
 -----------
 
