@@ -56,6 +56,10 @@ llanidloes_rld_scan_clock.rst   top        89883e3   glob. rt. +7.0   0         
 llanidloes_rld_scan_clock.rst   top        89883e3   routed    -1.2   -1.2          +12.2/-2.9  0     0            .
 llanidloes_rld_scan_clock.rst   top        89883e3   final     +6.9   0             +20.4/+5.0  0     0            .
 llanidloes_rld_scan_clock.rst   top        aee0af4   sign-off  +6.8   0             +20.4/+5.0  0     0            12,935
+llanidloes_rld_repairs.rst      channel    23c35d3   sign-off  +103.5 0             +31.6/+10.0 0     0            3,631
+llanidloes_rld_repairs.rst      top        3d6d0e2   clock     -103.6 -928.2        +17.1/+7.8  .     .            .
+llanidloes_rld_repairs.rst      top        537a24b   clock     -9.9   -9.9          +12.9/+6.3  .     .            .
+llanidloes_rld_repairs.rst      top        537a24b   glob. rt. -2.5   -2.5          +14.3/+0.1  0     .            .
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
