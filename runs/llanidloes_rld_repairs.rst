@@ -1,0 +1,148 @@
+First layout of the repaired RTL
+================================
+
+Commit b411c41 changed the RTL at both levels: the ring node keeps a raised
+acknowledge and its response through a core reset, the solver gives
+``computing`` and the sequencer's read-out ends only once it is low, and
+the bank's and sequencer's protocol assertions are back. This record covers
+the first ``make -j2 signoff THREADS=4 ROUTE_THREADS=10`` of that RTL, run
+in a fresh clone with ``build/`` linked to an empty folder, and the two
+flow faults that it met on the way.
+
+The machine of this run was slower than the release run's: the partition's
+detailed route took 55 minutes against 21, and its first pass alone
+16.9 minutes on four threads.
+
+Function sign-off
+-----------------
+
+``signoff run --only lock,design,bench,mutants`` at 1ba11ab, on the RTL of
+b411c41 with the testbench that covers the three changes:
+
+======================= ================================= =================================
+item                    ``rld_channel``                   ``llanidloes_rld``
+======================= ================================= =================================
+bench                   17 of 17                          21 of 21
+mutants, all / control  100% (30 of 30) / 100% (20 of 20) 90% (27 of 30) / 100% (20 of 20)
+read-out                61,859 ns                         61,859 ns
+peak events per kcycle  999.3                             999.3
+======================= ================================= =================================
+
+The top's survivors are the three of release 1.0 (bank 2's gated clock
+inverted, bank 4's gate enable held at 1, the log2 exponent offset). The
+twelve runs took 41 s together at the top and 57 s at the partition on a
+machine shared with the layout run; sign-off advises 40 s.
+
+Partition shift ECO stopped on a pin access
+-------------------------------------------
+
+The partition's shift-mode hold ECO put in 106 hold buffers (-50.5 ps to
++10.0 ps at FF in shift) and rerouted 205 nets. Its detailed route stopped
+in the second pass with DRT-1231::
+
+    [ERROR DRT-1231] Pin u_ring_node/reg_wdata\[14\]$_SDFFCE_PN0P_/SI does not have access point
+
+The top's ECO stages already list such an instance and run again with its
+nets rerouted; the partition's stage had no such rerun. Commit 3d6d0e2
+gave it the same recipe and a free site on either side of its new cells.
+The clone was moved to that commit and ``make`` went on from the
+partition's ECO, every earlier stage's stamp being unchanged. The first
+run of the new recipe stopped on the same pin, and the second, with that
+flop's nets rerouted too (208 nets), ended with 0 violations after
+markers of 80, 48, 47 and 3.
+
+====================================== =========================================
+partition figure (the flow's timing)   value
+====================================== =========================================
+synthesized cells                      26,470
+setup at SS, extracted                 +103.5 ps
+hold at SS / FF, extracted, functional +31.6 / +10.0 ps
+register clock-pin slew, views' SDC    56.9 / 50.9 / 48.5 ps at SS / TT / FF
+abstract                               unchanged from the committed one
+====================================== =========================================
+
+The partition's timing views from ``make handoff`` were committed at
+23c35d3.
+
+``signoff run signoff/rld_channel.toml`` at 23c35d3 on this build, alone
+on four cores beside the top's flow, ended ``SIGNOFF PASS rld_channel``, 29
+passed (``rebuilt`` 4 of 4 on the committed views):
+
+============================= ==================================
+figure                        SS / TT / FF
+============================= ==================================
+setup, functional             +103.5 / +188.8 / +235.4 ps
+hold, functional              +31.6 / +18.6 / +10.0 ps
+setup, shift                  +3,343.9 / +3,454.2 / +3,515.3 ps
+hold, shift                   +28.7 / +18.3 / +8.2 ps
+clock-pin slew at TT          50.9 ps (limit 60)
+static drop                   0.12% (0.85 mV) at 3.00 mW
+cells                         23,405 logic, 25,626 placed
+coverage                      99.1% lines, 98.5% branches
+============================= ==================================
+
+Register bus placed at the ring pins
+------------------------------------
+
+After the top's tree, setup at SS read -103.6 ps (TNS -928.2 ps), on paths
+from ``u_ring/u_node.reg_valid`` to the units on the register bus, the
+worst into ``u_gate_ctrl/solver_term_q``. The flop sat in the central gap
+at (214, 123) um, and the inverter behind its QN (``u_ring/_492_``) at
+(7, 38) um, beside the west ring pins, so the bus ran to the west corner
+and back east to the solver (226.5 ps on one repeated wire). Global
+placement splits the ring master by clock: registers on the ring clock mux
+and all other logic form the ring_clk side at the west pins, and the core
+side is the other registers with their fan-in. The bus's output inverters
+and the ``wake`` OR feed no ring master register, so they fell to the ring
+side. Commit 537a24b moves to the core side every combinational ring
+master cell outside the ring registers' fan-in whose inputs all come from
+the core side: 11 cells (ten inverters and the OR), 196 cells on the core
+side and 345 on the ring side. The top was run again from global
+placement.
+
+The top's second pass, from global placement at 537a24b:
+
+=================== ======================================================
+stage               result (the flow's own timing at SS, hold at SS / FF)
+=================== ======================================================
+placement           setup +4.6 ps after repair (``res_valid``; -116.2 ps
+                    before), 90,504 cells legalized
+tree                setup -9.9 ps (``res_valid``), TNS -9.9 ps; hold
+                    +12.9 / +6.3 ps; 3,265 hold buffers
+global route        0 overflow, 800.7 mm; setup -2.5 ps, hold +14.3 /
+                    +0.1 ps
+detailed route      on 10 threads from 21:44: first pass 32 minutes, 22,510
+                    markers; second pass half done (14,748 markers) after
+                    20 minutes, when the run was stopped at the end of
+                    the session
+=================== ======================================================
+
+On the previous RTL the clean-clone build of 89883e3 read +27.3 ps after
+the tree and +7.0 ps at global route, and release 1.0 read -3.5 and
+-0.3 ps; the ECO stages that follow the route repair setup at SS as well as
+hold.
+
+Not run
+-------
+
+The top's stages after the detailed route (fill and extraction, the
+functional, shift, electrical and last hold ECOs, the final database and
+its GDS), the top's hand-off views, the top's sign-off and the project's
+checks (clock report, level metrics, flat timing, scan shift, four-state
+reset and clock gate check on the layout) have not run on this RTL. The
+committed top views and runs/signoff.csv are still those of the RTL before
+b411c41. The ``make`` of this run resumes from the stage that was running
+when it stopped, since every stage's stamp holds the content of its
+inputs.
+
+Weaknesses found on the way:
+
+- The twelve bench runs took 41 s together at the top on a loaded machine,
+  over the 40 s that sign-off advises for gate-level and mutant runs.
+- In ``reset_core``, quadrant 0's sender can hold a credit when the
+  mid-traffic core reset ends and send a checked word in the first 6
+  ``ev_clk0`` cycles, where the interface allows a word to be dropped. The
+  run passes with its present timing; with a longer wait placed earlier in
+  the run, two events were lost and it failed. The test data
+  (``model/gen_cases.py``) gives the other quadrants an idle gap there but
+  not quadrant 0.

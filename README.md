@@ -14,67 +14,74 @@ macros in eight accumulator banks.
 
 **Status: not signed off.** The project's definition of sign-off is one
 `make signoff` from a clean checkout that gives `SIGNOFF PASS` at both
-levels and passes every one of the project's own checks, and the run of
-release 1.0 (flow of 00292eb, doc/release.rst) does not: two of the project's checks miss,
-so `make signoff` exits with an error. The clock report reads 350.1 ps of
-insertion at SS against 350 (the solver's latest register; every other
-clock figure passes at SS, TT and FF, runs/clock_report.rst), and flat
-timing differs from the levels' own figures (on the ring_out_* and
-res_ready port paths and on shift setup inside the partitions). Both pass
-on a build of the current flow (below); `signoff/pending` now lists only
-the release run of that flow, which has not yet passed as a whole.
+levels and passes every one of the project's own checks.
 
-Each level's own `signoff run` passes on the release 1.0 build, which comes from
-one `make signoff` in a fresh clone with an empty build folder
-(runs/llanidloes_rld_release.rst; the clone moved from b8455d9 to 00292eb
-before the first ECO stage, a change to the ECO scripts alone, and the
-record gives why the build equals one of 00292eb). The channel partition
-passes its whole sign-off (`SIGNOFF PASS rld_channel`, 29 passed). The top
-passed its sign-off only after its hand-off models from that build were
-committed (`SIGNOFF PASS llanidloes_rld`, 30 passed at 91a7f7e, 31 with
-the release bars of `signoff run --release`, which the partition passes as
-well); within the run itself it failed on the older committed models.
+The RTL changed at b411c41, at both levels: a core reset now keeps a ring
+acknowledge that is already on its way to `ring_clk`, with its response
+data, so a ring access that meets a core reset is answered with the data of
+the access; a read-out now lasts until the solver holds no pixel of the
+frame, so that no solver register write that the documents allow reaches
+the frame's last pixels; and the bank's and sequencer's protocol assertions
+are back, armed by each unit's reset (doc/interface.rst, Where requests
+meet and Top registers). The testbench covers each change, and the function
+sign-off of both levels passes at 1ba11ab (`signoff run --only
+lock,design,bench,mutants`): bench 21 of 21 at the top and 17 of 17 at the
+partition, mutants 90% at the top (27 of 30, the same three survivors as
+before, below) and 100% at the partition, read-out 61,859 ns and
+999.3 events per 1,000 cycles. The twelve runs took 41 s together on a
+loaded machine, over the 40 s that sign-off advises.
 
-The flow has moved on since release 1.0: the fourth clock attempt
-(runs/llanidloes_rld_clock_fourth.rst, flow of f5191cc) closed the clock
-report, and the scan clock's port path in inverter pairs
-(runs/llanidloes_rld_scan_clock.rst, flow of 89883e3) closed the last
-flat timing miss. A build of the flow of 89883e3 from one `make -j2 signoff
-THREADS=4 ROUTE_THREADS=10` in a fresh clone with an empty build folder
-gives a clock report that passes at SS, TT and FF (insertion 341.9 ps at
-SS against 350, skew to the partitions 97.6 ps against 100), flat timing
-that passes all 34 checks (all eight project checks pass within the
-run), `SIGNOFF PASS rld_channel` (28 passed) and, at
-the top, `SIGNOFF FAIL` on `rebuilt` alone (29 passed): the committed
-models were those of the earlier working build. With the models of this
-build committed (a43dc7f), the top's `signoff run --record` at aee0af4 on
-the same build gives `SIGNOFF PASS llanidloes_rld` (30 passed, recorded in
+No full layout of this RTL has finished. One `make -j2 signoff THREADS=4
+ROUTE_THREADS=10` in a fresh clone with an empty build folder
+(runs/llanidloes_rld_repairs.rst) took the partition through its flow and
+its views (committed at 23c35d3), and the partition's own sign-off on that
+build passes (`SIGNOFF PASS rld_channel`, 29 passed; its rows below). On
+the way the partition's shift ECO stopped on a pin without an access point
+and now runs again as the top's ECO stages do (3d6d0e2), and the top's
+register bus was placed at the ring pins, 103.6 ps short after the tree,
+until the ring master's split was mended (537a24b). The top then read
+-9.9 ps after the tree and -2.5 ps at global route with no overflow, and
+its detailed route was in its second pass (22,510 markers after the first)
+when the run was stopped at the end of the session. Until a run of this
+RTL ends and the top's views are committed, the top's views in `views/`,
+`runs/signoff.csv`, runs/clock_report.rst and every top figure below are of
+the RTL before b411c41. No ECO script or
+metal change belongs to the earlier layout alone: every ECO is a scripted
+stage of `make signoff` and runs again on the new layout.
+
+On the RTL before b411c41, release 1.0 (flow of 00292eb, doc/release.rst)
+missed two of the project's checks (clock insertion 350.1 ps at SS against
+350, and flat timing on port paths and shift setup inside the partitions),
+and a build of the flow of 89883e3 from one such `make signoff` in a fresh
+clone passed all eight project checks (insertion 341.9 ps at SS, skew to
+the partitions 97.6 ps against 100, flat timing 34 of 34), `SIGNOFF PASS
+rld_channel` (28 passed) and, with that build's top models committed
+(a43dc7f), `SIGNOFF PASS llanidloes_rld` (30 passed at aee0af4, recorded in
 `runs/signoff.csv`; setup +6.8 ps at SS, hold +5.0 ps functional and
-+0.4 ps in shift at FF), and the partition's `SIGNOFF PASS rld_channel`
-(29 passed).
-Release 1.1 is one such `make signoff` that passes as a whole, with the
-views of that flow committed beforehand; it has not run yet. The table
-below is release 1.0's.
++0.4 ps in shift at FF; runs/llanidloes_rld_scan_clock.rst). The table
+below is release 1.0's, apart from the partition's rows.
 
 ## Targets
 
-Unless a row names another run, every figure comes from the release run:
+The partition's rows come from its sign-off on the first layout of the
+current RTL. Unless a row names another run, every other figure comes from
+the release run of the RTL before b411c41:
 `make -j2 signoff THREADS=4 ROUTE_THREADS=10` in a fresh clone with an
 empty build folder, flow of commit 00292eb (runs/llanidloes_rld_release.rst),
 and the sign-off at commit 91a7f7e on that build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | PASS, 29 passed, committed views rebuilt and equal | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition setup func SS / TT / FF | >= 0 | +104.8 / +191.7 / +236.5 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition hold func SS / TT / FF | >= 0 | +32.5 / +18.8 / +10.0 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition hold shift SS / TT / FF | >= 0 | +28.1 / +18.8 / +9.3 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition clock-pin slew at TT | <= 60 ps | 59.6 ps | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition sign-off | SIGNOFF PASS | PASS, 29 passed, committed views rebuilt and equal | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition setup func SS / TT / FF | >= 0 | +103.5 / +188.8 / +235.4 ps | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition hold func SS / TT / FF | >= 0 | +31.6 / +18.6 / +10.0 ps | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition hold shift SS / TT / FF | >= 0 | +28.7 / +18.3 / +8.2 ps | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition clock-pin slew at TT | <= 60 ps | 50.9 ps | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
 | partition utilization (plan's count) | 58% | 57.8% | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
-| partition static drop | <= 0.5% | 0.17% at 3.00 mW | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition cells | about 23,000 | 23,406 logic, 26,471 synthesized | release run (flow of 00292eb, sign-off at 91a7f7e) |
-| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | release run (flow of 00292eb, sign-off at 91a7f7e) |
+| partition static drop | <= 0.5% | 0.12% at 3.00 mW | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition cells | about 23,000 | 23,405 logic, 26,470 synthesized | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
+| partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | first layout of b411c41 (flow of 3d6d0e2, sign-off at 23c35d3; runs/llanidloes_rld_repairs.rst) |
 | top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`); PASS, 31 passed with `--release`; committed views rebuilt and equal | sign-off at 91a7f7e on the release build |
 | top cells | 90,000 planned, at most 135,000 | 89,451 synthesized, 83,927 logic | release run (flow of 00292eb, sign-off at 91a7f7e) |
 | top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | release run (flow of 00292eb, sign-off at 91a7f7e) |
