@@ -99,13 +99,13 @@ and the sign-off at commit 91a7f7e on that build.
 | top static drop; power | <= 2.5% | 1.27% (8.88 mV); 109.5 mW | release run (flow of 00292eb, sign-off at 91a7f7e) |
 | top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.4%; 90% (27 of 30), 100% control | release run (flow of 00292eb, sign-off at 91a7f7e); the two clock-gate survivors fail `scripts/gate_check.sh` |
 | top trunk spread SS / TT / FF | within 20 ps | 19.8 / 9.4 / 19.1 ps | release run (flow of 00292eb, sign-off at 91a7f7e), runs/clock_report.rst |
-| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 350.1 ps (missed, pending `top_clock_insertion`); 398.2 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
+| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 350.1 ps (missed; 341.9 ps on the build of 89883e3, runs/llanidloes_rld_scan_clock.rst); 398.2 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
 | top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 41.5 ps; 89.6 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
 | top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 200.8 ps | same (release run, flow of 00292eb, runs/clock_report.rst) |
 | core_clk flops behind a regional gate | >= 95% | 99.65% | same (release run, flow of 00292eb, runs/clock_report.rst) |
-| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks`; pending `flat_timing` |
+| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 5 of 24 checks fail: flat hold on the ring_out_* ports -15.4 / -24.1 ps at SS / FF and flat setup from res_ready -3.8 ps at SS (port paths, referenced differently by the flat run and sign-off); shift setup inside the partitions 7.0 / 14.4 ps less flat than alone (4.6 ns of slack); the top's own paths agree flat and with the models | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks`; all 34 checks pass on the build of 89883e3 (runs/llanidloes_rld_scan_clock.rst) |
 | SLVT share | <= 25% | partition 0%; top 0.6% (584 cells: clock tree and the SRAM clock buffers) | release run (flow of 00292eb, sign-off at 91a7f7e), `make project-checks` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 with ev_clk at 1.6 ns; at 2.0 ns the port carries 941 events per 1,000 cycles | bench of both sign-offs of the release run (flow of 00292eb, sign-off at 91a7f7e) |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 with ev_clk at 1.6 ns; at 2.0 ns the port can carry at most 941 events per 1,000 cycles (two events per 2.0 ns against 0.941 ns cycles, by arithmetic, not a run) | bench of both sign-offs of the release run (flow of 00292eb, sign-off at 91a7f7e) |
 | read-out, frame end to last result | <= 70,000 ns | 61,859 ns | same (release run, flow of 00292eb, runs/clock_report.rst) |
 
 ## Use
