@@ -30,6 +30,40 @@ proc eco_read_list {path} {
   return $names
 }
 
+# Detailed route of a routed top with some nets' wires taken off, in steps.
+# The router's stock schedule runs its second pass over every tile before
+# it turns to the tiles with markers. On the partition's shift ECO (106
+# hold buffers, 208 nets, four threads) its first pass left 80 markers, its
+# second and third took them to 47 in 10.9 minutes and its repair passes to
+# 0 in 2.2. Run in steps on the same database, the first pass in the
+# router's incremental mode (3, which keeps the wires that stand; its mode
+# for all nets, 1, had 6,165 markers at 30% of that pass) left 78 markers,
+# and repair steps on the tiles with markers alone took them to 0 in
+# 3.8 minutes: 13.0 minutes of routing after pin access against 22.1
+# (runs/llanidloes_rld_repairs.rst). The repair steps use tiles of 7
+# gcells, shifted by one gcell a step, 8 maze passes, a marker cost of 32
+# that doubles at the third step and every third after, and leave the
+# guides free. Returns the router's count of markers over the whole top
+# after the last step.
+proc eco_detailed_route {prefix} {
+  detailed_route -single_step_dr -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1
+  set start [clock seconds]
+  drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 3 1
+  puts "eco route, first pass: [drt::detailed_route_num_drvs] markers after [expr {[clock seconds] - $start}] s"
+  set step 1
+  while {[drt::detailed_route_num_drvs] > 0 && $step <= 24} {
+    set start [clock seconds]
+    set offset [expr {-(($step - 1) % 7)}]
+    set marker_cost [expr {32 * (1 << ($step / 3))}]
+    drt::detailed_route_step_drt 7 $offset 8 8 $marker_cost 0 0.95 0 0
+    puts "eco route, repair step $step (offset $offset, marker cost $marker_cost): [drt::detailed_route_num_drvs] markers after [expr {[clock seconds] - $start}] s"
+    incr step
+  }
+  set markers [drt::detailed_route_num_drvs]
+  drt::step_end
+  return $markers
+}
+
 # After the edits: the new and resized cells are legalized with the others
 # held in place, the nets on their pins lose their wires and are routed
 # again, and the top is filled, written and extracted.
@@ -107,7 +141,7 @@ proc eco_route {mode prefix extra_nets target} {
   # With no net to reroute, the detailed routing stands as it is.
   if {[llength $touched]} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -output_maze ${prefix}_maze.log -verbose 1} result]
+    set failed [catch {eco_detailed_route $prefix} result]
     set log [utl::teeStringEnd]
     if {$failed} {
       if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
@@ -126,12 +160,10 @@ proc eco_route {mode prefix extra_nets target} {
       }
       error "detailed route: $result"
     }
-    set handle [open ${prefix}_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+    set markers $result
     puts "eco $mode detailed route: $markers violations"
     if {$markers} {
-      error "$markers routing violations left, see ${prefix}_drc.rpt"
+      error "$markers routing violations left after the repair steps"
     }
   }
 
