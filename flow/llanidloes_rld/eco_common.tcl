@@ -165,6 +165,19 @@ proc eco_route {mode prefix extra_nets target} {
     if {$markers} {
       error "$markers routing violations left after the repair steps"
     }
+    # The steps' wires reach the database at their end (drt::step_end):
+    # every net taken off with two pins or more must have wires again.
+    # Before step_end, all 205 rerouted nets of the partition's ECO had none.
+    set unwired 0
+    foreach net $touched {
+      if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+        incr unwired
+      }
+    }
+    puts "eco $mode: $unwired of [llength $touched] rerouted nets without wires"
+    if {$unwired} {
+      error "eco $mode: $unwired rerouted nets without wires"
+    }
   }
 
   # filled and extracted again for the next session
