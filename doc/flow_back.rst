@@ -246,8 +246,13 @@ buffer (``stray_registers``), and reroutes both nets.
 The shared procedures (``eco_common.tcl``) remove the fillers, open the
 global router for incremental use, legalize only the new or resized cells
 with a free site on either side of each, destroy the wires of every net
-that such a cell touches, route them incrementally, fill again and
-extract for the next stage. A routing violation left stops the stage. Once
+that such a cell touches, route them, fill again and extract for the next
+stage. The detailed route runs in steps (``eco_detailed_route``): the
+router's first pass in its incremental mode, which keeps the wires that
+stand, and then repair steps on the tiles with markers alone, up to 24,
+where the stock schedule would run a second and a third pass over every
+tile first. A routing violation left after the steps, or a rerouted net
+with two pins or more and no wires, stops the stage. Once
 the detailed router stopped ten minutes into an ECO route on a flop's
 scan-enable pin without an access point (DRT-1231), on a net the ECO had
 not touched, beside a new buffer; a second route in the same session then
