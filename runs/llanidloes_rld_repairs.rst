@@ -114,13 +114,90 @@ global route        0 overflow, 800.7 mm; setup -2.5 ps, hold +14.3 /
 detailed route      on 10 threads from 21:44: first pass 32 minutes, 22,510
                     markers; second pass half done (14,748 markers) after
                     20 minutes, when the run was stopped at the end of
-                    the session
+                    the session; run again in full in the next session
+                    (below)
 =================== ======================================================
 
 On the previous RTL the clean-clone build of 89883e3 read +27.3 ps after
 the tree and +7.0 ps at global route, and release 1.0 read -3.5 and
 -0.3 ps; the ECO stages that follow the route repair setup at SS as well as
 hold.
+
+The top from its detailed route on
+----------------------------------
+
+In the next session the same clone, moved to 4d33b01 (which changes only
+the README, this record and signoff/pending after d7d0581), went on with
+``make -j2 signoff THREADS=4 ROUTE_THREADS=14`` from 23:20, with no other
+heavy run beside it. The routing stages' stamps record the thread count,
+so the detailed route started again from the global route's database.
+
+=================== ======================================================
+stage               result
+=================== ======================================================
+detailed route      on 14 threads, 23:20 to 00:54 (86.3 minutes, 15.5 h
+                    of processor time, 24.7 GB at the peak): markers
+                    22,510, 2,792, 1,887, 53, 1, 1, 0 after its seven
+                    passes; 639.4 mm of wire, 951,724 vias
+fill, extraction    setup -13.5 ps at SS (TNS -31.3 ps), hold +5.6 /
+                    -9.6 ps at SS / FF (TNS at FF -40.9 ps)
+functional ECO      from 01:01: trunk balance (spread 17.4 -> 4.0 ps at
+                    SS, 21.5 -> 18.5 ps at FF), 16 SRAM clock buffers, 28
+                    hold buffers (-10.2 -> +5.1 ps), 44 new or resized
+                    cells, 96 nets rerouted; route 0 violations after
+                    48.8 minutes (below)
+shift ECO           from 02:04: hold in shift at FF -15.4 -> +5.1 ps, 64
+                    new or resized cells, 126 nets rerouted; route 0
+                    violations after 48.3 minutes (first pass 20.5
+                    minutes, 126 markers; first repair step 26.2 minutes,
+                    22; three more, 1.6 minutes)
+electrical ECO      from 03:05: clock trim (excess 0.162 -> 0.000: spread
+                    18.2 ps at SS, 16.9 ps at FF, latest register
+                    340.1 ps, top to partition skew 92.7 ps); 54 slew
+                    misses, 71 buffers in 46 nets and 8 resized cells;
+                    setup -17.0 -> +5.5 ps by 11 resized cells (10 of
+                    them threshold-voltage swaps); 8 hold buffers; 88 new
+                    or resized cells, 148 nets rerouted
+=================== ======================================================
+
+ECO routes in steps
+~~~~~~~~~~~~~~~~~~~
+
+On the partition's shift ECO of this run (106 hold buffers, 208 nets, four
+threads, beside the top's flow) the router's stock schedule left 80 markers
+after its first pass (9.1 minutes), took them to 48 and 47 in its second
+and third (9.3 and 1.5 minutes), and to 3 and 0 in two repair passes on the
+tiles with markers (2.2 minutes): 22.1 minutes of routing after pin access.
+The same ECO was run again outside the build, from the same database, with
+the route in single steps (``detailed_route -single_step_dr``, then
+``drt::detailed_route_step_drt`` for each pass): a first pass in the
+router's incremental mode (3) left 78 markers after 9.2 minutes, and
+repair steps on the tiles with markers alone (tiles of 7 gcells shifted by
+one gcell a step, 8 maze passes, marker cost 32 doubling at the third
+step) took them to 3, 2, 2 and 0 in 3.8 minutes: 13.0 minutes in all. The
+same run repeated gave the same markers. A first pass in the router's mode
+for all nets (1) instead had 6,165 markers at 30% of the pass and was
+stopped. Before ``drt::step_end`` every one of the 205 rerouted nets had no
+wires, and after it none lacked them. The router's own checker
+(``drt::check_drc``) read 316 markers on the stepped result and 319 on the
+stock one, of the same five kinds in nearly equal numbers, where the router
+counted 0 on both; sign-off's ``routing`` and ``drc`` judge the layout, and
+the flow keeps to the router's count.
+
+Commit b18bcab put the stepped route into the top's ECO stages
+(``flow/llanidloes_rld/eco_common.tcl``), and 5e7ef0a made a stage fail on
+a rerouted net with two pins or more and no wires. The clone was moved to
+b18bcab during the fill stage, whose inputs it does not change, and to
+5e7ef0a during the functional ECO: that stage's stamp holds the file of
+b18bcab, which differs from 5e7ef0a only in the added count, and the
+stages from the shift ECO on read 5e7ef0a.
+
+On the top the steps saved less. The functional ECO's first pass took 20.6
+minutes and left 383 markers; the first repair step took 25.3 minutes to
+134, and four more took 2.9 minutes to 0 (48.8 minutes of routing). No
+stock route of this database was run to compare with; on release 1.0's
+build, on a faster machine and 10 threads, the whole functional ECO stage
+took 33 minutes.
 
 Not run
 -------
