@@ -157,7 +157,27 @@ electrical ECO      from 03:05: clock trim (excess 0.162 -> 0.000: spread
                     misses, 71 buffers in 46 nets and 8 resized cells;
                     setup -17.0 -> +5.5 ps by 11 resized cells (10 of
                     them threshold-voltage swaps); 8 hold buffers; 88 new
-                    or resized cells, 148 nets rerouted
+                    or resized cells, 148 nets rerouted; route 0
+                    violations after 60.5 minutes (first pass 23.1
+                    minutes, 829 markers; first repair step 29.9 minutes,
+                    420; four more, 7.5 minutes)
+last hold ECO       to 04:32: hold +5.1 ps, setup +18.1 ps after the
+                    electrical ECO's extraction; clock trim (spread
+                    19.5 ps at SS, 16.2 ps at FF, latest register
+                    341.3 ps); no hold miss, no new cell, no route
+final               to 04:40: setup +18.1 ps at SS, hold +20.1 / +3.1 ps
+                    at SS / FF (the flow's own timing of the extracted
+                    top); 639.6 mm of wire
+GDS, hand-off       GDS at 04:43, merged with the partition's; the
+                    hand-off's 11 top views and 10 partition views pass
+                    their check; the partition's views equal the
+                    committed ones, the top's abstract is unchanged and its
+                    three timing views were committed (e3f8fca)
+clock report        all 16 checks pass (runs/clock_report.rst): trunk
+                    spread 19.3 / 14.6 / 18.0 ps at SS / TT / FF, insertion
+                    to top flops and SRAM pins 341.3 ps at SS (limit
+                    350), to partition flops 382.9 ps, skew within the top
+                    47.4 ps, to the partitions 89.0 ps
 =================== ======================================================
 
 ECO routes in steps
@@ -199,21 +219,46 @@ stock route of this database was run to compare with; on release 1.0's
 build, on a faster machine and 10 threads, the whole functional ECO stage
 took 33 minutes.
 
-Not run
--------
+Sign-off, and what has not run
+------------------------------
 
-The top's stages after the detailed route (fill and extraction, the
-functional, shift, electrical and last hold ECOs, the final database and
-its GDS), the top's hand-off views, the top's sign-off and the project's
-checks (clock report, level metrics, flat timing, scan shift, four-state
-reset and clock gate check on the layout) have not run on this RTL. The
-committed top views and runs/signoff.csv are still those of the RTL before
-b411c41. The ``make`` of this run resumes from the stage that was running
-when it stopped, since every stage's stamp holds the content of its
-inputs.
+The ``make`` reached its sign-off part. ``signoff run
+signoff/rld_channel.toml`` on the final build, at 5e7ef0a, ran from 04:48
+to 05:00 with nothing beside it and ended ``SIGNOFF PASS rld_channel``, 29
+passed (setup +103.5 ps at SS, hold +8.2 ps at FF, the figures of the
+23c35d3 run on the same partition build). The top's ``signoff run
+signoff/llanidloes_rld.toml`` then started at 05:00 on the committed top
+views of e3f8fca (``rebuilt`` 4 of 4) and was stopped at 05:16, after
+15 minutes, so that nothing runs past the end of the session. By then
+lock, rebuilt, size, placement, design, grid, bench (21 of 21), structure,
+coverage, equiv, macros, crossings, parasitics, corners and lvs had
+passed, and two items had failed::
+
+    FAIL  electrical   7 of 13 items passed, 559 s
+            fail slew/func/SS: 1 pins over; worst u_ring_clk_mux/u_mux/A1 0.3838 ns (at most 0.32)
+            (the same pin in both modes, 0.3485 ns at TT and 0.3316 ns at FF)
+    FAIL  slack        38 of 39 items passed, 568 s
+            fail hold/shift/FF: -0.000464 ns (at least 0), res_ready to u_result/res_valid$_SDFF_PN0_/D; 1 of 29189 endpoints miss, by 0.000464 ns in all
+
+The slew miss is on input A1 of the top's ring clock mux, at every corner
+and in both modes; the hold miss is a port path in shift at FF, 0.5 ps
+short, where the last sign-off of the RTL before b411c41 read +0.4 ps.
+Neither has been looked into yet. routing, rtl, constrained, clocks,
+exceptions, sdc, power, drc and the rest did not run. The top's sign-off
+and the project checks other than the clock report have not run to an end
+on this layout. The build folder keeps every stage, and ``make signoff`` on
+it goes straight to the sign-off part.
 
 Weaknesses found on the way:
 
+- On the top the stepped ECO route saved less than on the partition: each
+  stage's first repair step took as long as its first pass (25 to 30
+  minutes on 14 threads, with all threads busy throughout), however few the
+  markers (126 to 829). Why the step works over the whole top, where on
+  the partition it took a third of the first pass, was not found.
+- The final database reads +3.1 ps of hold at FF in the flow's own timing,
+  against +5.1 ps at the end of the last hold ECO's session; the cause was
+  not looked into, and the margin left is small.
 - The twelve bench runs took 41 s together at the top on a loaded machine,
   over the 40 s that sign-off advises for gate-level and mutant runs.
 - In ``reset_core``, quadrant 0's sender can hold a credit when the

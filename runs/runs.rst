@@ -61,6 +61,7 @@ llanidloes_rld_repairs.rst      top        3d6d0e2   clock     -103.6 -928.2    
 llanidloes_rld_repairs.rst      top        537a24b   clock     -9.9   -9.9          +12.9/+6.3  .     .            .
 llanidloes_rld_repairs.rst      top        537a24b   glob. rt. -2.5   -2.5          +14.3/+0.1  0     .            .
 llanidloes_rld_repairs.rst      top        537a24b   routed    -13.5  -31.3         +5.6/-9.6   0     0            .
+llanidloes_rld_repairs.rst      top        5e7ef0a   final     +18.1  0             +20.1/+3.1  0     0            .
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
