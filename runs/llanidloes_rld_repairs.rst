@@ -227,7 +227,7 @@ signoff/rld_channel.toml`` on the final build, at 5e7ef0a, ran from 04:48
 to 05:00 with nothing beside it and ended ``SIGNOFF PASS rld_channel``, 29
 passed (setup +103.5 ps at SS, hold +8.2 ps at FF, the figures of the
 23c35d3 run on the same partition build). The top's ``signoff run
-signoff/llanidloes_rld.toml`` then started at 05:00 on the committed top
+signoff/llanidloes_rld.toml`` then started at 05:00, at ddc4eb0, on the committed top
 views of e3f8fca (``rebuilt`` 4 of 4) and was stopped at 05:16, after
 15 minutes, so that nothing runs past the end of the session. By then
 lock, rebuilt, size, placement, design, grid, bench (21 of 21), structure,

@@ -49,10 +49,11 @@ own timing of the final top reads setup +18.1 ps at SS and hold +20.1 /
 (runs/clock_report.rst: insertion 341.3 ps at SS against 350, skew to the
 partitions 89.0 ps against 100), and its timing views are committed
 (e3f8fca; the abstract is unchanged). The top's sign-off on this layout
-was stopped after 15 minutes at the end of the session, with 15 items
+(`signoff run` at ddc4eb0 on that build) was stopped after 15 minutes at the end of the session, with 15 items
 passed and two failed: slew of 0.384 ns at SS on input A1 of the top's
 ring clock mux (limit 0.32 ns, at every corner), and hold in shift at FF
-0.5 ps short on one port path (`res_ready` to `u_result/res_valid`). The
+0.5 ps short on one port path (`res_ready` to `u_result/res_valid`); both
+stand in `signoff/pending` with their figures. The
 rest of the top's sign-off and the other project checks have not run on
 this layout, so `runs/signoff.csv` and the top's sign-off rows below are
 still those of the RTL before b411c41. No
