@@ -124,12 +124,22 @@ $(TOP_BUILD)/6_4_eco_hold.stamp: $(TOP_BUILD)/6_3_eco_electrical.odb top-back-in
 $(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp
 	$(call top_eco_openroad,eco_hold,6_4_eco_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_3_eco_electrical.odb)
 
+# shift hold once more, after the trims of the last two stages, and a
+# repeater on the ring_clk pin's net
+$(TOP_BUILD)/6_5_eco_shift_hold.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_4_eco_hold.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_shift_hold.tcl $(TOP_FLOW)/eco_common.tcl \
+	  $(TOP_COMMON) $(TOP_SHIFT_SDC) \
+	  --note threads=$(ROUTE_THREADS)
+
+$(TOP_BUILD)/6_5_eco_shift_hold.odb: $(TOP_BUILD)/6_5_eco_shift_hold.stamp
+	$(call top_eco_openroad,eco_shift_hold,6_5_eco_shift_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb)
+
 # final database, netlist, parasitics and reports
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_5_eco_shift_hold.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_FUNC_SDC)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_4_eco_hold.odb FINISH_TARGET=6_final)
+	$(call top_back_openroad,finish,6_final,$(THREADS),FINISH_SOURCE=6_5_eco_shift_hold.odb FINISH_TARGET=6_final)
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 
