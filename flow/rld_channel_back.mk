@@ -99,7 +99,13 @@ $(CHANNEL_BUILD)/6_1_eco.odb: $(CHANNEL_BUILD)/6_1_eco.stamp
 	done; \
 	tail -n 30 $(CHANNEL_BUILD)/logs/6_1_eco.log; exit 1
 
-$(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco.odb $(CHANNEL_FLOW)/eco_finish.tcl $(CHANNEL_FUNC_SDC)
+# The finish after the ECO is redone when the content of its script or SDC
+# changes, as every other stage is: with the files themselves as
+# prerequisites, a new checkout's dates ran it again.
+$(CHANNEL_BUILD)/6_1_eco_finish.stamp: $(CHANNEL_BUILD)/6_1_eco.odb channel-back-inputs
+	+@$(PYTHON) flow/stamp.py $@ $< $(CHANNEL_FLOW)/eco_finish.tcl $(CHANNEL_FUNC_SDC)
+
+$(CHANNEL_BUILD)/6_1_eco.done: $(CHANNEL_BUILD)/6_1_eco_finish.stamp
 	$(call channel_back_openroad,eco_finish,6_1_eco_finish)
 	+@$(PYTHON) flow/stamp.py $(CHANNEL_BUILD)/6_final.gds.stamp $(CHANNEL_BUILD)/6_final.def $(CHANNEL_FLOW)/gds.py
 	$(call channel_gds,6_1_eco_gds)
