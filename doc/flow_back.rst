@@ -31,6 +31,9 @@ slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         sle
 last hold ECO    ``eco_hold.tcl``         ``6_4_eco_hold.odb``               clock trim with the FF spread at 15 ps,
                                                                              functional hold at SS and FF on the
                                                                              electrical ECO's extracted result
+shift hold ECO   ``eco_shift_hold.tcl``   ``6_5_eco_shift_hold.odb``         shift hold at FF once more, after the
+                                                                             two trims; repeater on the ``ring_clk``
+                                                                             pin's net
 final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
                                           ``.spef``                          reports
 stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the
@@ -171,13 +174,14 @@ ECO (``6_final``), named by ``FINISH_SOURCE`` and ``FINISH_TARGET``.
 ECO stages
 ----------
 
-Four stages edit the routed and extracted top, each in a session of its
+Five stages edit the routed and extracted top, each in a session of its
 own: ``6_1_eco_func`` and ``6_2_eco_shift`` (``eco.tcl``, hold in each
 mode; ``MODE=func`` with SS and FF loaded, ``MODE=shift`` at FF, since the
-shift SDC cannot be read after the functional one) and
+shift SDC cannot be read after the functional one),
 ``6_3_eco_electrical`` (``eco_electrical.tcl``, slew and capacitance with
 the scan nets free, post-gate pads of regions beyond 350 ps, setup at SS),
-and ``6_4_eco_hold`` (``eco_hold.tcl``). In shift, ``SE`` of every regional
+``6_4_eco_hold`` (``eco_hold.tcl``) and ``6_5_eco_shift_hold``
+(``eco_shift_hold.tcl``). In shift, ``SE`` of every regional
 gate is held at 0 on the gate's pin, so that OpenSTA times the gated
 registers.
 
@@ -238,6 +242,27 @@ extracted. The last stage therefore repairs functional hold at SS and FF on
 the electrical stage's extracted result. It first trims the clock once more
 with the FF spread held to 15 ps, since the electrical stage's 16.6 ps read
 20.0 ps in the clock report.
+
+The two clock trims after the shift stage move the register whose
+arrival is the shift ports' reference (``at_mean_arrival`` in the shift
+SDC) and the registers around it: on the first layout of b411c41 the shift
+stage left +5.1 ps of hold at FF, and sign-off read -0.5 ps on
+``res_ready`` into ``u_result/res_valid`` on the final database, the value
+that the flow's own timing of that database also gives. The last stage
+therefore repairs shift hold at FF once more, with the same 5 ps margin.
+
+The same stage puts a SLVT ``BUFx16f`` halfway along the ``ring_clk``
+pin's net. The placer leaves the ring clock mux between that pin on the
+west edge and the ``scan_clk`` wire from the core clock mux, on that
+layout 148 um east of the pin, and the pin's net then carried 42.1 fF of
+wire; at SS sign-off read 135 ps of slew at the pin, set by the input's
+driving cell, and 384 ps at the mux's input against 320 ps, most of it the
+wire's own delay, which a stronger cell at the pin would not shorten. The
+flow's slew repair leaves clock nets alone. ``ring_clk`` reaches only the
+mux, so the repeater delays every ``ring_clk`` register alike; the ring
+ports' budgets follow the tree and the ring crossings are bounded without
+clock latency. Moving the mux to the pin instead would change the shift
+clock's wires on a routed top.
 
 The functional stage also moves any register that the tree builder hung
 beside an inner buffer of a region's tree to the nearest leaf below that
