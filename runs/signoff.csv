@@ -18,16 +18,16 @@ llanidloes_rld,wire_length_um,645309
 rld_channel,bench_cycles,172411
 rld_channel,bench_peak_events_per_kcycle,999.3
 rld_channel,bench_readout_ns,61858.8
-rld_channel,cell_area_um2,3634.52
+rld_channel,cell_area_um2,3631.44
 rld_channel,core_area_um2,6350.41
 rld_channel,die_area_um2,6720.39
 rld_channel,excepted_endpoints,228
 rld_channel,exceptions,21
-rld_channel,hold_slack_ns,0.009299
+rld_channel,hold_slack_ns,0.008195
 rld_channel,max_delays_ns,10.941
 rld_channel,period_ns,0.941
-rld_channel,power_mw,3.00448
-rld_channel,setup_slack_ns,0.104785
-rld_channel,synth_cells,26471
+rld_channel,power_mw,3.00186
+rld_channel,setup_slack_ns,0.103473
+rld_channel,synth_cells,26470
 rld_channel,timed_endpoints,18465
-rld_channel,wire_length_um,108865
+rld_channel,wire_length_um,108639
