@@ -2,19 +2,19 @@ name,figure,value
 llanidloes_rld,bench_cycles,172411
 llanidloes_rld,bench_peak_events_per_kcycle,999.3
 llanidloes_rld,bench_readout_ns,61858.8
-llanidloes_rld,cell_area_um2,12934.9
+llanidloes_rld,cell_area_um2,12917.3
 llanidloes_rld,core_area_um2,93965.2
 llanidloes_rld,die_area_um2,96796.3
 llanidloes_rld,excepted_endpoints,122
 llanidloes_rld,exceptions,24
-llanidloes_rld,hold_slack_ns,0.000428
+llanidloes_rld,hold_slack_ns,0.004144
 llanidloes_rld,max_delays_ns,10.941
 llanidloes_rld,period_ns,0.941
-llanidloes_rld,power_mw,109.532
-llanidloes_rld,setup_slack_ns,0.006788
-llanidloes_rld,synth_cells,89451
-llanidloes_rld,timed_endpoints,58755
-llanidloes_rld,wire_length_um,645309
+llanidloes_rld,power_mw,109.758
+llanidloes_rld,setup_slack_ns,0.018079
+llanidloes_rld,synth_cells,88615
+llanidloes_rld,timed_endpoints,58759
+llanidloes_rld,wire_length_um,639651
 rld_channel,bench_cycles,172411
 rld_channel,bench_peak_events_per_kcycle,999.3
 rld_channel,bench_readout_ns,61858.8
