@@ -20,9 +20,13 @@ The RTL has changed since release 1.0, at both levels (b411c41): a core
 reset keeps a ring acknowledge already on its way, with its response data,
 a read-out lasts until the solver holds no pixel of the frame, and the
 bank's and sequencer's protocol assertions are back. Release 1.0's layout
-and views are of the earlier RTL, and no release of the current RTL exists
-yet. Its first ``make signoff`` and what it reached stand in
-runs/llanidloes_rld_repairs.rst, and ``signoff/pending`` holds the row
+is of the earlier RTL, and no release of the current RTL exists yet. The
+views under ``views/`` are now those of the current RTL's first layout
+with the top's fifth ECO stage (flow of 6558326), which passes
+``signoff run`` at both levels on its build and seven of the eight project
+checks, flat timing failing one of its 34 (README, Targets;
+runs/llanidloes_rld_repairs.rst). That build is not one ``make signoff``
+from a clean checkout, so ``signoff/pending`` holds the row
 ``make_signoff`` until one passes.
 
 Release run

@@ -243,11 +243,9 @@ passed, and two items had failed::
 The slew miss is on input A1 of the top's ring clock mux, at every corner
 and in both modes; the hold miss is a port path in shift at FF, 0.5 ps
 short, where the last sign-off of the RTL before b411c41 read +0.4 ps.
-Neither has been looked into yet. routing, rtl, constrained, clocks,
-exceptions, sdc, power, drc and the rest did not run. The top's sign-off
-and the project checks other than the clock report have not run to an end
-on this layout. The build folder keeps every stage, and ``make signoff`` on
-it goes straight to the sign-off part.
+Neither had been looked into by then; routing, rtl, constrained, clocks,
+exceptions, sdc, power, drc and the rest did not run. The next section
+takes both up on the same build.
 
 Weaknesses found on the way:
 
@@ -256,9 +254,12 @@ Weaknesses found on the way:
   minutes on 14 threads, with all threads busy throughout), however few the
   markers (126 to 829). Why the step works over the whole top, where on
   the partition it took a third of the first pass, was not found.
-- The final database reads +3.1 ps of hold at FF in the flow's own timing,
-  against +5.1 ps at the end of the last hold ECO's session; the cause was
-  not looked into, and the margin left is small.
+- The final database read +3.1 ps of hold at FF in the flow's own timing,
+  against +5.1 ps at the end of the last hold ECO's session; which path it
+  was is not recorded. After the fifth ECO stage (below) the final reads
+  +5.1 ps, its worst path a scan hop inside the solver
+  (``queue_com[97]`` to ``queue_com[68]``), which that stage had buffered
+  for shift.
 - The twelve bench runs took 41 s together at the top on a loaded machine,
   over the 40 s that sign-off advises for gate-level and mutant runs.
 - In ``reset_core``, quadrant 0's sender can hold a credit when the
@@ -268,3 +269,115 @@ Weaknesses found on the way:
   the run, two events were lost and it failed. The test data
   (``model/gen_cases.py``) gives the other quadrants an idle gap there but
   not quadrant 0.
+
+The fifth ECO stage and both sign-offs
+--------------------------------------
+
+In the next session the build folder was back and the clone was gone; a
+new clone at bb4848e was linked to it. Before any stage ran, the stamps of every stage were
+computed again: none changed. Two dates still started stages: the
+functional ECO's stamp bore a date newer than its database, and the
+partition's finish after its shift ECO depended on its script and SDC by
+date. ``make final-top`` therefore ran the partition's finish, GDS and
+views again (06:27 to 06:29; the views came out equal, byte for byte, to
+those the top's stamps hold) and had started the top's functional ECO
+when it was stopped. The functional ECO's database was given its stamp's
+date again, and af2b261 makes the partition's finish wait on a content
+stamp.
+
+Causes of the two misses, read on the final database with sign-off's
+parasitics:
+
+- ``ring_clk`` reaches only ``u_ring_clk_mux/u_mux/A1``, 148 um east of the
+  pin (pin at x 0, y 37.1 um; mux input at 147.8, 29.2 um), with 42.1 fF of
+  wire. The pin itself reads 135 ps of slew at SS from the SDC's driving
+  cell, and A1 384 ps: the wire's delay sets most of it. The placer left the
+  mux between the ring pins and the ``scan_clk`` wire from the core clock
+  mux, and the flow's slew repair leaves clock nets alone.
+- ``res_ready`` to ``u_result/res_valid`` in shift at FF: the flow's own
+  timing of the final database, with its own SPEF or with sign-off's, reads
+  the same -0.46 ps as sign-off. The shift ECO had left +5.1 ps; the two
+  clock trims after it (electrical and last hold ECO) moved the register
+  that is the shift ports' reference and the solver's leaves. The next
+  endpoints read +2.5 to +5.1 ps (``scan_in`` ports into the banks).
+
+Commit 6558326 added ``6_5_eco_shift_hold`` (``eco_shift_hold.tcl``) after
+the last hold ECO: shift hold at FF with the 5 ps margin of the other hold
+stages, and a SLVT ``BUFx16f`` halfway along the ``ring_clk`` net. The
+stage, run by ``make final-top THREADS=4 ROUTE_THREADS=14`` from 06:31 with
+the partition's sign-off beside it from 07:03:
+
+=================== ======================================================
+stage               result
+=================== ======================================================
+shift hold ECO      hold -0.5 -> +5.0 ps at FF by 3 hold buffers, and the
+                    repeater (placed at 74.0, 33.2 um before legalizing):
+                    4 new cells, 13 nets rerouted. Its first run's route
+                    (first pass 22.7 minutes, 88 markers) stopped on the
+                    scan input of ``u_bank6/u_pipeline0.update_old[4]``
+                    without an access point (DRT-1231); the second run,
+                    with that cell's nets rerouted too, 07:05 to 08:12:
+                    first pass 22.4 minutes, 110 markers; first repair
+                    step 29.3 minutes, 29; three more 1.2 minutes, 0
+                    markers, every rerouted net with wires
+final               setup +18.1 ps at SS, hold +20.0 / +5.1 ps at SS / FF
+                    (the flow's own timing); GDS merged at 08:20
+hand-off            08:34 to 08:42 (``make handoff-views THREADS=8``): 11
+                    top and 10 partition views pass their check; the
+                    partition's views and the top's abstract equal the
+                    committed ones, the top's three timing views were
+                    committed (06c0c2a)
+=================== ======================================================
+
+Sign-off on that build:
+
+- ``signoff run signoff/rld_channel.toml -j 2 --record`` at af2b261 (the
+  doc change of d6600e1 not yet committed), 07:03 to 08:30 beside the
+  ECO's route: ``SIGNOFF PASS rld_channel``, 28 passed (record N/A, as a
+  recording run); setup +103.5 ps at SS, hold +10.0 ps func and +8.2 ps
+  shift at FF, the figures of its earlier sign-off; bench 17 of 17 took
+  47 s in all.
+- ``signoff run signoff/llanidloes_rld.toml -j 12 --record`` at 5dc7045,
+  08:42 to 08:53, was stopped after 10 minutes: electrical and slack had
+  failed only on the two pending rows, with nothing left under them, so the
+  rows went (5c6a5c1).
+- The same at 5c6a5c1, 08:54 to 09:42: ``SIGNOFF PASS llanidloes_rld``,
+  30 passed (frozen, antenna, faults and record N/A). Setup +18.1 / +98.2 /
+  +132.7 ps at SS / TT / FF, hold +20.0 / +13.4 / +5.1 ps functional and
+  +20.0 / +13.4 / +4.1 ps in shift; slew passes at every corner; 0 router
+  and 0 DRC violations beyond 128,153 stock markers; 639.7 mm of wire,
+  954,446 vias; drop 1.80% (12.61 mV), 109.8 mW; coverage 99.7% / 99.3%,
+  mutants 90% (27 of 30), control 100%. runs/signoff.csv holds its figures
+  (02bca48).
+
+``make project-checks THREADS=3``, 08:43 to 09:22 beside the top's
+sign-off: clock report 16 of 16 (skew within the top 47.6 ps, to the
+partitions 89.2 ps; runs/clock_report.rst, 45d45be), level metrics at both
+levels, scan shift 24 of 24 chains at the pins and 4 of 4 in the partition,
+the four-state reset check and the clock gate check pass. Flat timing fails
+1 of 34 checks: in shift at FF the partitions' own paths read
++4,546.2 ps flat and +4,540.4 ps alone, 5.8 ps apart against 5. The worst
+is the lockup latch ``scan_lockup0_1`` into
+``u_ingest/u_write_pointer_sync/stage1_q[0]``, launched on the falling
+edge through the partition's ring clock tree and captured on the rising
+one through its core clock tree. Alone, the partition's shift SDC gives the
+falling edge 21 ps of late source latency. Flat, the top's fall reaches
+the partition's tap (``trunk_tap_5``) 45.2 ps after its rise, and 33.9 ps
+of that is credited back as common path, which leaves about 11 ps. The
+top's own paths and the port budgets' references agree flat and
+hierarchically to 0.0 ps. Not mended on this layout: it would change the
+partition's shift SDC, which its sign-off and views read.
+
+The layout picture (runs/llanidloes_rld_repairs_route.png) is of this
+final database (ef034af).
+
+Weaknesses found on the way:
+
+- The ring clock mux stays 148 um from its pin on a path that runs out
+  and back; the repeater mends the slew without moving it, and the tree
+  step still places it so on the next layout.
+- The stepped ECO route's first repair step took 29.3 minutes for 110
+  markers over four new cells, as on the earlier stages.
+- Shift hold at FF reads +4.1 ps at sign-off, where the stage left
+  +5.0 ps before its route.
+

@@ -62,6 +62,9 @@ llanidloes_rld_repairs.rst      top        537a24b   clock     -9.9   -9.9      
 llanidloes_rld_repairs.rst      top        537a24b   glob. rt. -2.5   -2.5          +14.3/+0.1  0     .            .
 llanidloes_rld_repairs.rst      top        537a24b   routed    -13.5  -31.3         +5.6/-9.6   0     0            .
 llanidloes_rld_repairs.rst      top        5e7ef0a   final     +18.1  0             +20.1/+3.1  0     0            .
+llanidloes_rld_repairs.rst      channel    af2b261   sign-off  +103.5 0             +31.6/+10.0 0     0            3,631
+llanidloes_rld_repairs.rst      top        6558326   final     +18.1  0             +20.0/+5.1  0     0            .
+llanidloes_rld_repairs.rst      top        5c6a5c1   sign-off  +18.1  0             +20.0/+5.1  0     0            12,917
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
