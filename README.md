@@ -34,12 +34,11 @@ loaded machine, over the 40 s that sign-off advises.
 The first layout of this RTL passes `signoff run` at both levels, on a
 build that is not one clean `make signoff`: one `make -j2 signoff
 THREADS=4` in a fresh clone with an empty build folder took both levels to
-their final databases over two sessions (runs/llanidloes_rld_repairs.rst),
-and in a third the top got a fifth ECO stage (6558326,
-`6_5_eco_shift_hold`: shift hold at FF repaired once more after the two
-later clock trims, and a repeater halfway along the `ring_clk` pin's net to
-the ring clock mux, whose wire had set 384 ps of slew at SS against 320)
-and the same build went on from the fourth stage's database. On it the
+their final databases, and the same build was taken on from the top's
+fourth ECO stage through the fifth (6558326, `6_5_eco_shift_hold`: shift
+hold at FF once more after the two later clock trims, and a repeater
+halfway along the `ring_clk` pin's net to the ring clock mux;
+runs/llanidloes_rld_repairs.rst). On it the
 top's sign-off (`signoff run --record` at 5c6a5c1, on the top views
 committed at 06c0c2a) ends `SIGNOFF PASS llanidloes_rld`, 30 passed:
 setup +18.1 ps at SS, hold +5.1 ps functional and +4.1 ps in shift at FF,
