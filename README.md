@@ -45,7 +45,7 @@ setup +18.1 ps at SS, hold +5.1 ps functional and +4.1 ps in shift at FF,
 0 routing and DRC violations, 639.7 mm of wire; and the partition's
 (`signoff run --record` at af2b261) ends `SIGNOFF PASS rld_channel`,
 28 passed. Seven of the eight project checks pass on that build (`make
-project-checks`, flow of 6558326): the clock report (16 of 16; insertion
+project-checks` at 5dc7045, flow of 6558326): the clock report (16 of 16; insertion
 341.3 ps at SS against 350, skew to the partitions 89.2 ps against 100;
 runs/clock_report.rst), level metrics at both levels, scan shift (24 of 24
 chains), the four-state reset check and the clock gate check. Flat timing
@@ -81,35 +81,35 @@ taken on from the top's fourth ECO stage by the flow of 6558326
 | partition hold shift SS / TT / FF | >= 0 | +28.7 / +18.3 / +8.2 ps | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition clock-pin slew at TT | <= 60 ps | 50.9 ps | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition die area | <= 6,790 um2 | 6,720.4 um2 (58.428 x 115.020 um) | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
-| partition utilization (plan's count) | 58% | 57.8% | this layout (flow of 6558326), `make project-checks` |
+| partition utilization (plan's count) | 58% | 57.8% | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
 | partition static drop | <= 0.5% | 0.12% at 3.00 mW | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition cells | about 23,000 | 23,405 logic, 26,470 synthesized | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`), committed views rebuilt and equal; `--release` not run on this layout | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top cells | 90,000 planned, at most 135,000 | 88,615 synthesized, 83,147 logic | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
-| top utilization, placed / final (plan's count) | 52% | placed not measured on this layout (release run: 52.7%); final 53.7% | this layout (flow of 6558326), `make project-checks` |
-| top scan chains | at most 1,750 flops, 8 chains | 1,677 to 1,683 | this layout (flow of 6558326), `make project-checks` (scan shift) |
-| scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,677 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | this layout (flow of 6558326), `make project-checks` |
-| top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -9.9 / -2.5 / -13.5 ps | this layout, top (runs/llanidloes_rld_repairs.rst), the flow's own timing |
+| top utilization, placed / final (plan's count) | 52% | placed not measured on this layout (release run, flow of 00292eb: 52.7%); final 53.7% | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
+| top scan chains | at most 1,750 flops, 8 chains | 1,677 to 1,683 | this layout (flow of 6558326), `make project-checks` at 5dc7045 (scan shift) |
+| scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,677 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
+| top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -9.9 / -2.5 / -13.5 ps | this layout, top (flow of 537a24b; runs/llanidloes_rld_repairs.rst), the flow's own timing |
 | top setup SS / TT / FF, func | >= 0 | +18.1 / +98.2 / +132.7 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top hold SS / TT / FF, func | >= 0 | +20.0 / +13.4 / +5.1 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top setup SS / TT / FF, shift | >= 0 | +4,420.1 / +4,479.4 / +4,515.3 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top hold SS / TT / FF, shift | >= 0 | +20.0 / +13.4 / +4.1 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top slew; clock-pin slew | 320 ps; 60 ps | pass; 32.3 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
-| top routing | no violation | 0 after the detailed route (86.3 min on 14 threads) and after each ECO route; 639.7 mm, 954,446 vias | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
+| top routing | no violation | 0 after the detailed route (flow of 537a24b, 86.3 min on 14 threads) and after each ECO route; 639.7 mm, 954,446 vias | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top DRC; LVS | no violation; pass | 0 beyond 128,153 stock markers; pass | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top static drop; power | <= 2.5% | 1.80% (12.61 mV); 109.8 mW | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top coverage; mutants | 90%; 85% of 30 | 99.7% / 99.3%; 90% (27 of 30), 100% control | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst); the two clock-gate survivors fail `scripts/gate_check.sh` |
-| top trunk spread SS / TT / FF | within 20 ps | 19.3 / 14.6 / 18.0 ps | this layout, top (flow of 6558326; runs/clock_report.rst) |
-| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 341.3 ps; 382.9 ps (release 1.0: 350.1 ps, missed) | this layout, top (flow of 6558326; runs/clock_report.rst) |
-| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 47.6 ps; 89.2 ps | this layout, top (flow of 6558326; runs/clock_report.rst) |
-| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 193.1 ps | this layout, top (flow of 6558326; runs/clock_report.rst) |
-| core_clk flops behind a regional gate | >= 95% | 99.65% | this layout, top (flow of 6558326; runs/clock_report.rst) |
-| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 1 of 34 checks fails: in shift at FF the partitions' own paths read 5.8 ps better flat than alone (worst a lockup latch's half-cycle hop from the ring clock tree to the core clock tree, 4.5 ns of slack; the partition's shift SDC gives the falling edge 21 ps of late source latency, and this top's fall lag at the pin after the common path's credit is smaller); flat setup +18.1 ps and hold +5.1 / +4.1 ps (func / shift at FF), the top's own paths and the port budgets' references agree flat and with the models | this layout (flow of 6558326), `make project-checks`; all 34 checks passed on the build of 89883e3 (runs/llanidloes_rld_scan_clock.rst) |
-| SLVT share | <= 25% | partition 0%; top 0.6% (592 cells: clock tree, the SRAM clock buffers and the ring_clk repeater) | this layout (flow of 6558326), `make project-checks` |
-| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 with ev_clk at 1.6 ns; at 2.0 ns the port can carry at most 941 events per 1,000 cycles (two events per 2.0 ns against 0.941 ns cycles, by arithmetic, not a run) | bench of both levels' sign-off on this layout |
-| read-out, frame end to last result | <= 70,000 ns | 61,859 ns | bench of both levels' sign-off on this layout |
+| top trunk spread SS / TT / FF | within 20 ps | 19.3 / 14.6 / 18.0 ps | this layout, top (flow of 6558326, `make handoff` at d6600e1; runs/clock_report.rst) |
+| top insertion, SS (top flops and SRAM pins; partition flops) | 350 ps; 595 ps | 341.3 ps; 382.9 ps (release 1.0: 350.1 ps, missed) | this layout, top (flow of 6558326, `make handoff` at d6600e1; runs/clock_report.rst) |
+| top skew, SS (within the top; to the partitions) | 80 ps; 100 ps | 47.6 ps; 89.2 ps | this layout, top (flow of 6558326, `make handoff` at d6600e1; runs/clock_report.rst) |
+| top trunk arrival at the gates, SS | budget 190 ps (doc/plan.rst) | 181.0 to 193.1 ps | this layout, top (flow of 6558326, `make handoff` at d6600e1; runs/clock_report.rst) |
+| core_clk flops behind a regional gate | >= 95% | 99.65% | this layout, top (flow of 6558326, `make handoff` at d6600e1; runs/clock_report.rst) |
+| flat timing, both modes at SS and FF | no violation, levels agree within 5 ps | 1 of 34 checks fails: in shift at FF the partitions' own paths read 5.8 ps better flat than alone (worst a lockup latch's half-cycle hop from the ring clock tree to the core clock tree, 4.5 ns of slack; the partition's shift SDC gives the falling edge 21 ps of late source latency, and this top's fall lag at the pin after the common path's credit is smaller); flat setup +18.1 ps and hold +5.1 / +4.1 ps (func / shift at FF), the top's own paths and the port budgets' references agree flat and with the models | this layout (flow of 6558326), `make project-checks` at 5dc7045; all 34 checks passed on the build of 89883e3 (runs/llanidloes_rld_scan_clock.rst) |
+| SLVT share | <= 25% | partition 0%; top 0.6% (592 cells: clock tree, the SRAM clock buffers and the ring_clk repeater) | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
+| throughput, lowest quadrant | >= 995 events per 1,000 cycles | 999.3 with ev_clk at 1.6 ns; at 2.0 ns the port can carry at most 941 events per 1,000 cycles (two events per 2.0 ns against 0.941 ns cycles, by arithmetic, not a run) | bench of both levels' sign-off on this layout (top at 5c6a5c1, partition at af2b261) |
+| read-out, frame end to last result | <= 70,000 ns | 61,859 ns | bench of both levels' sign-off on this layout (top at 5c6a5c1, partition at af2b261) |
 
 ## Use
 
