@@ -31,9 +31,10 @@ slew ECO         ``eco_electrical.tcl``   ``6_3_eco_electrical.odb``         sle
 last hold ECO    ``eco_hold.tcl``         ``6_4_eco_hold.odb``               clock trim with the FF spread at 15 ps,
                                                                              functional hold at SS and FF on the
                                                                              electrical ECO's extracted result
-shift hold ECO   ``eco_shift_hold.tcl``   ``6_5_eco_shift_hold.odb``         shift hold at FF once more, after the
-                                                                             two trims; repeater on the ``ring_clk``
-                                                                             pin's net
+shift hold ECO   ``setup_guard.tcl``,     ``6_5_eco_shift_hold.odb``         shift hold at FF once more, after the
+                 ``eco_shift_hold.tcl``                                      two trims, within limits from the
+                                                                             functional setup at SS; repeater on the
+                                                                             ``ring_clk`` pin's net
 final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
                                           ``.spef``                          reports
 stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the
@@ -245,11 +246,29 @@ with the FF spread held to 15 ps, since the electrical stage's 16.6 ps read
 
 The two clock trims after the shift stage move the register whose
 arrival is the shift ports' reference (``at_mean_arrival`` in the shift
-SDC) and the registers around it: on the first layout of b411c41 the shift
-stage left +5.1 ps of hold at FF, and sign-off read -0.5 ps on
-``res_ready`` into ``u_result/res_valid`` on the final database, the value
-that the flow's own timing of that database also gives. The last stage
-therefore repairs shift hold at FF once more, with the same 5 ps margin.
+SDC) and the registers around it, so the last stage repairs shift hold at
+FF once more, with the same 5 ps margin. It is the last stage that edits
+the top, and its session times the shift SDC alone, where every path has
+microseconds of setup. A hold buffer on a port path delays the same path
+in the functional mode, where the port budgets leave it little setup at
+SS: ``res_ready`` into ``u_result/res_valid`` needs hold in shift at FF
+and has little setup at SS. The timer of this OpenROAD cannot hold both
+modes in one session (with the two SDCs in modes of their own, the timing
+of a port whose input delay has a reference pin stops on a segmentation
+fault), so the stage runs in two sessions. The first (``setup_guard.tcl``)
+times the functional SDC at SS and FF on the same database and writes
+``6_5_eco_shift_hold.guard``: every endpoint whose functional setup at SS
+is below 150 ps, with that setup, and the 95th percentile, over the top's
+LVT and RVT buffers, of a buffer's late delay at SS over its early delay
+at FF, with the SDCs' derates of 1.05 and 0.95. The second
+(``eco_shift_hold.tcl``) gives each listed endpoint a max delay that
+leaves it, in shift at FF, its functional setup at SS less 5 ps, divided
+by that ratio: each is set to 0 first, and the setup it then reads is the
+offset for the value that gives the wanted setup. The hold repair puts a
+buffer only where the setup it reads stays at 0 or above, so no buffer's
+delay at FF, times the ratio, takes an endpoint's functional setup at SS
+below 5 ps. A shift hold miss that this leaves stays in the stage's log
+and report, for sign-off to judge.
 
 The same stage puts a SLVT ``BUFx16f`` halfway along the ``ring_clk``
 pin's net. The placer leaves the ring clock mux between that pin on the

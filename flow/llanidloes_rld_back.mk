@@ -125,14 +125,16 @@ $(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp
 	$(call top_eco_openroad,eco_hold,6_4_eco_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_3_eco_electrical.odb)
 
 # shift hold once more, after the trims of the last two stages, and a
-# repeater on the ring_clk pin's net
+# repeater on the ring_clk pin's net; the functional setup at SS of the
+# same database first, which limits the hold buffers
 $(TOP_BUILD)/6_5_eco_shift_hold.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_4_eco_hold.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_shift_hold.tcl $(TOP_FLOW)/eco_common.tcl \
-	  $(TOP_COMMON) $(TOP_SHIFT_SDC) \
+	  $(TOP_FLOW)/setup_guard.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_5_eco_shift_hold.odb: $(TOP_BUILD)/6_5_eco_shift_hold.stamp
-	$(call top_eco_openroad,eco_shift_hold,6_5_eco_shift_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb)
+	$(call top_back_openroad,setup_guard,6_5_setup_guard,$(THREADS),ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(TOP_BUILD)/6_5_eco_shift_hold.guard)
+	$(call top_eco_openroad,eco_shift_hold,6_5_eco_shift_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(TOP_BUILD)/6_5_eco_shift_hold.guard)
 
 # final database, netlist, parasitics and reports
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_5_eco_shift_hold.odb top-back-inputs

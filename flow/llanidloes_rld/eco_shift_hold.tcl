@@ -5,12 +5,22 @@ set_thread_count $thread_count
 # shift hold once more, and a repeater on the ring_clk pin's net
 # The electrical ECO's clock trim and the last hold ECO's trim move the
 # tree after the shift ECO, and with it the register whose arrival is the
-# shift ports' reference (the shift SDC's at_mean_arrival). On the first
-# layout of b411c41 the shift ECO left +5.1 ps at FF, and sign-off read
-# -0.5 ps on res_ready into u_result/res_valid after the trims
-# (runs/llanidloes_rld_repairs.rst). This session repairs shift hold at
-# FF on the last hold ECO's extracted result, with the same margin as the
-# other hold stages.
+# shift ports' reference (the shift SDC's at_mean_arrival). This session
+# repairs shift hold at FF on the last hold ECO's extracted result, with
+# the same margin as the other hold stages.
+#
+# It is the last stage that edits the top, and it times the shift SDC
+# alone, where every path has microseconds of setup; a hold buffer on a
+# port path delays the same path in the functional mode, where the port
+# budgets leave it little setup at SS (res_ready into u_result/res_valid).
+# So that no hold buffer takes the functional setup at SS below the
+# margin, every endpoint that setup_guard.tcl lists with its functional
+# setup at SS gets a setup limit here: a max delay that leaves it, in
+# shift at FF, that setup less the margin, divided by the ratio of a
+# buffer's late SS delay to its early FF delay. The hold repair puts a
+# buffer only where the setup it reads stays above its own margin, so a
+# buffer's delay at FF, times the ratio, stays within the functional
+# setup at SS. A hold miss that this leaves is reported, not forced.
 set mode shift_hold
 set source_db $::env(ECO_SOURCE)
 set source_spef [file rootname $source_db].spef
@@ -30,10 +40,96 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set prefix [file join $report_dir 6_5_eco_shift_hold]
+
+# setup limits from the functional setup at SS (setup_guard.tcl)
+# A max delay to an endpoint moves its setup one for one, so each limit is
+# set in two steps: a max delay of 0 to every listed endpoint, whose setup
+# then gives the offset, and then the max delay that leaves the wanted
+# setup. The limits are grouped by value, rounded down to 0.1 ps.
+set guard_margin 5.0
+proc setup_guard {guard_file margin} {
+  global guard_wanted guard_ratio
+  set ratio ""
+  set wanted [dict create]
+  set handle [open $guard_file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    if {[regexp {^ratio (\S+)$} $line -> value]} {
+      set ratio $value
+    } elseif {[regexp {^endpoint (\S+) (\S+)$} $line -> name slack]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "setup guard: no pin $name"
+      }
+      dict set wanted $pin [list $name [expr {($slack - $margin) / $ratio}]]
+    } else {
+      error "setup guard: unread line in $guard_file: $line"
+    }
+  }
+  close $handle
+  if {$ratio eq "" || ![dict size $wanted]} {
+    error "setup guard: $guard_file has no ratio or no endpoint"
+  }
+  set pins [dict keys $wanted]
+  set_max_delay 0 -to $pins
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  dict for {pin entry} $wanted {
+    lassign $entry name target
+    set offset [get_property $pin slack_max]
+    set delay [expr {floor(($target - $offset) * 10.0) / 10.0}]
+    dict lappend groups $delay $pin
+  }
+  dict for {delay group} $groups {
+    set_max_delay $delay -to $group
+  }
+  sta::worst_slack_cmd max
+  set worst ""
+  set worst_name ""
+  set below 0
+  dict for {pin entry} $wanted {
+    lassign $entry name target
+    set slack [get_property $pin slack_max]
+    if {$slack < $target - 0.2} {
+      error [format "setup guard: %s reads %.2f ps, limit %.2f ps" $name $slack $target]
+    }
+    if {$slack < 0} {
+      incr below
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_name $name
+    }
+  }
+  set guard_wanted $wanted
+  set guard_ratio $ratio
+  puts [format "setup guard: ratio %.2f, %d endpoints in %d groups, the least setup %.1f ps (%s), %d below zero (functional setup at SS already under the margin)" \
+    $ratio [dict size $wanted] [dict size $groups] $worst $worst_name $below]
+}
+setup_guard $::env(GUARD_FILE) $guard_margin
+
+# the least setup left under the limits, and the functional setup at SS
+# that it stands for, estimated as the margin plus that setup times the
+# ratio
+proc setup_guard_report {label margin} {
+  global guard_wanted guard_ratio
+  set worst ""
+  set worst_name ""
+  dict for {pin entry} $guard_wanted {
+    set slack [get_property $pin slack_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_name [lindex $entry 0]
+    }
+  }
+  puts [format "setup guard %s: least setup under the limits %.1f ps (%s), functional setup at SS estimated by the ratio %.1f ps" \
+    $label $worst $worst_name [expr {$margin + $worst * $guard_ratio}]]
+}
 report_checks -path_delay min -format end -group_path_count 20 > ${prefix}_hold_before.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
+setup_guard_report "before the hold repair" $guard_margin
 
 eco_begin
 
@@ -82,10 +178,11 @@ puts [format "ring_clk: pin at (%.2f, %.2f) um, mux input at (%.2f, %.2f) um, %s
 
 # hold repair
 set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 80
 report_checks -path_delay min -format end -group_path_count 20 > ${prefix}_hold_after.rpt
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_worst_slack -max -digits 1
+setup_guard_report "after the hold repair" $guard_margin
 
 eco_route $mode $prefix {} $::env(ECO_TARGET)
