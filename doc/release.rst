@@ -27,7 +27,10 @@ with the top's fifth ECO stage (flow of 6558326), which passes
 checks, flat timing failing one of its 34 (README, Targets;
 runs/llanidloes_rld_repairs.rst). That build is not one ``make signoff``
 from a clean checkout, so ``signoff/pending`` holds the row
-``make_signoff`` until one passes.
+``make_signoff`` until one passes. One ``make signoff`` of e79303a from a
+clean checkout failed the top's setup at SS (-16.8 ps) and its record;
+``signoff/pending`` lists both, and runs/llanidloes_rld_setup_guard.rst
+gives the flow's change and its clean build.
 
 Release run
 -----------
