@@ -29,8 +29,9 @@ runs/llanidloes_rld_repairs.rst). That build is not one ``make signoff``
 from a clean checkout, so ``signoff/pending`` holds the row
 ``make_signoff`` until one passes. One ``make signoff`` of e79303a from a
 clean checkout failed the top's setup at SS (-16.8 ps) and its record;
-``signoff/pending`` lists both, and runs/llanidloes_rld_setup_guard.rst
-gives the flow's change and its clean build.
+runs/llanidloes_rld_setup_guard.rst gives the flow's change and a clean
+build of it, on which sign-off's slack check passes at the recorded
+figures.
 
 Release run
 -----------

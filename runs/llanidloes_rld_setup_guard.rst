@@ -157,23 +157,42 @@ Setup +103.5 / +188.8 / +235.4 ps func at SS / TT / FF, hold +31.6 /
 +18.6 / +10.0 ps func and +28.7 / +18.3 / +8.2 ps shift: the recorded
 figures.
 
-What this build shows, and what has not run
--------------------------------------------
+What this build shows
+---------------------
 
 Every stage of this build, the shift hold ECO's 3 buffers, marker counts
 and via count included, gave the counts and figures of the recorded build,
 whose shift hold ECO ran without the guard; its final database reads the
 recorded build's setup (+18.1 ps at SS) and hold (+20.0 / +5.1 ps) in the
 flow's own timing. The guard limited the stage (the least shift setup
-under its limits 3.7 ps, at ``u_result/res_valid``) but, by these counts,
-did not change what it inserted. So this build does not reproduce the
+under its limits 3.7 ps, at ``u_result/res_valid``) but, by these counts
+and the hand-off views below, did not change what it inserted. So this build does not reproduce the
 -16.8 ps of the clean builds of e79303a, and why those builds differ from
 this one and from the recorded build, with the same flow and thread
 counts, was not found: their databases and logs were not at hand.
 
-Not run on this build by the time of writing: the top's hand-off (started
-at 20:17 by the same ``make``), the top's ``signoff run`` with
-``--record``, ``make project-checks``, and a comparison of the top's new
-views with the committed ones. The functional setup at SS of
+Hand-off and the top's slack check
+----------------------------------
+
+The same ``make`` built the top's hand-off by 20:20 (11 views pass their
+check). Its LEF and three Liberty views, and the partition's, equal the
+committed ``views/`` byte for byte.
+
+``signoff run signoff/llanidloes_rld.toml --only slack -j 4 --out`` a
+folder of its own, at 3e1e1cf, 20:19 to 20:30 beside the ``make``'s
+partition sign-off::
+
+    FAIL  slack        39 of 40 items passed, 540 s
+            fail pending/setup/func/SS: nothing fails under the pending row llanidloes_rld:slack:setup/func/SS: remove the row
+    figures: period_ns=0.941 setup_slack_ns=0.018079 hold_slack_ns=0.004144
+
+Every timing item passes; the one failure is the pending row of this
+item, which nothing fails under, and which went with the record's row
+(the record holds the same 0.018079 ns). The run is no sign-off: the
+other checks were left out.
+
+Not run on this build by the time of writing: the top's whole ``signoff
+run`` (the ``make`` started the partition's at 20:20, the top's follows
+it) and ``make project-checks``. The functional setup at SS of
 ``u_result/res_valid`` after the shift hold ECO was estimated by the
-guard's ratio only, not timed.
+guard's ratio only, not read on its own.
