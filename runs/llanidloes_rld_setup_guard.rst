@@ -166,10 +166,11 @@ whose shift hold ECO ran without the guard; its final database reads the
 recorded build's setup (+18.1 ps at SS) and hold (+20.0 / +5.1 ps) in the
 flow's own timing. The guard limited the stage (the least shift setup
 under its limits 3.7 ps, at ``u_result/res_valid``) but, by these counts
-and the hand-off views below, did not change what it inserted. So this build does not reproduce the
--16.8 ps of the clean builds of e79303a, and why those builds differ from
-this one and from the recorded build, with the same flow and thread
-counts, was not found: their databases and logs were not at hand.
+and the hand-off views below, did not change what it inserted. So this
+build does not reproduce the -16.8 ps of the clean builds of e79303a, and
+why those builds differ from this one and from the recorded build, with
+the same flow and thread counts, was not found: their databases and logs
+were not at hand.
 
 Hand-off and the top's slack check
 ----------------------------------
