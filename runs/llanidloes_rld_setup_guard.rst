@@ -192,8 +192,25 @@ item, which nothing fails under, and which went with the record's row
 (the record holds the same 0.018079 ns). The run is no sign-off: the
 other checks were left out.
 
-Not run on this build by the time of writing: the top's whole ``signoff
-run`` (the ``make`` started the partition's at 20:20, the top's follows
-it) and ``make project-checks``. The functional setup at SS of
+The make's sign-off
+-------------------
+
+The same ``make``, at d0eeeb3's content for every file that it reads
+(the commits after it change only the README, signoff/pending and runs/),
+then ran ``signoff run`` on each level with sign-off's default cores:
+
+- ``signoff/rld_channel.toml``, 20:20 to 20:31: ``SIGNOFF PASS
+  rld_channel``, 29 passed, record 18 of 18.
+- ``signoff/llanidloes_rld.toml``, 20:32 to 21:20, at 3e1e1cf for the
+  pending list: ``SIGNOFF PASS llanidloes_rld``, 31 passed (frozen,
+  antenna and faults N/A), record 18 of 18, rebuilt 4 of 4. Setup
+  +18.1 / +98.2 / +132.7 ps func at SS / TT / FF; hold +20.0 / +13.4 /
+  +5.1 ps func and +20.0 / +13.4 / +4.1 ps shift; 0 DRC violations beyond
+  128,153 stock markers; 639.7 mm of wire, 954,446 vias; drop 1.80%
+  (12.61 mV), 109.8 mW; mutants 90%, control 100%. Every figure equals
+  the record in runs/signoff.csv, which therefore stays as it is.
+
+``make project-checks``, the last part of the ``make``, started at 21:20;
+its result is not in this record. The functional setup at SS of
 ``u_result/res_valid`` after the shift hold ECO was estimated by the
 guard's ratio only, not read on its own.

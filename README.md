@@ -16,21 +16,18 @@ macros in eight accumulator banks.
 `make signoff` from a clean checkout that gives `SIGNOFF PASS` at both
 levels and passes every one of the project's own checks.
 
-One `make signoff` of e79303a from a clean checkout failed the top's
-sign-off on two machines: setup at SS, -16.8 ps on `res_ready` into
-`u_result/res_valid`, and the record of that figure, which
-runs/signoff.csv holds as +18.1 ps. The top's last ECO stage repaired
-shift hold at FF blind to the functional setup at SS of the same paths;
-from d0eeeb3 it stays within each endpoint's functional setup at SS
-(doc/flow_back.rst, ECO stages). A clean build of d0eeeb3 at the
-Makefile's thread counts (runs/llanidloes_rld_setup_guard.rst) passes the
-partition's sign-off with its record (`SIGNOFF PASS rld_channel`, 29
-passed) and gives the top's final database with hand-off views equal,
-byte for byte, to the committed ones; sign-off's slack check on it
-(`signoff run --only slack` at 3e1e1cf) passes at setup +18.1 ps at SS and
-hold +4.1 ps at FF, the recorded figures. Why the clean builds of e79303a
-read -16.8 ps was not found, and the top's whole sign-off had not ended on
-this build by the time of writing.
+The top's last ECO stage repairs shift hold at FF within each endpoint's
+functional setup at SS (doc/flow_back.rst, ECO stages). One `make -j2
+signoff` of d0eeeb3 at the Makefile's thread counts, from an empty build
+folder and resumed from its stamps in a second session
+(runs/llanidloes_rld_setup_guard.rst), gives `SIGNOFF PASS rld_channel`
+(29 passed) and `SIGNOFF PASS llanidloes_rld` (31 passed), each with its
+record 18 of 18 (top: setup +18.1 ps at SS, hold +5.1 ps func and +4.1 ps
+shift at FF), and hand-off views equal, byte for byte, to the committed
+ones. A clean-checkout `make signoff` of e79303a, the flow before that
+stage's change, read -16.8 ps of setup at SS on `res_ready` into
+`u_result/res_valid` on two other machines; why those builds differ from
+this one was not found.
 
 The RTL changed at b411c41, at both levels: a core reset now keeps a ring
 acknowledge that is already on its way to `ring_clk`, with its response
