@@ -68,6 +68,7 @@ llanidloes_rld_repairs.rst      top        5c6a5c1   sign-off  +18.1  0         
 llanidloes_rld_setup_guard.rst  channel    d0eeeb3   sign-off  +103.5 0             +31.6/+10.0 0     0            3,631
 llanidloes_rld_setup_guard.rst  top        d0eeeb3   routed    -13.5  -31.3         +5.6/-9.6   0     0            .
 llanidloes_rld_setup_guard.rst  top        d0eeeb3   final     +18.1  0             +20.0/+5.1  0     0            .
+llanidloes_rld_setup_guard.rst  top        3e1e1cf   sign-off  +18.1  0             +20.0/+5.1  0     0            12,917
 =============================== ========== ========= ========= ====== ============= =========== ===== ============ ==========
 
 The first top placement ran on RTL from before commit d1d7cdb, in a build
