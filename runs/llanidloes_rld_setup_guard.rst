@@ -210,7 +210,13 @@ then ran ``signoff run`` on each level with sign-off's default cores:
   (12.61 mV), 109.8 mW; mutants 90%, control 100%. Every figure equals
   the record in runs/signoff.csv, which therefore stays as it is.
 
-``make project-checks``, the last part of the ``make``, started at 21:20;
-its result is not in this record. The functional setup at SS of
-``u_result/res_valid`` after the shift hold ECO was estimated by the
-guard's ratio only, not read on its own.
+``make project-checks``, the last part of the ``make``, 21:20 to 21:53:
+clock report 16 of 16 (its report equals the one in runs/clock_report.rst
+line for line), level metrics at both levels, scan shift 4 of 4 chains in
+the partition and 24 of 24 at the top, the four-state reset check and the
+clock gate check pass; flat timing fails 1 of 34, as on the recorded build:
+in shift at FF the partitions' own paths read 5.8 ps better flat than
+alone, against 5 (signoff/pending, ``flat_timing``). The ``make`` therefore
+ends with an error, after both levels' ``SIGNOFF PASS``. The functional
+setup at SS of ``u_result/res_valid`` after the shift hold ECO was
+estimated by the guard's ratio only, not read on its own.

@@ -24,7 +24,9 @@ folder and resumed from its stamps in a second session
 (29 passed) and `SIGNOFF PASS llanidloes_rld` (31 passed), each with its
 record 18 of 18 (top: setup +18.1 ps at SS, hold +5.1 ps func and +4.1 ps
 shift at FF), and hand-off views equal, byte for byte, to the committed
-ones. A clean-checkout `make signoff` of e79303a, the flow before that
+ones; its project checks pass seven of eight, flat timing failing 1 of 34
+as on the earlier build (Targets, below), so the `make` ends with an
+error. A clean-checkout `make signoff` of e79303a, the flow before that
 stage's change, read -16.8 ps of setup at SS on `res_ready` into
 `u_result/res_valid` on two other machines; why those builds differ from
 this one was not found.
