@@ -21,7 +21,8 @@ functional setup at SS (doc/flow_back.rst, ECO stages). One `make -j2
 signoff` of d0eeeb3 at the Makefile's thread counts, from an empty build
 folder and resumed from its stamps in a second session
 (runs/llanidloes_rld_setup_guard.rst), gives `SIGNOFF PASS rld_channel`
-(29 passed) and `SIGNOFF PASS llanidloes_rld` (31 passed), each with its
+(29 passed) and `SIGNOFF PASS llanidloes_rld` (31 passed, the top's run at
+3e1e1cf), each with its
 record 18 of 18 (top: setup +18.1 ps at SS, hold +5.1 ps func and +4.1 ps
 shift at FF), and hand-off views equal, byte for byte, to the committed
 ones; its project checks pass seven of eight, flat timing failing 1 of 34
@@ -87,6 +88,10 @@ the top's fifth ECO stage, named "this layout" below: the build of one
 `make -j2 signoff THREADS=4` in a fresh clone with an empty build folder,
 taken on from the top's fourth ECO stage by the flow of 6558326
 (runs/llanidloes_rld_repairs.rst). A row that names another run says so.
+The clean build of d0eeeb3 (runs/llanidloes_rld_setup_guard.rst; top
+sign-off at 3e1e1cf, project checks of the same `make`) gave every
+sign-off figure of these rows again, equal to runs/signoff.csv, and the
+same flat timing miss.
 
 | target | required | measured | run |
 |---|---|---|---|
