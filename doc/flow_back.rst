@@ -32,9 +32,11 @@ last hold ECO    ``eco_hold.tcl``         ``6_4_eco_hold.odb``               clo
                                                                              functional hold at SS and FF on the
                                                                              electrical ECO's extracted result
 shift hold ECO   ``setup_guard.tcl``,     ``6_5_eco_shift_hold.odb``         shift hold at FF once more, after the
-                 ``eco_shift_hold.tcl``                                      two trims, within limits from the
-                                                                             functional setup at SS; repeater on the
-                                                                             ``ring_clk`` pin's net
+                 ``eco_shift_hold.tcl``,                                     two trims, within limits from the
+                 ``setup_check.tcl``                                         functional setup at SS; repeater on the
+                                                                             ``ring_clk`` pin's net; functional setup
+                                                                             at SS of the result, and the stage again
+                                                                             with the endpoints below 0 ps held
 final            ``finish.tcl``           ``6_final.odb``, ``.def``, ``.v``, final database, extraction, final timing
                                           ``.spef``                          reports
 stream-out       ``gds.py``               ``6_final.gds``                    DEF to GDS with the kit's cells and the
@@ -265,10 +267,24 @@ at FF, with the SDCs' derates of 1.05 and 0.95. The second
 leaves it, in shift at FF, its functional setup at SS less 5 ps, divided
 by that ratio: each is set to 0 first, and the setup it then reads is the
 offset for the value that gives the wanted setup. The hold repair puts a
-buffer only where the setup it reads stays at 0 or above, so no buffer's
-delay at FF, times the ratio, takes an endpoint's functional setup at SS
-below 5 ps. A shift hold miss that this leaves stays in the stage's log
-and report, for sign-off to judge.
+buffer only where the setup it reads stays at 0 or above. That keeps each
+buffer's delay at FF, times the ratio, within an endpoint's functional
+setup at SS less 5 ps, which is an estimate and not a bound: the ratio is
+a 95th percentile (the highest buffer arc on the clean build of d0eeeb3
+read 3.87 against 2.81), and the wire that the route lays again is not in
+it. So after the route, a third session (``setup_check.tcl``) times the
+functional SDC at SS on the stage's own routed and extracted result. Each
+endpoint below 0 ps is appended to ``6_5_eco_shift_hold.hold_off`` and the
+session ends with exit code 4; the recipe then runs the ECO again from the
+same source, and that run sets each listed endpoint's limit to leave it at
+most 0.1 ps of setup in shift at FF, so that no hold buffer adds delay on a
+path into it. The stage runs at most three times; if the third still
+leaves an endpoint below 0 ps, the stage fails with the check's figures,
+and no later stage runs. The check stops with an error on a missing
+database or parasitics file, and where the worst setup of the paths it
+lists differs from the timer's worst. A shift hold miss that a held
+endpoint keeps stays in the stage's log and report, for sign-off to
+judge: the two modes then ask more of that path than one layout gives.
 
 The same stage puts a SLVT ``BUFx16f`` halfway along the ``ring_clk``
 pin's net. The placer leaves the ring clock mux between that pin on the

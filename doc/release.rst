@@ -28,10 +28,17 @@ checks, flat timing failing one of its 34 (README, Targets;
 runs/llanidloes_rld_repairs.rst). That build is not one ``make signoff``
 from a clean checkout, so ``signoff/pending`` holds the row
 ``make_signoff`` until one passes. One ``make signoff`` of e79303a from a
-clean checkout failed the top's setup at SS (-16.8 ps) and its record;
-runs/llanidloes_rld_setup_guard.rst gives the flow's change and a clean
-build of it, on which sign-off's slack check passes at the recorded
-figures.
+clean checkout, run on two other machines, missed the top's functional
+setup at SS (-16.8 ps, ``res_ready`` to ``u_result/res_valid``) and its
+record item. That miss stands: it was not mended where it occurred, and
+why those builds differ from the ones here was not found.
+runs/llanidloes_rld_setup_guard.rst gives the flow's change of d0eeeb3 and
+a clean build of it here, on which sign-off's slack check passes at the
+recorded figures; on that build the change altered no outcome, so it is
+not shown to mend the miss. The last ECO stage has since been given a
+timing of its own result's functional setup at SS, with runs again while
+an endpoint is below 0 ps (doc/flow_back.rst, ECO stages), which no whole
+build has run yet.
 
 Release run
 -----------

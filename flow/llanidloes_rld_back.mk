@@ -126,15 +126,45 @@ $(TOP_BUILD)/6_4_eco_hold.odb: $(TOP_BUILD)/6_4_eco_hold.stamp
 
 # shift hold once more, after the trims of the last two stages, and a
 # repeater on the ring_clk pin's net; the functional setup at SS of the
-# same database first, which limits the hold buffers
+# same database first, which limits the hold buffers. After each run of
+# the ECO, setup_check.tcl times the functional setup at SS of its routed
+# and extracted result: exit code 4 lists the endpoints below 0 ps in the
+# stage's .hold_off file, and the ECO runs again from its source with
+# those endpoints held, up to three runs in all; a run that still leaves
+# one fails the stage. Within each run, a route that stops on a pin
+# without an access point (exit code 3) runs again, as in top_eco_openroad.
+SHIFT_HOLD_BASE := $(TOP_BUILD)/6_5_eco_shift_hold
+SHIFT_HOLD_ENV := BUILD_DIR=$(TOP_BUILD) CHANNEL_BUILD=$(CHANNEL_BUILD) CHANNEL_LEF=$(TOP_ROUTED_LEF) \
+  ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(SHIFT_HOLD_BASE).guard HOLD_OFF_FILE=$(SHIFT_HOLD_BASE).hold_off
+
 $(TOP_BUILD)/6_5_eco_shift_hold.stamp: $(TOP_BUILD)/6_4_eco_hold.odb top-back-inputs
 	+@$(PYTHON) flow/stamp.py $@ $< $(TOP_BUILD)/6_4_eco_hold.spef $(TOP_ROUTED_VIEWS) $(TOP_FLOW)/eco_shift_hold.tcl $(TOP_FLOW)/eco_common.tcl \
-	  $(TOP_FLOW)/setup_guard.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+	  $(TOP_FLOW)/setup_guard.tcl $(TOP_FLOW)/setup_check.tcl $(TOP_COMMON) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 	  --note threads=$(ROUTE_THREADS)
 
 $(TOP_BUILD)/6_5_eco_shift_hold.odb: $(TOP_BUILD)/6_5_eco_shift_hold.stamp
-	$(call top_back_openroad,setup_guard,6_5_setup_guard,$(THREADS),ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(TOP_BUILD)/6_5_eco_shift_hold.guard)
-	$(call top_eco_openroad,eco_shift_hold,6_5_eco_shift_hold,$@,ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(TOP_BUILD)/6_5_eco_shift_hold.guard)
+	$(call top_back_openroad,setup_guard,6_5_setup_guard,$(THREADS),ECO_SOURCE=$(TOP_BUILD)/6_4_eco_hold.odb GUARD_FILE=$(SHIFT_HOLD_BASE).guard)
+	@rm -f $(SHIFT_HOLD_BASE).access $(SHIFT_HOLD_BASE).hold_off
+	@log=$(TOP_BUILD)/logs/6_5_eco_shift_hold; \
+	for run in 1 2 3; do \
+	  for attempt in 1 2 3 4; do \
+	    $(SHIFT_HOLD_ENV) ECO_TARGET=$@ THREADS=$(ROUTE_THREADS) \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(TOP_FLOW)/eco_shift_hold.tcl > $$log.log 2>&1; \
+	    status=$$?; \
+	    cp $$log.log $$log.run$$run.attempt$$attempt.log; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 30 $$log.log; exit 1; fi; \
+	    echo "6_5_eco_shift_hold: run $$run, attempt $$attempt stopped on a pin without an access point, running again"; \
+	  done; \
+	  $(SHIFT_HOLD_ENV) CHECK_DB=$@ THREADS=$(THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(TOP_FLOW)/setup_check.tcl > $${log}_check.log 2>&1; \
+	  status=$$?; \
+	  cp $${log}_check.log $${log}_check.run$$run.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 4 ]; then tail -n 30 $${log}_check.log; exit 1; fi; \
+	  echo "6_5_eco_shift_hold: run $$run left functional setup at SS below 0 ps (listed in $(SHIFT_HOLD_BASE).hold_off)"; \
+	done; \
+	grep '^setup check' $${log}_check.log; exit 1
 
 # final database, netlist, parasitics and reports
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/6_5_eco_shift_hold.odb top-back-inputs

@@ -20,7 +20,11 @@ set_thread_count $thread_count
 # buffer's late SS delay to its early FF delay. The hold repair puts a
 # buffer only where the setup it reads stays above its own margin, so a
 # buffer's delay at FF, times the ratio, stays within the functional
-# setup at SS. A hold miss that this leaves is reported, not forced.
+# setup at SS. That is an estimate, not a bound: after the route,
+# setup_check.tcl times the functional SDC at SS on this stage's result,
+# and the make recipe runs the stage again, with the endpoints it lists
+# held (HOLD_OFF_FILE, below), while any is below 0 ps, up to three runs
+# in all. A hold miss that this leaves is reported, not forced.
 set mode shift_hold
 set source_db $::env(ECO_SOURCE)
 set source_spef [file rootname $source_db].spef
@@ -46,9 +50,16 @@ set prefix [file join $report_dir 6_5_eco_shift_hold]
 # set in two steps: a max delay of 0 to every listed endpoint, whose setup
 # then gives the offset, and then the max delay that leaves the wanted
 # setup. The limits are grouped by value, rounded down to 0.1 ps.
+#
+# The ratio's limit is an estimate. Where an earlier run of this stage
+# left an endpoint below 0 ps of functional setup at SS on its routed and
+# extracted result (setup_check.tcl), the endpoint is listed in
+# HOLD_OFF_FILE, and this run leaves it at most 0.1 ps of setup under its
+# limit: no hold buffer adds delay on a path into it.
 set guard_margin 5.0
-proc setup_guard {guard_file margin} {
-  global guard_wanted guard_ratio
+set hold_off_room 0.1
+proc setup_guard {guard_file hold_off_file margin} {
+  global guard_wanted guard_ratio hold_off_room
   set ratio ""
   set wanted [dict create]
   set handle [open $guard_file]
@@ -69,6 +80,18 @@ proc setup_guard {guard_file margin} {
   close $handle
   if {$ratio eq "" || ![dict size $wanted]} {
     error "setup guard: $guard_file has no ratio or no endpoint"
+  }
+  set held 0
+  foreach name [lsort -unique [eco_read_list $hold_off_file]] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "setup guard: no pin $name from $hold_off_file"
+    }
+    dict set wanted $pin [list $name $hold_off_room]
+    incr held
+  }
+  if {$held} {
+    puts "setup guard: $held endpoints from $hold_off_file held at $hold_off_room ps under their limits"
   }
   set pins [dict keys $wanted]
   set_max_delay 0 -to $pins
@@ -106,7 +129,7 @@ proc setup_guard {guard_file margin} {
   puts [format "setup guard: ratio %.2f, %d endpoints in %d groups, the least setup %.1f ps (%s), %d below zero (functional setup at SS already under the margin)" \
     $ratio [dict size $wanted] [dict size $groups] $worst $worst_name $below]
 }
-setup_guard $::env(GUARD_FILE) $guard_margin
+setup_guard $::env(GUARD_FILE) $::env(HOLD_OFF_FILE) $guard_margin
 
 # the least setup left under the limits, and the functional setup at SS
 # that it stands for, estimated as the margin plus that setup times the

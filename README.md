@@ -27,10 +27,25 @@ record 18 of 18 (top: setup +18.1 ps at SS, hold +5.1 ps func and +4.1 ps
 shift at FF), and hand-off views equal, byte for byte, to the committed
 ones; its project checks pass seven of eight, flat timing failing 1 of 34
 as on the earlier build (Targets, below), so the `make` ends with an
-error. A clean-checkout `make signoff` of e79303a, the flow before that
-stage's change, read -16.8 ps of setup at SS on `res_ready` into
-`u_result/res_valid` on two other machines; why those builds differ from
-this one was not found.
+error.
+
+**A listed miss: the top's functional setup at SS, -16.8 ps.** One
+clean-checkout `make signoff` of e79303a (the flow before the setup
+guard), run on two other machines, ended with `llanidloes_rld:slack:setup/func/SS`
+at -16.8 ps (`res_ready` to `u_result/res_valid`, 1 of 29,402
+endpoints) and with the record item `setup_slack_ns` failed on the same
+figure; no pending row held either. The miss is not mended where it
+occurred: no build has run on those machines since, their databases and
+logs were not at hand, and why their builds differ from the ones here was
+not found. On the clean build of d0eeeb3 here the guard changed no
+outcome (its last stage put in the same 3 hold buffers as the build
+without it), so the guard is not shown to mend that miss, and its limit
+is an estimate by a ratio of buffer delays, not a bound. The last ECO
+stage now also times the functional setup at SS of its own routed and
+extracted result, and runs again with every endpoint below 0 ps held
+free of added delay, failing the build if one stays below after three
+runs (doc/flow_back.rst, ECO stages); that change has not yet run on a
+whole build.
 
 The RTL changed at b411c41, at both levels: a core reset now keeps a ring
 acknowledge that is already on its way to `ring_clk`, with its response
@@ -91,7 +106,9 @@ taken on from the top's fourth ECO stage by the flow of 6558326
 The clean build of d0eeeb3 (runs/llanidloes_rld_setup_guard.rst; top
 sign-off at 3e1e1cf, project checks of the same `make`) gave every
 sign-off figure of these rows again, equal to runs/signoff.csv, and the
-same flat timing miss.
+same flat timing miss. The clean-checkout build of e79303a on two other
+machines missed the top's setup at SS; the two rows that it touches say
+so.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -105,14 +122,14 @@ same flat timing miss.
 | partition static drop | <= 0.5% | 0.12% at 3.00 mW | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition cells | about 23,000 | 23,405 logic, 26,470 synthesized | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
 | partition coverage; mutants | 90% lines and branches; 85% | 99.1% / 98.5%; 100% | this layout, partition (flow of 3d6d0e2, sign-off at af2b261; runs/llanidloes_rld_repairs.rst) |
-| top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`), committed views rebuilt and equal; `--release` not run on this layout | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
+| top sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`), committed views rebuilt and equal; `--release` not run on this layout; **failed** in one clean-checkout `make signoff` of e79303a on two other machines (setup at SS -16.8 ps and its record item) | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top cells | 90,000 planned, at most 135,000 | 88,615 synthesized, 83,147 logic | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top die area | <= 98,000 um2 | 96,796 um2 (439.344 x 220.320 um) | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top utilization, placed / final (plan's count) | 52% | placed not measured on this layout (release run, flow of 00292eb: 52.7%); final 53.7% | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
 | top scan chains | at most 1,750 flops, 8 chains | 1,677 to 1,683 | this layout (flow of 6558326), `make project-checks` at 5dc7045 (scan shift) |
 | scan shift, routed netlists | every chain | 24 of 24 chains at the block's pins (top 1,677 to 1,683 flops, partition 1,131 to 1,133), 4 of 4 in the partition alone | this layout (flow of 6558326), `make project-checks` at 5dc7045 |
 | top setup at SS: after the tree / global route / extracted before the ECOs | >= 0 | -9.9 / -2.5 / -13.5 ps | this layout, top (flow of 537a24b; runs/llanidloes_rld_repairs.rst), the flow's own timing |
-| top setup SS / TT / FF, func | >= 0 | +18.1 / +98.2 / +132.7 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
+| top setup SS / TT / FF, func | >= 0 | +18.1 / +98.2 / +132.7 ps; **missed** in one clean-checkout `make signoff` of e79303a on two other machines: -16.8 ps at SS (`res_ready` to `u_result/res_valid`), not mended there | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst); the miss: that build's sign-off output on the other machines (not run here; Status, above) |
 | top hold SS / TT / FF, func | >= 0 | +20.0 / +13.4 / +5.1 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top setup SS / TT / FF, shift | >= 0 | +4,420.1 / +4,479.4 / +4,515.3 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
 | top hold SS / TT / FF, shift | >= 0 | +20.0 / +13.4 / +4.1 ps | this layout, top (flow of 6558326, sign-off at 5c6a5c1; runs/llanidloes_rld_repairs.rst) |
