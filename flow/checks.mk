@@ -72,3 +72,9 @@ project-check-x-check:
 
 project-check-gate-check:
 	$(call project_check,gate-check,bash scripts/gate_check.sh)
+
+# the shift hold ECO stage's own scripts (setup_check.tcl and the hold-off
+# limits of eco_shift_hold.tcl), tested on the placed top; a few minutes
+.PHONY: setup-check-test
+setup-check-test: place-top
+	bash scripts/setup_check_test.sh

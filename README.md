@@ -167,6 +167,7 @@ for `make model` only.
 | `make signoff` | both levels to GDS with every ECO stage, the hand-off views, `signoff run` on each level (partition first) and then the project checks; fails if any of them misses. The detailed router's result depends on its thread count, which the route stamps record: the committed partition views come from `THREADS=4`, the committed top views from `ROUTE_THREADS=14` (release 1.0's from 10), and a clean build at the default of 12 gives the same views byte for byte (runs/llanidloes_rld_setup_guard.rst) |
 | `make project-checks` | the project's own checks on the final databases: per-region clock report against its limits at SS, TT and FF, level metrics, flat timing in both modes, scan shift of every chain, four-state reset, clock gate check |
 | `make handoff`, `make handoff-views` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and the clock report of both levels in `build/handoff/`; the LEF and Liberty copies under `views/` |
+| `make setup-check-test` | the top's shift hold ECO scripts on the placed top: `setup_check.tcl` must fail (exit code 4, every endpoint listed) where the functional setup at SS is below 0 ps, pass below the worst, stop on missing parasitics, and the hold-off limits of `eco_shift_hold.tcl` must leave a held endpoint 0 to 0.1 ps; not part of `.ci/run`, since CI does not place the top |
 | `bash scripts/gate_check.sh` | every bench run with each regional gated clock checked from outside the bench, and a copy with a bank's enable stuck at 1 that must fail |
 
 ## Documents
