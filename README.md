@@ -16,8 +16,9 @@ macros in eight accumulator banks.
 `make signoff` from a clean checkout that gives `SIGNOFF PASS` at both
 levels and passes every one of the project's own checks.
 
-The top's last ECO stage repairs shift hold at FF within each endpoint's
-functional setup at SS (doc/flow_back.rst, ECO stages). One `make -j2
+The top's last ECO stage repairs shift hold at FF within a limit from
+each endpoint's functional setup at SS, an estimate that the stage now
+checks on its own routed result (doc/flow_back.rst, ECO stages). One `make -j2
 signoff` of d0eeeb3 at the Makefile's thread counts, from an empty build
 folder and resumed from its stamps in a second session
 (runs/llanidloes_rld_setup_guard.rst), gives `SIGNOFF PASS rld_channel`
